@@ -8,14 +8,16 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts grt drt finish clock-report clock-report-final
+.PHONY: cts hold grt drt eco finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
+hold: $(FLOW)/hold/ulrx.odb
 grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
+eco: $(FLOW)/eco_shift/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
-clock-report: $(FLOW)/cts/clock_report/clock_report.txt
-clock-report-final: $(FLOW)/final/clock_report/clock_report.txt
+clock-report: $(FLOW)/hold/clock_report/clock_report.ok
+clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
 
 # Clock tree on the stitched design
 $(FLOW)/cts/inputs.hash: $(FLOW)/stitch/ulrx.odb FORCE
@@ -24,16 +26,25 @@ $(FLOW)/cts/inputs.hash: $(FLOW)/stitch/ulrx.odb FORCE
 $(FLOW)/cts/ulrx.odb: $(FLOW)/cts/inputs.hash
 	$(call run_stage,cts,STAGE_DIR=$(FLOW)/cts INPUT_DB=$(FLOW)/stitch/ulrx.odb $(OPENROAD_RUN) flow/cts.tcl)
 
+# Hold repair in scan_shift, whose single clock times the paths between trees
+$(FLOW)/hold/inputs.hash: $(FLOW)/cts/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/cts/ulrx.odb $(BACKEND_TCL) flow/hold.tcl,)
+
+$(FLOW)/hold/ulrx.odb: $(FLOW)/hold/inputs.hash
+	$(call run_stage,hold,STAGE_DIR=$(FLOW)/hold INPUT_DB=$(FLOW)/cts/ulrx.odb $(OPENROAD_RUN) flow/hold.tcl)
+
 # Clock figures against the specification's limits, after the tree and on the routed block
-$(FLOW)/%/clock_report/clock_report.txt: $(FLOW)/%/ulrx.odb flow/clock_report.tcl scripts/clock_report.py
+# (clock_report.txt stays when a limit is missed; the stamp marks a run that met them all)
+$(FLOW)/%/clock_report/clock_report.ok: $(FLOW)/%/ulrx.odb flow/clock_report.tcl scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $< --out $(FLOW)/$*/clock_report
+	@touch $@
 
 # Global route and antenna repair
-$(FLOW)/grt/inputs.hash: $(FLOW)/cts/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/cts/ulrx.odb $(BACKEND_TCL) flow/route.tcl,)
+$(FLOW)/grt/inputs.hash: $(FLOW)/hold/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/hold/ulrx.odb $(BACKEND_TCL) flow/route.tcl,)
 
 $(FLOW)/grt/ulrx.odb: $(FLOW)/grt/inputs.hash
-	$(call run_stage,grt,ROUTE_STEP=global STAGE_DIR=$(FLOW)/grt INPUT_DB=$(FLOW)/cts/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
+	$(call run_stage,grt,ROUTE_STEP=global STAGE_DIR=$(FLOW)/grt INPUT_DB=$(FLOW)/hold/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
 # Fill and detailed route
 $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
@@ -42,12 +53,26 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
+# Repair rounds on the routed block with extracted parasitics, one mode a session: high_rate, then scan_shift
+$(FLOW)/eco_hr/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,)
+
+$(FLOW)/eco_hr/ulrx.odb: $(FLOW)/eco_hr/inputs.hash
+	$(call run_stage,eco_hr,ECO_MODE=high_rate STAGE_DIR=$(FLOW)/eco_hr INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/eco.tcl)
+
+$(FLOW)/eco_shift/inputs.hash: $(FLOW)/eco_hr/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco_hr/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,)
+
+$(FLOW)/eco_shift/ulrx.odb: $(FLOW)/eco_shift/inputs.hash
+	$(call run_stage,eco_shift,ECO_MODE=scan_shift STAGE_DIR=$(FLOW)/eco_shift INPUT_DB=$(FLOW)/eco_hr/ulrx.odb \
+	  $(OPENROAD_RUN) flow/eco.tcl)
+
 # Final database, views and GDS
-$(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+$(FLOW)/final/inputs.hash: $(FLOW)/eco_shift/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco_shift/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco_shift/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

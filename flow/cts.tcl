@@ -37,18 +37,57 @@ foreach inst [macro_insts] {
 puts [format "Clock band %.1f to %.1f um" $band_bottom $band_top]
 
 # Clear the strips between the macro rows and the core edge. Cells placed there can only reach the band around
-# the macros, which overflows global routing, so move them out before the tree is built.
-set strip_limit [dbu 45.0]
+# the macros, which overflows global routing, so move them out before the tree is built. Each strip is blocked
+# over the whole width of the core, the gaps included: write-data registers that the placer left in the strip
+# below the clock gap sent their nets along the strip under the next macro, and global routing detoured them by up
+# to 2 mm.
+set strip_limit [dbu 50.0]
 set strip_blockages {}
+set bottom_edge [$core yMax]
+set top_edge [$core yMin]
 foreach inst [macro_insts] {
   set box [$inst getBBox]
   if {[$box yMin] - [$core yMin] < $strip_limit} {
-    lappend strip_blockages [odb::dbBlockage_create [block] [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+    set bottom_edge [expr {min($bottom_edge, [$box yMin])}]
   }
   if {[$core yMax] - [$box yMax] < $strip_limit} {
-    lappend strip_blockages [odb::dbBlockage_create [block] [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+    set top_edge [expr {max($top_edge, [$box yMax])}]
   }
 }
+if {$bottom_edge < [$core yMax]} {
+  lappend strip_blockages [odb::dbBlockage_create [block] [$core xMin] [$core yMin] [$core xMax] $bottom_edge]
+}
+if {$top_edge > [$core yMin]} {
+  lappend strip_blockages [odb::dbBlockage_create [block] [$core xMin] $top_edge [$core xMax] [$core yMax]]
+}
+
+# Clear the narrow channels between neighbouring macros of a row too, from the core edge to the far side of the
+# row. Every net to the port-0 pins that face the core edge passes there; logic in a channel's mouth made global
+# routing detour such nets by up to 2 mm.
+set channel_limit [dbu 100.0]
+set rows [dict create]
+foreach inst [macro_insts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+dict for {row_y insts} $rows {
+  set boxes [lsort -integer -index 0 [lmap inst $insts {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes [expr {$index - 1}]] left_x0 left_y0 left_x1 left_y1
+    lassign [lindex $boxes $index] right_x0 right_y0 right_x1 right_y1
+    if {$right_x0 - $left_x1 >= $channel_limit || $right_x0 <= $left_x1} {
+      continue
+    }
+    if {$left_y0 - [$core yMin] < $strip_limit} {
+      lappend strip_blockages [odb::dbBlockage_create [block] $left_x1 [$core yMin] $right_x0 $left_y1]
+    } elseif {[$core yMax] - $left_y1 < $strip_limit} {
+      lappend strip_blockages [odb::dbBlockage_create [block] $left_x1 $left_y0 $right_x0 [$core yMax]]
+    }
+  }
+}
+puts "Strip and channel blockages: [llength $strip_blockages]"
 detailed_placement -max_displacement {1000 400}
 
 # Repair the nets that the moved cells stretched
@@ -411,6 +450,29 @@ $port_driver setPlacementStatus PLACED
 [$port_driver findITerm A] connect $leaf_input
 [$port_driver findITerm X] connect $port_net
 puts "llr_clk driven beside [$leaf_inst getName] ([[$leaf_inst getMaster] getName])"
+
+# The clock multiplexer's own registers on the pll_clk and ref_clk sides hang on the ports. Give them a buffer, so
+# that a tree stands between each port and its registers.
+foreach port {pll_clk ref_clk} {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *__*df* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $pins] > 0} {
+    set location [list [um [expr {$sum_x / [llength $pins]}]] [um [expr {$sum_y / [llength $pins]}]]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins -location $location \
+      -buffer_name clk_${port}_regs -net_name clk_${port}_regs_net
+    puts "$port: [llength $pins] registers behind clk_${port}_regs"
+  }
+}
 
 # Legalize the tree
 detailed_placement -max_displacement {1000 400}

@@ -1,24 +1,100 @@
-# ulrx ECO round
+# ulrx repair round on the routed block
+#
+# One mode a session (ECO_MODE): the electrical limits, setup, and hold at the slow and fast corners, on parasitics
+# extracted from the routed wires. New and resized cells are legalized with the others locked, the nets whose
+# pins changed lose their wires, and the router connects them again.
 
 source flow/setup.tcl
 
-# An ECO names its own edits; without one there is nothing to apply
-if {![info exists ::env(ECO_SCRIPT)]} {
-  utl::error FLW 40 "no ECO script given (ECO_SCRIPT)"
+read_liberty $::env(FAST_LIB)
+set sram_libs $::env(SRAM_LIBS)
+define_scene slow -mode default -liberty [concat $::env(SLOW_LIB) $sram_libs]
+define_scene fast -mode default -liberty [concat $::env(FAST_LIB) $sram_libs]
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+read_constraints $mode
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+
+# Parasitics from the routed wires, for both corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+read_spef -corner slow $stage_dir/routed.spef
+read_spef -corner fast $stage_dir/routed.spef
+report_slack $stage_dir/slack_before.rpt $mode
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $stage_dir/hold_before.rpt
+
+# Each net's pins and their places, to find the nets that the repair touches
+proc net_pins {} {
+  set result [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getOrient]@[join [$inst getLocation] ,]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
 }
 
-read_constraints high_rate
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+set before [net_pins]
+set masters [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 
 remove_fillers
 global_route -start_incremental
-source $::env(ECO_SCRIPT)
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move
+set locked {}
+dict for {name master} $masters {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [[block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "ECO: $touched nets rerouted"
 global_route -end_incremental
-detailed_route
-filler_placement $fill_cells
+
+set_thread_count 8
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
+filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} $fill_cells]
 global_connect
 check_supplies
+check_placement -verbose
+check_antennas -report_file $stage_dir/antenna.rpt
 
 write_db $stage_dir/$design_top.odb

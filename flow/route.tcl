@@ -6,8 +6,8 @@ set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 read_constraints high_rate
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met4-met5
-set_wire_rc -clock -layers {met4 met5}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+set_wire_rc -clock -layers {met3 met4 met5}
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 switch $step {
@@ -21,7 +21,7 @@ switch $step {
     }
 
     # Leave room on the lower layers, where the cell pins crowd the tracks
-    foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1} {
+    foreach {layer adjustment} {met1 0.4 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
     # Stop on overflow. ALLOW_CONGESTION=1 lets the router finish anyway, so that you can read the congestion
@@ -30,11 +30,40 @@ switch $step {
     if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
       set congestion_flags -allow_congestion
     }
-    global_route -congestion_iterations 10 -congestion_report_file $stage_dir/congestion.rpt -verbose {*}$congestion_flags
+    global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt -verbose {*}$congestion_flags
+
+    # Repair the slews and setup paths that the routes lengthened, rerouting what the repair and legalization touch
+    estimate_parasitics -global_routing
+    report_slack $stage_dir/slack_routed.rpt high_rate
+    set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt {*}$congestion_flags
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt {*}$congestion_flags
 
     # Repair antennas while the guides are fresh
     repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion_flags
+
+    # Legalize once more: the diodes and the resized repeaters can leave an overlap that the repairs' own passes miss
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_final.rpt {*}$congestion_flags
+    # The reroute after the diodes can lengthen a few nets again: repair setup once more
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_last.rpt {*}$congestion_flags
+
+    # Keep the unchecked database for a look when the check below fails
+    write_db $stage_dir/unchecked.odb
     check_placement -verbose
+    file delete $stage_dir/unchecked.odb
 
     estimate_parasitics -global_routing
     report_slack $stage_dir/slack.rpt high_rate

@@ -348,8 +348,11 @@ puts $report "unscanned [llength $unscanned]"
 close $report
 close $listing
 
-# Buffer scan_en and the port wires, then legalize the new cells
+# Buffer scan_en and the port wires, then legalize the new cells. The functional constraints hold scan_en at 0,
+# and the resizer leaves a constant net alone, so free it for the repair: unbuffered, its 10,500 loads would make
+# the enable's edge far too slow for the tester and stall antenna repair on one net.
 read_constraints high_rate
+unset_case_analysis [get_ports scan_en]
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 estimate_parasitics -placement

@@ -15,15 +15,21 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make cts``
      - ``flow/cts.tcl``
      - ``build/flow/cts/ulrx.odb``, ``slack_tree.rpt``, ``slack.rpt``, ``latency.rpt``
+   * - ``make hold``
+     - ``flow/hold.tcl``
+     - ``build/flow/hold/ulrx.odb``, ``hold_before.rpt``, ``hold.rpt``, ``slack.rpt``
    * - ``make clock-report``, ``make clock-report-final``
      - ``scripts/clock_report.py``, ``flow/clock_report.tcl``
-     - ``build/flow/{cts,final}/clock_report/clock_report.txt``
+     - ``build/flow/{hold,final}/clock_report/clock_report.txt``
    * - ``make grt``
      - ``flow/route.tcl`` (global step)
      - ``build/flow/grt/ulrx.odb``, ``congestion.rpt``, ``slack.rpt``
    * - ``make drt``
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna.rpt``
+   * - ``make eco``
+     - ``flow/eco.tcl``, once with high_rate and once with scan_shift
+     - ``build/flow/{eco_hr,eco_shift}/ulrx.odb``, ``slack_before.rpt``, ``hold_before.rpt``, ``drc.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -75,9 +81,18 @@ same way as a whole, at ``clk_smp_tap`` and ``clk_apb_tap``, so that all three
 trees line up when scan_clk drives them.
 
 Note that the placer may leave cells in the strips between the macro rows and
-the core edge. Their nets can only reach the band around the macros, so the
-script blocks those strips and legalizes the cells out of them before the tree
-is built, and removes the blockages again before the final check.
+the core edge, and in the 60 um channels between neighbouring macros. Every net
+to the SRAMs' port-0 pins already has to pass there, and the cells in them made
+global routing detour nets by up to 2 mm. So the script blocks both strips over
+the whole width of the core, the gaps included, and every channel narrower
+than 100 um from the core edge to the far side of its row, legalizes the cells
+out of them before the tree is built, and removes the blockages again before
+the final check.
+
+The clock multiplexer's own registers on the pll_clk and ref_clk sides (5 and
+14) hang on the ports. Each group gets a clkbuf_4 (``clk_pll_clk_regs``,
+``clk_ref_clk_regs``), so that a tree stands between each port and its
+registers.
 
 Other trees and llr_clk
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,12 +123,15 @@ Routing
      - Value
    * - signal layers
      - met1 to met5
-   * - trunk nets (with the non-default rule)
-     - met4 and met5
+   * - clock nets
+     - met3 to met5
    * - global-route capacity reduction
-     - met1 0.45, met2 0.35, met3 to met5 0.1
+     - met1 0.4, met2 0.25, met3 0.1, met4 and met5 0.05
    * - overflow repair
-     - 10 extra global-route iterations a round
+     - 30 extra global-route iterations a round
+   * - repair on global-route parasitics
+     - ``repair_design``, then ``repair_timing -setup``, each followed by legalization and an incremental
+       global route; once more after the antenna repair
    * - antenna repair
      - ``repair_antennas -iterations 5 -ratio_margin 30``, after global routing
    * - fill
@@ -121,12 +139,48 @@ Routing
    * - detailed routing
      - 25 iterations at most, 8 threads
 
+The global router takes every net of a clock as a clock net, the 2,800 leaf
+nets included. With clock nets held to met4 and met5 (r08), every horizontal
+leaf segment had to use met5, which has two tracks per 6.9 um cell, and met5
+overflowed by 2,343; from met3 up the leaves use met3 as well.
+
 Global routing stops on overflow. For diagnosis you can run it with
 ``ALLOW_CONGESTION=1``, which lets the router finish and write
 ``congestion.rpt``, but such a database is not for sign-off. The SRAM port-0
 pins (din0, addr0, wmask0, csb0, web0, clk0) lie on the macro edge that faces
 the core edge, so every net to them has to go round the macro through a channel
 or a gap and along the strip.
+
+Hold in scan_shift
+~~~~~~~~~~~~~~~~~~
+
+In scan_shift every tree runs on scan_clk, so the paths between trees, which
+are asynchronous crossings in the functional modes (into the synchronizers,
+the FIFO pointers and the register link), become timed paths, and the trees
+are not balanced against each other to within a hold margin. The clock-tree
+stage repairs hold with the high_rate constraints only, because a session holds
+one mode's constraints. ``flow/hold.tcl`` therefore reads the scan_shift
+constraints in a session of its own, with the slow and the fast corner, keeps
+the tree's cells (``clk_*``, ``clkbuf_*``) where they are, repairs hold with a
+0.05 ns margin and legalizes the new cells.
+
+The stitch stage buffers scan_en after the chains are built. The functional
+constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
+the stage frees the port from case analysis for that repair. Unbuffered, its
+10,500 loads stalled antenna repair for over 20 minutes on that one net.
+
+Repair rounds on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` repairs the routed block on parasitics extracted from its
+wires, once with the high_rate constraints (``build/flow/eco_hr``) and once with
+the scan_shift ones (``build/flow/eco_shift``). Each round extracts with
+OpenRCX, reads the SPEF for the slow and the fast corner, removes the fill,
+runs ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold``,
+legalizes with every unchanged cell locked so that only new and resized cells
+move, deletes the wires of each net whose pins, cells or places changed, and
+routes again (incremental global route, then detailed route on 8 threads). It
+then fills the rows and checks supplies, placement and antennas.
 
 Final views
 ~~~~~~~~~~~

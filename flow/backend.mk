@@ -14,7 +14,7 @@ cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
 grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
-eco: $(FLOW)/eco_shift/ulrx.odb
+eco: $(FLOW)/eco/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -53,26 +53,20 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
-# Repair rounds on the routed block with extracted parasitics, one mode a session: high_rate, then scan_shift
-$(FLOW)/eco_hr/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,)
+# Repair round on the routed block with extracted parasitics, in the mode whose hold misses most after routing
+ECO_MODE ?= high_rate
+$(FLOW)/eco/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,ECO_MODE=$(ECO_MODE))
 
-$(FLOW)/eco_hr/ulrx.odb: $(FLOW)/eco_hr/inputs.hash
-	$(call run_stage,eco_hr,ECO_MODE=high_rate STAGE_DIR=$(FLOW)/eco_hr INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/eco.tcl)
-
-$(FLOW)/eco_shift/inputs.hash: $(FLOW)/eco_hr/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/eco_hr/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,)
-
-$(FLOW)/eco_shift/ulrx.odb: $(FLOW)/eco_shift/inputs.hash
-	$(call run_stage,eco_shift,ECO_MODE=scan_shift STAGE_DIR=$(FLOW)/eco_shift INPUT_DB=$(FLOW)/eco_hr/ulrx.odb \
-	  $(OPENROAD_RUN) flow/eco.tcl)
+$(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
+	$(call run_stage,eco,ECO_MODE=$(ECO_MODE) STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/eco.tcl)
 
 # Final database, views and GDS
-$(FLOW)/final/inputs.hash: $(FLOW)/eco_shift/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/eco_shift/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco_shift/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

@@ -15,6 +15,11 @@ set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
+# The LLR outputs are timed against llr_clk, which the core tree forwards. With two corners in one session that
+# clock's latency mixes them, so its outputs show hold misses of up to 3.4 ns that do not exist at either corner
+# alone, and the repair would pad every output. Leave them out of this repair; the clock report and sign-off time
+# them one corner at a time.
+set_false_path -hold -to [get_ports {llr_tvalid llr_tdata* llr_tlast llr_tuser*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
@@ -53,7 +58,13 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Take out the fill and the decap cells, which fill the rows, so that new cells find room next to their nets
 remove_fillers
+foreach inst [[block] getInsts] {
+  if {[string match *__decap_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -90,6 +101,11 @@ global_route -end_incremental
 
 set_thread_count 8
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
+
+# Diodes for the nets that break the antenna rule on their routed wires, and a route for the diodes
+if {[repair_antennas -ratio_margin 10]} {
+  detailed_route -output_drc $stage_dir/drc_antenna.rpt -droute_end_iter 25 -verbose 1
+}
 filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} $fill_cells]
 global_connect

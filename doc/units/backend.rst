@@ -28,8 +28,8 @@ with a hash of its inputs, as for the earlier stages.
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna.rpt``
    * - ``make eco``
-     - ``flow/eco.tcl``, once with high_rate and once with scan_shift
-     - ``build/flow/{eco_hr,eco_shift}/ulrx.odb``, ``slack_before.rpt``, ``hold_before.rpt``, ``drc.rpt``
+     - ``flow/eco.tcl``
+     - ``build/flow/eco/ulrx.odb``, ``slack_before.rpt``, ``hold_before.rpt``, ``drc.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -169,18 +169,25 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
-Repair rounds on the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair round on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/eco.tcl`` repairs the routed block on parasitics extracted from its
-wires, once with the high_rate constraints (``build/flow/eco_hr``) and once with
-the scan_shift ones (``build/flow/eco_shift``). Each round extracts with
-OpenRCX, reads the SPEF for the slow and the fast corner, removes the fill,
-runs ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold``,
-legalizes with every unchanged cell locked so that only new and resized cells
-move, deletes the wires of each net whose pins, cells or places changed, and
-routes again (incremental global route, then detailed route on 8 threads). It
-then fills the rows and checks supplies, placement and antennas.
+wires, in one mode (``ECO_MODE``, high_rate unless make is told otherwise;
+``build/flow/eco``). It extracts with OpenRCX, reads the SPEF for the slow and
+the fast corner, removes the fill and decap cells, runs ``repair_design``,
+``repair_timing -setup`` and ``repair_timing -hold`` (margin 0.05 ns), legalizes
+with every unchanged cell locked so that only new and resized cells move,
+deletes the wires of each net whose pins, cells or places changed, and routes
+again (incremental global route, then detailed route on 8 threads). It then
+fills the rows and checks supplies, placement and antennas.
+
+The LLR outputs are left out of this hold repair. They are timed against
+llr_clk, which the core tree forwards, and with two corners in one session that
+clock's latency mixes them: the outputs then show hold misses of up to 3.4 ns
+that exist at neither corner alone, and the repair would pad every output. The
+clock report and sign-off time them one corner at a time. A round takes one
+detailed route of the whole block, so only one mode is repaired this way.
 
 Final views
 ~~~~~~~~~~~

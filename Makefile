@@ -265,8 +265,10 @@ ci:
 # Whole sign-off: the layout to GDS, the sign-off command in every mode, and the project's own checks
 SIGNOFF_STEPS := signoff-run scan-check scan-sim reset-xsim clock-report-final check-floorplan
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff-run: $(FLOW)/final/ulrx.gds
-	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --out build/signoff/ulrx
+	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --out build/signoff/ulrx $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=""; \

@@ -442,6 +442,30 @@ Scan uses eight chains whose lengths lie within 10% of each other, stitched by
 placement. A chain passes from one clock tree to another only through a lockup
 latch and never ends on a synchronizer's first stage.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6ed6081: the files that ``design.json`` lists, with
+PRACH_HYPOTHESES at 1. The first full pass to GDS and sign-off (run r09 in
+``runs/``) asked for no change to it; its misses lie in the clock trees, the
+repair and the layout, which the flow settles. From here an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit names
+that reason.
+
+.. list-table:: Die outline of the frozen netlist at 45% utilization (r05, ``flow/floorplan.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 3,222.30 x 2,015.52 um
+   * - die (core plus margins)
+     - 3,242.54 x 2,037.28 um
+   * - die_area_um2
+     - 6,605,962
+   * - utilization at the floorplan
+     - 44.96%
+
 The unit sections follow.
 
 .. include:: units/input.rst

@@ -53,20 +53,23 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
-# Repair round on the routed block with extracted parasitics, in the mode whose hold misses most after routing
+# Repair round on the routed block with extracted parasitics, in one mode. Not in the chain to the final views:
+# its detailed route did not converge in r09 (see doc/units/backend.rst).
 ECO_MODE ?= high_rate
 $(FLOW)/eco/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/eco.tcl,ECO_MODE=$(ECO_MODE))
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/extract.tcl flow/eco.tcl,ECO_MODE=$(ECO_MODE))
 
 $(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
-	$(call run_stage,eco,ECO_MODE=$(ECO_MODE) STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,eco,( STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb SPEF_OUT=$(FLOW)/eco/routed.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl && ECO_MODE=$(ECO_MODE) STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb \
+	  SPEF_IN=$(FLOW)/eco/routed.spef $(OPENROAD_RUN) flow/eco.tcl ))
 
 # Final database, views and GDS
-$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+$(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

@@ -15,21 +15,19 @@ set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
-# The LLR outputs are timed against llr_clk, which the core tree forwards. With two corners in one session that
-# clock's latency mixes them, so its outputs show hold misses of up to 3.4 ns that do not exist at either corner
-# alone, and the repair would pad every output. Leave them out of this repair; the clock report and sign-off time
-# them one corner at a time.
+# The LLR port paths are timed against llr_clk, which the core tree forwards. With two corners in one session that
+# clock's latency mixes them, so the outputs and the path from llr_tready show hold misses of up to 3.4 ns that do
+# not exist at either corner alone; the repair would pad them and stop there. Leave them out of this repair; the
+# clock report and sign-off time them one corner at a time.
 set_false_path -hold -to [get_ports {llr_tvalid llr_tdata* llr_tlast llr_tuser*}]
+set_false_path -hold -from [get_ports llr_tready]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
-# Parasitics from the routed wires, for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
-read_spef -corner slow $stage_dir/routed.spef
-read_spef -corner fast $stage_dir/routed.spef
+# Parasitics from the routed wires (flow/extract.tcl, in a session of its own), for both corners
+read_spef -corner slow $::env(SPEF_IN)
+read_spef -corner fast $::env(SPEF_IN)
 report_slack $stage_dir/slack_before.rpt $mode
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $stage_dir/hold_before.rpt
 
@@ -97,6 +95,13 @@ dict for {name pins} $after {
   }
 }
 puts "ECO: $touched nets rerouted"
+# The trunk keeps its wires; a net that is routed again goes without the non-default rule, which stops the
+# incremental global route with a heap underflow (GRT-0183)
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -end_incremental
 
 set_thread_count 8

@@ -27,8 +27,8 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make drt``
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna.rpt``
-   * - ``make eco``
-     - ``flow/eco.tcl``
+   * - ``make eco`` (not in the chain)
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
      - ``build/flow/eco/ulrx.odb``, ``slack_before.rpt``, ``hold_before.rpt``, ``drc.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
@@ -174,20 +174,37 @@ Repair round on the routed block
 
 ``flow/eco.tcl`` repairs the routed block on parasitics extracted from its
 wires, in one mode (``ECO_MODE``, high_rate unless make is told otherwise;
-``build/flow/eco``). It extracts with OpenRCX, reads the SPEF for the slow and
-the fast corner, removes the fill and decap cells, runs ``repair_design``,
+``build/flow/eco``). ``flow/extract.tcl`` first extracts the routed block with
+OpenRCX in a session of its own, because extraction changes the wires that it
+reads and a detailed route in the same session then stops on non-orthogonal
+segments (DRT-1010). The round reads that SPEF for the slow and the fast
+corner, removes the fill and decap cells, runs ``repair_design``,
 ``repair_timing -setup`` and ``repair_timing -hold`` (margin 0.05 ns), legalizes
 with every unchanged cell locked so that only new and resized cells move,
 deletes the wires of each net whose pins, cells or places changed, and routes
 again (incremental global route, then detailed route on 8 threads). It then
-fills the rows and checks supplies, placement and antennas.
+repairs antennas on the routed wires (``repair_antennas -ratio_margin 10``),
+routes the diodes, fills the rows and checks supplies, placement and antennas. Before the
+incremental global route it takes the non-default rule off every net: the
+trunk keeps its wires, and a rerouted net with the rule stopped the router with
+a heap underflow (GRT-0183).
 
-The LLR outputs are left out of this hold repair. They are timed against
-llr_clk, which the core tree forwards, and with two corners in one session that
-clock's latency mixes them: the outputs then show hold misses of up to 3.4 ns
-that exist at neither corner alone, and the repair would pad every output. The
+The LLR port paths (the outputs, and the path from llr_tready) are left out of
+this hold repair. They are timed against llr_clk, which the core tree forwards,
+and with two corners in one session that clock's latency mixes them: they then
+show hold misses of up to 3.4 ns that exist at neither corner alone, and the
+repair would pad them and stop there (it did, in a first try of the round). The
 clock report and sign-off time them one corner at a time. A round takes one
 detailed route of the whole block, so only one mode is repaired this way.
+
+The round is not in the chain to the final views. In r09 it found 173 hold
+misses in high_rate and mended them with 93 buffers (placement and rerouted
+nets: 270), but its detailed route began with 12,674 violations, mostly met1
+and met2 shorts where new cells sit under the wires of untouched nets, which
+have no guides in that session, and after two iterations still had 12,343, at
+7 minutes an iteration. ``make finish`` therefore takes the detailed-route
+database as it is. Rerouting every net with the guides kept is the next thing
+to try.
 
 Final views
 ~~~~~~~~~~~

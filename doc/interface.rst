@@ -115,7 +115,7 @@ Ports
      - in
      - 1
      - apb_clk
-     - APB enable
+     - APB enable; not read, since any selected cycle outside an access starts one (see below)
    * - apb_pwrite
      - in
      - 1

@@ -62,7 +62,10 @@ proc sinks_below {driver} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {clkbuf|clkinv} $master]} {
+      if {[string match *__diode_* $master]} {
+        # An antenna diode on a clock net is no sink
+        continue
+      } elseif {[regexp {clkbuf|clkinv} $master]} {
         lappend queue [[$inst getFirstOutput] getNet]
       } elseif {[string match *clkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend queue [[$inst findITerm GCLK] getNet]

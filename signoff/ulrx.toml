@@ -71,6 +71,19 @@ scheme = "reset"
 from = ["u_clkrst.pll_clear_n_reg"]
 reason = "Delayed clear of the PLL half from the ref_clk side, released through the PLL half's own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.ref_on_early_reg", "u_clkrst.pll_on_early_reg"]
+modes = ["high_rate", "low_rate"]
+reason = "Cross-coupled gate enables of the clock multiplexer: each half's early enable is read on the other side only through that side's enable synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg[108]_reg", "llr_rd_data[62]_reg", "u_demod.llr_base[20]_reg", "u_fft.out_data[2][9]_reg", "u_input.mul_high[0][3]_reg", "u_prach.u_copy_fifo.read_pointer[1]_reg", "u_prach.u_search.g_lane[0].u_lane.low0[6]_reg", "u_prach.u_search.pipe_valid[3]_reg"]
+to = ["scan_out"]
+modes = ["high_rate", "low_rate"]
+reason = "The last flop of each scan chain drives its scan_out port. In the functional modes that flop runs on the core clock and the tester does not read scan_out; it reads it only in scan_shift, where scan_clk clocks the flop. The stitch stage picks these flops by placement, so this list follows build/flow/stitch/chains.txt."
+
 # Crossings in shift, searched only until the scan enables are tied to scan_en
 [[crossing]]
 scheme = "synchroniser"
@@ -95,6 +108,11 @@ reason = "Lockup latches (sky130_fd_sc_hd__dlxtn_1) where a scan chain passes fr
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers are word aligned, so the two low APB address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "The APB slave starts an access on any selected cycle outside an access, not only in the setup phase, so that a master whose setup phase begins on the edge where apb_presetn releases is still taken (doc/interface.rst); PENABLE then adds nothing"
 
 # Scan
 [[inserted]]

@@ -8,19 +8,24 @@ block with nine SRAM macros, closed in the modes high_rate (pll_clk,
 76.8 MHz, four antennas), low_rate (ref_clk, 38.4 MHz, two antennas) and
 scan_shift from one layout.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture shows the placed design of run r05: the eight 512x32 SRAMs in two
-rows with the APB gap (north) and the clock gap (south) in the middle, the
-256x32 candidate store in the middle band, and the logic between the rows.
+The picture shows the routed design of run r09 (`scripts/layout_picture.py`
+on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
+APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
+store in the middle band, and the filled rows between them. The placed design
+of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. The design is placed and meets timing at
-placement in every mode. A first trial of the clock trees and routing (r07)
-ran on an earlier netlist, outside `make`, and misses several limits. Figures
-name the run (`runs/`) and the commit that made them; "working tree" marks a
-trial made on files that were later committed in changed form.
+The block is **not signed off**. The first full pass (r09) took the design
+through every stage to a routed GDS with `make`, and `make signoff` ran the
+whole sign-off on it from a clean checkout. Its verdict is SIGNOFF FAIL: 21 checks
+pass, and rtl, structure, crossings, antenna, slack, clocks, electrical and
+constrained fail;
+each miss stands in `signoff/pending` with its figure, and the largest open
+classes are listed under "What is open". Figures name the run (`runs/`) and
+the commit that made them.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -28,27 +33,38 @@ trial made on files that were later committed in changed form.
 | last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | bench latency_hr | 6ed6081 |
 | last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | bench latency_lr | 6ed6081 |
 | shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | bench clock_switch | 6ed6081 |
-| bench runs | all pass | 9 of 9, 22 s | sign-off bench | 6ed6081 |
-| line and branch coverage | at least 90% | 98.7%, 97.6% | sign-off coverage | 6ed6081 |
-| mutants caught, all and control | 85%, 70% | 93% (28/30), 100% (20/20) | sign-off mutants | 336ff1b |
+| bench runs, RTL and both netlists | all pass | 9 of 9; gatesim 18 of 18 items | r09 sign-off | 7c0f7a8 |
+| line and branch coverage | at least 90% | 98.7%, 97.6% | r09 sign-off | 7c0f7a8 |
+| mutants caught, all and control | 85%, 70% | 93% (28/30), 100% (20/20) | r09 sign-off | 7c0f7a8 |
 | logic cells | about 38,000 (ceiling 114,000) | 56,725 at PRACH_HYPOTHESES 1 | r05 | 6ed6081 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| utilization at the floorplan | 45% | 44.96% | r05 | 6ed6081 |
-| core outline, 1.6:1 | | 3222.30 x 2015.52 um (die 3242.54 x 2037.28) | r05 | 6ed6081 |
-| setup at placement, ss_100C_1v60 | better than -0.65 ns | +1.291 / +8.103 / +7.626 ns, TNS 0 | r05 | 6ed6081 |
-| eight scan chains within 10% | 10% | 1,287 to 1,288 flops, 4 lockup latches | r08 | 852b540 |
-| four-state reset simulation | no unknown control output | pass | `make reset-xsim` | 6ed6081 |
-| insertion delay from pll_clk or ref_clk | at most 3.5 ns | 3.65 / 3.74 ns (routed trial, not met) | r07 | working tree |
-| core skew, other domains | 0.6 ns, 0.5 ns | 2.32 ns, 2.59 to 2.71 ns (routed trial, not met) | r07 | working tree |
-| setup and hold after routing, all modes and corners | no negative slack | setup -0.121 ns, hold -0.148 / -0.427 ns (scan_shift) on the unstitched routed trial | r07 | working tree |
-| static IR drop per rail | at most 3% | not measured (the check could not read the trial's netlist) | r07 | open |
-| router violations, antennas | none | 7 violations, 153 nets over the antenna rule (routed trial) | r07 | working tree |
-| DRC, LVS | clean | not run to the end | | open |
+| die outline of the frozen netlist at 45% utilization | 45% | core 3222.30 x 2015.52 um, die 3242.54 x 2037.28 um (6,605,962 um2), 44.96% | r05 | 6ed6081 |
+| setup after routing, worst of ss / tt / ff | no negative slack | +0.356 / +6.960 / +7.644 ns at ss, the worst corner | r09 sign-off | 7c0f7a8 |
+| hold after routing, every mode and corner | no negative slack | -0.012 ns in scan_shift at ff (llr_tready to llr_tvalid_reg, one endpoint); met elsewhere | r09 sign-off | 7c0f7a8 |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 3.438 / 3.438 ns | r09 clock report | 069fb03 |
+| core skew, routed | at most 0.6 ns | 0.882 ns (not met) | r09 clock report | 069fb03 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.856 / 0.874 / 1.277 ns (not met) | r09 clock report | 069fb03 |
+| clock-pin slew at tt | at most 150 ps | 426.5 ps, 215 of 10,321 pins over | r09 sign-off | 7c0f7a8 |
+| eight scan chains within 10% | 10% | 1,287 to 1,288 flops, 4 lockup latches | r09 | 7c0f7a8 |
+| four-state reset simulation | no unknown control output | RESETXSIM | r09 `make signoff` | 7c0f7a8 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r09 sign-off | 7c0f7a8 |
+| antenna rule | no net over | 166 nets over (not met) | r09 sign-off | 7c0f7a8 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the 74 met5 pin shapes of each rail | r09 sign-off | 7c0f7a8 |
+| DRC, LVS | clean | DRC: no marker (density not checked); LVS: clean, SRAMs as black boxes | r09 sign-off | 7c0f7a8 |
 
-Setup figures are for high_rate, low_rate and scan_shift. The
+Slack and skew figures are for high_rate, low_rate and scan_shift. The
 preamble_long run (a full-scale preamble at 128 repetitions, review finding
 R6) passes but takes about 220 s, so it runs outside the sign-off bench with
 `tb/run.sh preamble_long`.
+
+## RTL freeze
+
+The RTL is frozen at commit 6ed6081 (the files that `design.json` lists, with
+PRACH_HYPOTHESES at 1). The full pass r09 asked for no RTL change: its misses
+lie in the clock trees, the repair, the layout and the configuration. From
+here an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit. `doc/plan.rst` states the same with the die
+outline.
 
 ## Building and testing
 
@@ -69,7 +85,10 @@ Other targets:
 |---|---|
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
-| `make cts`, `make grt`, `make drt`, `make finish` | clock trees, global and detailed routing, fill and GDS |
+| `make cts`, `make hold`, `make grt`, `make drt`, `make finish` | clock trees, scan_shift hold repair, global and detailed routing, fill, final views and GDS |
+| `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report and floorplan check; lists the steps that missed |
+| `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
+| `make eco` | one repair round on the routed block with extracted parasitics (not in the chain to the final views; see `doc/units/backend.rst`) |
 | `make reset-xsim` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make scan-check`, `make scan-sim` | chain check and shift simulation through every chain |
 | `make flow-selftest`, `make check-floorplan` | the flow's fault self-tests and the floorplan check |
@@ -104,17 +123,47 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-- The clock trees miss the insertion-delay and skew limits: the trunk was
-  balanced against a placement estimate (3.5 ns) that extracts at 0.93 ns,
-  and gated registers sit four stages below a trunk tap. The back-end stages
-  have not yet run end to end through `make`, and the whole sign-off, the IR
-  drop and the decks have not been run on a routed layout of the current
-  netlist.
-- Global routing of the current netlist stops with 2,425 overflows, nearly
-  all on met5 over the macro rows where nets reach the SRAMs' port-0 pins
-  (r08).
-- In scan_shift, hold is missed on functional D pins that cross from one
-  clock tree to another (-1.59 ns at ss after the tree, r08).
+Sign-off of r09 (`make signoff` on a clean checkout of 7c0f7a8, with the
+clock report of 069fb03); each miss is a row of `signoff/pending`:
+
+- Antennas: 166 nets break the antenna rule after detailed routing, most of
+  them long met3 runs into the write-data registers beside the SRAMs. Antenna
+  repair ran only on global routes; the repair round that would fix them on
+  the routed wires did not converge (below).
+- Electrical: 672 pins over the 0.75 ns slew limit at ss (29 at tt, 1 at
+  ff), the worst the scan_out ports (1.69 ns at ss); four pins over their
+  capacitance limit, among them SRAM read-data pins that drive more than the
+  view's 27.56 fF; and five inputs (apb_presetn, apb_psel, core_rst_n,
+  llr_tready, scan_clk) that meet logic with no port buffer.
+- Clocks: clock-pin slew at tt reaches 426.5 ps (limit 150) on 215 pins behind
+  the clock gates, and port registers spread by 0.88 ns on apb_clk (limit
+  0.6) and 1.47 ns on scan_clk (1.2). The project's own limits on core skew
+  (0.882 ns, limit 0.6) and skew in the other trees (0.856 / 0.874 / 1.277 ns,
+  limit 0.5) are missed too; the insertion delay (3.438 ns) meets 3.5 ns. The
+  delay cells that balance the trees are sized on placement estimates, which
+  put the routed trunk at 3.24 ns where it extracts at 0.93 ns.
+- Hold: one endpoint misses by 0.012 ns in scan_shift at ff (llr_tready to
+  llr_tvalid_reg).
+- Constraints: the functional modes false-path the scan ports, so the paths
+  from scan_in to the first flop of each chain have no bound; they need a
+  `set_max_delay` with `set_false_path -hold` instead. The change touches the
+  shared constraints and so reruns the flow from placement; it was left for
+  the next pass.
+- RTL against the final netlist: the register-by-register comparison matches
+  too few registers (2,181 unmatched, 29 differ, 38 undecided, 8 SRAM
+  inputs). The final netlist equals the synthesized one (equiv passes) and the
+  bench passes on both netlists (gatesim). The cause is not settled: 227
+  registers of the RTL and 66 of the netlist have no partner, which points at
+  registers that flat synthesis merges and renames, but the 29 registers that
+  differ have not been traced. Synthesis that keeps register names is the
+  next step.
+- The repair round on the routed block (`make eco`) mends hold and slew but
+  its detailed route did not converge, so the final views come straight from
+  detailed routing.
+- structure (apb_penable unread) and crossings (chain ends to scan_out, the
+  clock multiplexer's enables) failed in that run for want of configuration
+  entries; the entries are in `signoff/ulrx.toml` and both checks pass on the
+  same layout (`signoff run --only crossings,structure`).
 - The design takes 1.49 times the planned cell count even at one hypothesis
   per cycle, although its cell area (0.45 mm2) is close to the plan's.
 - Two mutants survive. One is equivalent to the design, and the other only

@@ -94,12 +94,12 @@ means the stage was not reached.
    * - `r09 <r09_full_pass.rst>`_
      - 7c0f7a8
      - GDS and sign-off
-     - +1.82 / +8.13 / +10.03 (clock report); sign-off setup met
+     - +0.356 / +6.960 / +7.644 (sign-off)
      - 0
-     - met (sign-off); -0.012 scan_shift ff
+     - +0.022 (ff); -0.012 scan_shift ff
      - 0
-     - router 0; DRC DRCRESULT
+     - router 0; DRC 0 markers; LVS clean
      - 44.96% at the floorplan
 
-The sign-off's own record of figures, ``signoff.csv``, is written by
-``signoff run --record`` once a whole run has been made.
+The sign-off's own record of figures, ``signoff.csv``, was written by the
+whole run of r09 (``make signoff SIGNOFF_ARGS=--record``).

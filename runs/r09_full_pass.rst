@@ -161,4 +161,33 @@ the entries of 069fb03, ``signoff run --only crossings,structure`` on the same
 final layout passes both (15 of 15 and 7 of 7 items). Every other miss is a
 row of ``signoff/pending``.
 
-``make signoff``'s own steps on the same layout: SIGNOFF_STEPS_RESULT
+``make signoff``'s own steps on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan-check
+     - PASS: 8 chains of 1,287 or 1,288 flops, 4 lockup latches; a cut chain,
+       a bypassed lockup, a chain ending on a synchronizer's first stage and an
+       unbalanced chain planted in copies are all caught
+   * - scan-sim
+     - PASS: a shift through all 8 chains of the final netlist in 281 s; a copy
+       with one scan input tied low fails (641 mismatches on chain 3)
+   * - reset-xsim
+     - PASS: every control output and llr_clk known after each reset sequence;
+       the power-up without reset fails as it must
+   * - clock-report-final
+     - FAIL: 5 limits missed (core skew 0.882 ns from each source, skew
+       0.856 / 0.874 / 1.277 ns in smp_clk, apb_clk, scan_clk); insertion
+       3.438 ns met
+   * - check-floorplan
+     - PASS: 311 of 311 checks; planted bad orientation, halo and pin caught
+
+``make signoff`` ended with ``signoff: open: signoff-run clock-report-final``.
+
+The duplicate-code scan over this pass's changes finds one pair: the three
+blocks of repair and incremental reroute in the global step of
+``flow/route.tcl``. Folding them into one procedure changes the stage's input
+hash and so reroutes the block; it waits for the next pass.

@@ -46,7 +46,7 @@ the commit that made them.
 | skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.856 / 0.874 / 1.277 ns (not met) | r09 clock report | 069fb03 |
 | clock-pin slew at tt | at most 150 ps | 426.5 ps, 215 of 10,321 pins over | r09 sign-off | 7c0f7a8 |
 | eight scan chains within 10% | 10% | 1,287 to 1,288 flops, 4 lockup latches | r09 | 7c0f7a8 |
-| four-state reset simulation | no unknown control output | RESETXSIM | r09 `make signoff` | 7c0f7a8 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r09 `make signoff` | 7c0f7a8 |
 | router violations, opens, shorts | none | none (sign-off routing passes) | r09 sign-off | 7c0f7a8 |
 | antenna rule | no net over | 166 nets over (not met) | r09 sign-off | 7c0f7a8 |
 | static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the 74 met5 pin shapes of each rail | r09 sign-off | 7c0f7a8 |

@@ -273,9 +273,16 @@ fails, for example ``--core-skew-limit 0.01``.
 Results
 ~~~~~~~
 
-The figures below come from one run of the scripts on the placed database of
-the current netlist (about 65,000 cells and 10,600 registers before the tree),
-without scan stitching. The clock report and the slack come from the clock
+The first full pass through ``make`` is run r09 (``runs/r09_full_pass.rst``):
+global routing with no overflow, detailed routing with no violation in 47
+minutes, DRC and LVS clean, setup +0.356 ns and hold -0.012 ns (one endpoint,
+scan_shift at ff) at sign-off, insertion delay 3.438 ns, core skew 0.882 ns,
+and 166 nets over the antenna rule.
+
+The figures below are older. They come from the trial r07, one run of the
+scripts on the placed database of an earlier netlist (about 65,000 cells and
+10,600 registers before the tree, two hypotheses), without scan stitching and
+outside ``make``. The clock report and the slack come from the clock
 report's own sessions, with propagated clocks. After the tree they use
 placement parasitics, after detailed routing OpenRCX.
 

@@ -448,7 +448,10 @@ RTL freeze
 The RTL is frozen at commit 6ed6081: the files that ``design.json`` lists, with
 PRACH_HYPOTHESES at 1. The first full pass to GDS and sign-off (run r09 in
 ``runs/``) asked for no change to it; its misses lie in the clock trees, the
-repair and the layout, which the flow settles. From here an RTL change needs a
+repair and the layout, which the flow settles. The sign-off's rtl check, which
+compares the final netlist with the RTL register by register, fails on
+registers that it cannot pair while the bench passes on both netlists; that
+mismatch is not yet traced. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit names
 that reason.
 

@@ -61,7 +61,10 @@ R6) passes but takes about 220 s, so it runs outside the sign-off bench with
 
 The RTL is frozen at commit 6ed6081 (the files that `design.json` lists, with
 PRACH_HYPOTHESES at 1). The full pass r09 asked for no RTL change: its misses
-lie in the clock trees, the repair, the layout and the configuration. From
+lie in the clock trees, the repair, the layout and the configuration, and the
+one check that compares against the RTL (rtl) fails on registers it cannot
+pair, with the bench passing on both netlists; that mismatch is not yet
+traced (see "What is open"). From
 here an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit. `doc/plan.rst` states the same with the die
 outline.

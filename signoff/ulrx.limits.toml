@@ -120,3 +120,9 @@ min = 6.5
 [[goal]]
 figure = "macro_area_um2"
 min = 2467000
+
+# Outline at RTL freeze: 45% utilization of the frozen netlist at 1.6:1, die 3242.54 x 2037.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 6600000
+max = 6606000

@@ -27,8 +27,10 @@ set dont_use_cells {
 }
 
 # Floorplan
-set core_utilization 0.45
-set core_aspect 1.6
+# The core is the outline of the RTL freeze (45% utilization of the frozen netlist at 1.6:1), fixed so that a
+# later netlist change does not move it
+set core_width 3222.30
+set core_height 2015.52
 set core_margin 10.0
 set macro_channel 60.0
 set macro_edge_min 40.0

@@ -31,24 +31,7 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Size the core from the cell and macro area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_aspect * $core_height}]
-
-# Widen the core, at the same aspect, when a macro row would not fit
-set row_width 0.0
+# Check that the macro rows fit the fixed core
 foreach {row entries} $macro_rows {
   set width [expr {$macro_gap + 2.0 * $macro_edge_min}]
   set count 0
@@ -58,17 +41,15 @@ foreach {row entries} $macro_rows {
       incr count
     }
   }
-  set row_width [expr {max($row_width, $width + ($count - 2) * $macro_channel)}]
-}
-if {$core_width < $row_width} {
-  utl::warn FLW 16 [format "macro rows need %.1f um, so the core is widened from %.1f um" $row_width $core_width]
-  set core_height [expr {$core_height * $row_width / $core_width}]
-  set core_width $row_width
+  set width [expr {$width + ($count - 2) * $macro_channel}]
+  if {$core_width < $width} {
+    utl::error FLW 16 [format "the %s macro row needs %.1f um, and the core is %.1f um wide" $row $width $core_width]
+  }
 }
 
 # Snap the core to whole sites and rows, and the margin likewise
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x0 $margin_x
@@ -240,6 +221,20 @@ foreach bterm [[block] getBTerms] {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 
 # Report the outline and the utilization it gives
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set handle [open $stage_dir/floorplan.rpt w]
 puts $handle [format "die_um        %.2f x %.2f" $die_x1 $die_y1]

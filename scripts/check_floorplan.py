@@ -19,8 +19,6 @@ except ImportError:
         sys.exit("check_floorplan: FAIL: openroad is not installed")
     os.execv(openroad, [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
 
-UTILIZATION_TOLERANCE_PCT = 1.0
-ASPECT_TOLERANCE = 0.01
 GAP_TOLERANCE = 0.1
 EPSILON = 1e-3
 
@@ -137,12 +135,13 @@ def check(placed_path, floorplan_path, config_path, limits_path):
             continue
         cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * cell_area / (core_width * core_height)
-    target = 100.0 * number("core_utilization")
-    result.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-                  f"{utilization:.2f}% of the core, target {target:.0f}%")
-    aspect = core_width / core_height
-    result.expect(abs(aspect - number("core_aspect")) <= ASPECT_TOLERANCE, "aspect",
-                  f"core {core_width:.1f} x {core_height:.1f} um is {aspect:.3f}:1")
+    planned = (number("core_width"), number("core_height"))
+    result.expect(abs(core_width - planned[0]) <= EPSILON and abs(core_height - planned[1]) <= EPSILON,
+                  "core outline", f"core {core_width:.2f} x {core_height:.2f} um, the settings give "
+                  f"{planned[0]:.2f} x {planned[1]:.2f} um")
+    die = box_um(block, block.getDieArea())
+    print(f"  core {core_width:.2f} x {core_height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um "
+          f"({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), utilization {utilization:.2f}% at the floorplan")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, placed_path)
@@ -322,14 +321,26 @@ def plant(fault, placed_path, out_path):
 
 
 def selftest(args):
-    expected = {"orientation": "u_acc0 orientation", "halo": "cells outside halos", "pin": "pin llr_tvalid"}
+    expected = {"orientation": "u_acc0 orientation", "halo": "cells outside halos", "pin": "pin llr_tvalid",
+                "outline": "core outline"}
     failed = []
     for fault, item in expected.items():
         out_path = os.path.join(args.selftest_dir, f"{fault}.odb")
-        print(f"Selftest: planting a bad {fault} in {out_path}")
-        plant(fault, args.placed, out_path)
+        config = args.config
+        if fault == "outline":
+            print(f"Selftest: planting a core width 10 um off in {out_path}.tcl")
+            os.makedirs(args.selftest_dir, exist_ok=True)
+            config = out_path + ".tcl"
+            settings = read_config(args.config)
+            with open(config, "w") as handle:
+                handle.write(open(args.config).read())
+                handle.write(f"set core_width {float(settings['core_width']) + 10.0}\n")
+            out_path = args.placed
+        else:
+            print(f"Selftest: planting a bad {fault} in {out_path}")
+            plant(fault, args.placed, out_path)
         command = [shutil.which("python3") or "python3", os.path.abspath(__file__), out_path,
-                   "--floorplan", args.floorplan, "--config", args.config, "--limits", args.limits]
+                   "--floorplan", args.floorplan, "--config", config, "--limits", args.limits]
         run = subprocess.run(command, capture_output=True, text=True)
         caught = run.returncode == 1 and f"FAIL  {item}" in run.stdout
         print(f"  {'caught' if caught else 'MISSED'}  {fault} (exit {run.returncode})")

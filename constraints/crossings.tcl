@@ -41,7 +41,10 @@ if {$ulrx_mode eq "scan_shift"} {
     set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {pll_clk ref_clk}]
     set_false_path -hold -from [get_clocks {pll_clk ref_clk}] -to [get_clocks apb_clk]
 
-    # Scan ports carry nothing while scan_en is low. They keep the tester's budget and are timed in scan_shift.
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    # Scan ports carry nothing while scan_en is low, and their shift timing is checked in scan_shift. Here they
+    # cross between scan_clk and the functional clocks, so bound them by the scan_clk period and skip hold.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay 40.0 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -hold -to [get_ports scan_out*]
 }

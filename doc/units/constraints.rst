@@ -182,12 +182,13 @@ or a full false path, so each one keeps a setup bound in every mode.
    * - ``scan_in``
      - any register
      - high_rate, low_rate
-     - false path
-     - scan data is ignored while scan_en is low
+     - 40.000
+     - scan data is ignored while scan_en is low, and shift is timed in
+       scan_shift
    * - any register
      - ``scan_out``
      - high_rate, low_rate
-     - false path
+     - 40.000
      - as above
 
 The synchronizer, handshake or Gray code behind each crossing is listed as a
@@ -228,6 +229,6 @@ all three modes at every corner. It does not judge slack, reference pins or
 clock latency, which only the full run on the routed layout does.
 
 Give the early run a database from after the scan stage. On the synthesized
-netlist the two false paths on the scan ports match no path, because nothing
+netlist the two bounds on the scan ports match no path, because nothing
 reads ``scan_in`` before the scan flops are swapped in, and the ``exceptions``
 check fails.

@@ -5,8 +5,10 @@ the SC-FDMA signal (section 10.1.5) and NPRACH (section 10.1.6). The DMRS
 values and the single-tone phase rotation follow the block's convention. A
 DMRS symbol is exp(j*2*pi*phase/24) with phase taken from the user's
 dmrs_phase entry, and a single-tone data symbol in an odd SC-FDMA symbol is
-turned by rho (pi/2 for BPSK, pi/4 for QPSK). The continuous-phase term of
-section 10.1.5 is left out, because the block does not remove it.
+turned by rho (pi/2 for BPSK, pi/4 for QPSK). By default the continuous-phase
+term of section 10.1.5 is left out, because the block does not remove it.
+With whole_phase set, a single-tone user is sent as a terminal sends it, with
+rho (l mod 2) and the continuous phase on every data and DMRS symbol.
 """
 
 import numpy as np
@@ -105,7 +107,33 @@ def dmrs_entry(dmrs_phase, index):
     return (dmrs_phase >> (5 * (index % 16))) & 31
 
 
-def pusch_grids(user, cell_id, codewords):
+def continuous_phase(first_sc, symbols):
+    """phihat_k(l) of 3GPP TS 36.211, section 10.1.5, for SC-FDMA symbols l = 0 .. symbols - 1 of a transmission."""
+    k = first_sc - 6
+    phases = np.zeros(symbols)
+    for count in range(1, symbols):
+        # Step by the prefix of symbol l, the one being entered. sc_fdma writes symbol l as
+        # exp(j phi(l)) exp(j 2 pi (k + 1/2) n / 128) with n from -N_CP,l, the standard's t - N_CP,l Ts,
+        # so the tone runs on without a jump only if the step spans N + N_CP,l. Modulo 2 pi the step
+        # is pi + pi (2k + 1) N_CP,l / N.
+        prefix = SYMBOL_STARTS[count % 14][1]
+        step = 2 * np.pi * (k + 0.5) * (FFT_SIZE + prefix) / FFT_SIZE
+        phases[count] = np.mod(phases[count - 1] + step, 2 * np.pi)
+    return phases
+
+
+def terminal_phase(grids, first_sc, rho):
+    """Turn a single-tone transmission by the whole phase phi_k(l) = rho (l mod 2) + phihat_k(l), DMRS included."""
+    phases = continuous_phase(first_sc, 14 * len(grids)) + rho * (np.arange(14 * len(grids)) % 2)
+    turned = []
+    for index, grid in enumerate(grids):
+        grid = grid.copy()
+        grid[:, first_sc] *= np.exp(1j * phases[14 * index:14 * index + 14])
+        turned.append(grid)
+    return turned
+
+
+def pusch_grids(user, cell_id, codewords, whole_phase=False):
     """Resource grids of one transmission, one [14][12] complex array per subframe from the start.
 
     codewords maps the redundancy version (0 or 2) to its G bits.
@@ -145,7 +173,7 @@ def pusch_grids(user, cell_id, codewords):
                 data = symbols[position:position + tones]
                 position += tones
                 if plan["single"]:
-                    value = data[0] * (np.exp(1j * rho) if symbol % 2 else 1.0)
+                    value = data[0] * (np.exp(1j * rho) if symbol % 2 and not whole_phase else 1.0)
                     grid[symbol, first] = value
                 else:
                     k = np.arange(tones)
@@ -153,6 +181,8 @@ def pusch_grids(user, cell_id, codewords):
                     grid[symbol, first:first + tones] = precoded
             for _ in range(plan["identical"]):
                 grids.append(grid)
+    if whole_phase and plan["single"]:
+        grids = terminal_phase(grids, first, rho)
     return grids
 
 
@@ -219,8 +249,9 @@ def nprach(candidate, format1, repetitions, cell_id):
 class Scene:
     """What the antennas receive over a number of subframes from the first marked subframe."""
 
-    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1):
+    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1, whole_phase=False):
         self.subframes = subframes
+        self.whole_phase = whole_phase
         self.antennas = antennas
         self.first_sfn = first_sfn
         self.cell_id = cell_id
@@ -252,7 +283,7 @@ class Scene:
         """Add one NPUSCH transmission; returns its codewords (rv 0 and 2)."""
         plan = user_plan(user)
         codewords = {version: self.random.integers(0, 2, plan["bits"]) for version in (0, 2)}
-        grids = pusch_grids(user, self.cell_id, codewords)
+        grids = pusch_grids(user, self.cell_id, codewords, self.whole_phase)
         start = self.offset_of((user["start_frame"] << 4) | user["start_subframe"])
         waveform = np.concatenate([sc_fdma(grid) for grid in grids])
         self.add(start * SAMPLES_PER_SUBFRAME, waveform, amplitude, delay)

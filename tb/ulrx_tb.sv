@@ -50,6 +50,7 @@ module ulrx_tb;
   localparam int S_EVENT_LIVE    = 16;
   localparam int S_TAGS          = 17;
   localparam int S_FINAL_OPS     = 18;
+  localparam int S_SENT_BITS     = 19;
 
   // APB operations, {op, addr, data, mask} per line of segN_apb.hex
   localparam int OP_WRITE        = 1;
@@ -618,6 +619,11 @@ module ulrx_tb;
     require({prefix, "_params.hex"});
     require({prefix, "_apb.hex"});
     require({prefix, "_reports.hex"});
+
+    // Clear the parameters first, because older cases end before S_SENT_BITS
+    for (int i = 0; i < 32; i++) begin
+      segment[i] = '0;
+    end
     $readmemh({prefix, "_params.hex"}, segment);
     $readmemh({prefix, "_apb.hex"}, ops);
     $readmemh({prefix, "_reports.hex"}, report_file);
@@ -631,6 +637,7 @@ module ulrx_tb;
       reports.push_back(report_file[i]);
     end
     u_sink.load(prefix, int'(segment[S_LLR_BEATS]));
+    u_sink.load_bits(prefix, int'(segment[S_SENT_BITS]), int'(segment[S_LLR_BEATS]));
     u_sink.random_ready = segment[S_RANDOM_READY] != 0;
     if (segment[S_IGNORE] != 0) begin
       u_sink.mode = SINK_IGNORE;
@@ -668,6 +675,7 @@ module ulrx_tb;
     end
     #2000.0;
     u_sink.report_missing();
+    u_sink.report_signs();
     if (reports.size() != 0) begin
       fail($sformatf("%0d reports missing", reports.size()));
     end

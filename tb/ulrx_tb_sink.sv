@@ -20,6 +20,14 @@ module ulrx_tb_sink (
   logic [39:0] expected [LLR_WORDS];
   logic [32:0] queue [4][$];
 
+  // Sent bits of each expected beat, {mask[3:0], bits[3:0]}, one bit per LLR byte
+  logic [7:0]  sent_file [LLR_WORDS];
+  logic [7:0]  sent [4][$];
+  bit          sign_check = 0;
+  longint      signs [4];
+  longint      wrong [4];
+  int          wrong_shown = 0;
+
   int     errors = 0;
   int     shown = 0;
   int     mode = NONE;
@@ -54,6 +62,70 @@ module ulrx_tb_sink (
     mode         = CHECK;
   endtask
 
+  // Take the sent bits that go with the expected beats, when the case has them
+  task automatic load_bits(input string prefix, input int count, input int beats);
+    for (int u = 0; u < 4; u++) begin
+      sent[u].delete();
+      signs[u] = 0;
+      wrong[u] = 0;
+    end
+    wrong_shown = 0;
+    sign_check  = count > 0;
+    if (!sign_check) begin
+      return;
+    end
+    if (count != beats) begin
+      errors++;
+      $display("ERROR: %0d lines of sent bits for %0d expected LLR beats", count, beats);
+    end
+    $root.ulrx_tb.require({prefix, "_bits.hex"});
+    $readmemh({prefix, "_bits.hex"}, sent_file);
+    for (int i = 0; i < count; i++) begin
+      sent[expected[i][34:33]].push_back(sent_file[i]);
+    end
+  endtask
+
+  // Check that each LLR's sign gives the sent bit, positive for 0, a zero LLR counting as wrong
+  function automatic void check_signs(input logic [1:0] user, input logic [31:0] data);
+    logic [7:0]        word;
+    logic signed [7:0] value;
+    bit                good;
+
+    if (sent[user].size() == 0) begin
+      errors++;
+      $display("ERROR: no sent bits left for user %0d", user);
+      return;
+    end
+    word = sent[user].pop_front();
+    for (int n = 0; n < 4; n++) begin
+      if (word[4 + n]) begin
+        value = data[8 * n +: 8];
+        good  = word[n] ? value < 0 : value > 0;
+        signs[user]++;
+        if (!good) begin
+          wrong[user]++;
+          if (wrong_shown++ < 10) begin
+            $display("user %0d LLR %0d is %0d, sent bit %0d", user, signs[user] - 1, value, word[n]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void report_signs();
+    if (!sign_check) begin
+      return;
+    end
+    for (int u = 0; u < 4; u++) begin
+      if (wrong[u] != 0) begin
+        errors += int'(wrong[u]);
+        $display("ERROR: user %0d has %0d wrong bits in %0d LLRs", u, wrong[u], signs[u]);
+      end else if (signs[u] != 0) begin
+        $display("user %0d has 0 wrong bits in %0d LLRs", u, signs[u]);
+      end
+    end
+  endfunction
+
   function automatic int missing();
     int count = 0;
 
@@ -67,6 +139,7 @@ module ulrx_tb_sink (
   function automatic void forget(input int new_mode);
     for (int u = 0; u < 4; u++) begin
       queue[u].delete();
+      sent[u].delete();
     end
     mode = new_mode;
   endfunction
@@ -106,6 +179,9 @@ module ulrx_tb_sink (
             end
           end
           void'(queue[llr_tuser].pop_front());
+          if (sign_check) begin
+            check_signs(llr_tuser, llr_tdata);
+          end
         end
       end
     end

@@ -98,7 +98,8 @@
       "+test=preamble",
       "+test=tones",
       "+test=apb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=single_tone"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,7 +74,7 @@ def base_cfg(four_ant, first, cell_id):
 class Segment:
     """One stretch of the run: programming, a stream from a subframe start, and what must come out."""
 
-    def __init__(self, cfg, subframes, gap=0, seed=1, cfo=0, noise=6.0):
+    def __init__(self, cfg, subframes, gap=0, seed=1, cfo=0, noise=6.0, whole_phase=False):
         self.cfg = cfg
         self.antennas = 4 if cfg["four_ant"] else 2
         self.clk_sel = cfg["four_ant"]
@@ -84,7 +84,7 @@ class Segment:
         self.cfo = cfo
         self.noise = noise
         self.first = sfn_of(cfg["first_frame"], cfg["first_subframe"])
-        self.scene = tx.Scene(subframes, self.antennas, self.first, cfg["cell_id"], seed)
+        self.scene = tx.Scene(subframes, self.antennas, self.first, cfg["cell_id"], seed, whole_phase)
         self.users = []
         self.preambles = []
         self.event = None
@@ -105,6 +105,8 @@ class Segment:
         self.ignore_output = 0
         self.tags = {}
         self.final_ops = []
+        self.sign_check = False
+        self.sent_bits = {}
 
     def add_user(self, slot, settings, amplitude=1500.0, delay=0):
         self.cfg["user"][slot] = settings
@@ -174,8 +176,11 @@ class Segment:
             if plan["cycles"] > 1 and not plan["format2"]:
                 order.append(2 - last_version)
             bits = np.concatenate([codewords[v] for v in order])
+            self.sent_bits[slot] = bits
             count = min(len(bits), len(values))
-            errors = int(np.sum((np.array(values[:count]) < 0) != (bits[:count] == 1)))
+            # Count a zero LLR as wrong, since it favours neither bit
+            signs = np.sign(np.array(values[:count]))
+            errors = int(np.sum(signs != 1 - 2 * bits[:count]))
             print(f"    user {slot}: {len(beats)} LLR beats, {len(values)} LLRs for {len(bits)} bits, "
                   f"{errors} hard-decision errors, llr_shift {self.cfg['llr_shift']}")
 
@@ -306,12 +311,23 @@ def write_segment(folder, index, segment, refused=None):
             llr_lines.append((slot << 33) | (last << 32) | word)
     if not segment.expect_output:
         llr_lines = []
+
+    # Give each expected beat the sent bits of its four LLRs, {mask, bits}, for the sink's sign check
+    bit_lines = []
+    if segment.sign_check:
+        position = [0] * 4
+        for line in llr_lines:
+            slot = line >> 33
+            sent = segment.sent_bits[slot][position[slot]:position[slot] + 4]
+            position[slot] += 4
+            mask = (1 << len(sent)) - 1
+            bit_lines.append((mask << 4) | sum(int(b) << n for n, b in enumerate(sent)))
     event = segment.event or (NONE, 0, 0, 0, 0)
     params = [
         segment.cfg["four_ant"], segment.clk_sel, segment.gap, len(segment.entries), len(segment.words),
         len(ops) - len(segment.final_ops), len(llr_lines),
         len(segment.reports) if segment.expect_output else 0, segment.mark_beat, event[0], event[1], event[2], event[3], segment.random_ready, segment.drain_us,
-        segment.ignore_output, event[4], len(segment.tags), len(segment.final_ops),
+        segment.ignore_output, event[4], len(segment.tags), len(segment.final_ops), len(bit_lines),
     ]
     write_hex(prefix + "_params.hex", params, 8)
     write_hex(prefix + "_apb.hex", [(op << 96) | (a << 64) | (d << 32) | m for op, a, d, m in ops], 32)
@@ -320,6 +336,8 @@ def write_segment(folder, index, segment, refused=None):
     write_hex(prefix + "_llr.hex", llr_lines, 10)
     write_hex(prefix + "_reports.hex", segment.reports if segment.expect_output else [], 8)
     write_hex(prefix + "_tags.hex", [(beat << 32) | segment.tags[beat] for beat in sorted(segment.tags)], 16)
+    if bit_lines:
+        write_hex(prefix + "_bits.hex", bit_lines, 2)
     print(f"  seg{index}: {len(segment.words)} beats in {len(segment.entries)} entries, "
           f"{len(segment.samples)} sample words, {len(llr_lines)} LLR beats, {len(segment.reports)} reports, "
           f"{len(ops)} APB operations")
@@ -545,6 +563,57 @@ def case_tones():
     write_case("tones", [prepare(low), prepare(twelve)])
 
 
+def base_sequence_phases(seed, format2, cover=1):
+    """DMRS_PHASE of a single-tone user from the form of the base sequence, in steps of 2 pi / 24.
+
+    Format 1 sends (1 + j) / sqrt(2) (1 - 2 c(n)) w(n mod 16) in slot n, phase 3 or 15. Format 2
+    multiplies that by the cover exp(j 2 pi cover i / 3) on its DMRS symbol i = 0, 1, 2 of the slot.
+    """
+    # Draw the signs at random in place of c(n) w(n mod 16), because the block takes the phases as programmed
+    signs = np.random.default_rng(seed).integers(0, 2, 16)
+    if format2:
+        phases = [(3 + 12 * signs[entry // 3] + 8 * cover * (entry % 3)) % 24 for entry in range(12)]
+    else:
+        phases = [3 + 12 * sign for sign in signs]
+    return sum(int(p) << (5 * i) for i, p in enumerate(phases))
+
+
+def single_tone_segment(four_ant, first, cell_id, seed, users, whole_phase=True):
+    """Single-tone users from a terminal, noise-free, with the LLR signs checked against the sent bits."""
+    segment = Segment(base_cfg(four_ant, first, cell_id), 9, seed=seed, noise=0.0, whole_phase=whole_phase)
+    for slot, (first_sc, format2, bpsk, ru, rep, llr_base) in enumerate(users):
+        settings = user(first_sc, 1, tx.next_sfn(first), 0x5100 + 16 * seed + slot, llr_base=llr_base, ru=ru,
+                        rep=rep, format2=format2, bpsk=bpsk)
+        settings["dmrs_phase"] = base_sequence_phases(seed + slot, format2, cover=1 + slot % 2)
+        segment.add_user(slot, settings)
+    segment.sign_check = True
+    return prepare(segment)
+
+
+def case_single_tone(whole_phase=True):
+    # DMRS_PHASE holds the phases of the base sequence alone, as the interface defines it. The case
+    # therefore expects the block to remove phi_k(l) of 3GPP TS 36.211, section 10.1.5, from the DMRS
+    # symbols as well as from the data symbols.
+    # Each user is (first_sc, format2, bpsk, ru, rep, llr_base) and spans 8 subframes
+    low = [
+        (0, 0, 0, 0, 0, 0),
+        (11, 0, 1, 0, 0, 0),
+        (6, 1, 1, 3, 0, 0),
+        (5, 0, 0, 0, 0, 0),
+    ]
+    high = [
+        (0, 1, 1, 3, 0, 0),
+        (11, 1, 1, 1, 1, 0),
+        (6, 0, 1, 0, 0, 0),
+        (3, 0, 0, 0, 0, 0),
+    ]
+    segments = [
+        single_tone_segment(0, sfn_of(700, 2), 57, 101, low, whole_phase),
+        single_tone_segment(1, sfn_of(1023, 8), 258, 102, high, whole_phase),
+    ]
+    write_case("single_tone", segments)
+
+
 def case_apb():
     # Exactly 4,096 LLRs in the store: 3,456 + 576 + 32 + 32
     first = sfn_of(64, 0)
@@ -686,17 +755,24 @@ CASES = {
     "tones": case_tones,
     "apb": case_apb,
     "backpressure": case_backpressure,
+    "single_tone": case_single_tone,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
-    names = parser.parse_args().cases or list(CASES)
+    parser.add_argument("--block-phase", action="store_true",
+                        help="send the single_tone users without the continuous-phase term, as the block expects")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
     for name in names:
         start = time.time()
         print(f"writing {name}")
-        CASES[name]()
+        if name == "single_tone":
+            case_single_tone(not arguments.block_phase)
+        else:
+            CASES[name]()
         print(f"  {name} took {time.time() - start:.1f} s")
 
 

@@ -1,9 +1,13 @@
 # Demodulator model
 
+import math
+
 TONES = (1, 3, 6, 12)
 RESOURCE_UNITS = (1, 2, 3, 4, 5, 6, 8, 10)
 COSINE_FULL = (1024, 989, 887, 724, 512, 265, 0)
 COSINE_THIRD = (341, 330, 296, 241, 171, 88, 0)
+FINE_STEPS = 256
+FINE_COSINE = tuple(int(math.floor(1024 * math.cos(2 * math.pi * i / FINE_STEPS) + 0.5)) for i in range(65))
 LLR_WORDS = 1024
 
 
@@ -35,6 +39,29 @@ def cosine(q, third):
     if q <= 18:
         return -table[q - 12]
     return table[24 - q]
+
+
+def fine_cosine(q):
+    q %= FINE_STEPS
+    if q <= 64:
+        return FINE_COSINE[q]
+    if q <= 128:
+        return -FINE_COSINE[128 - q]
+    if q <= 192:
+        return -FINE_COSINE[q - 128]
+    return FINE_COSINE[256 - q]
+
+
+def symbol_phase(user, format2, symbol):
+    """Phase term of 3GPP TS 36.211, section 10.1.5, in steps of 2 pi / 256, up to a constant of the slot.
+
+    Each symbol after the first of its slot adds pi + pi (2k + 1) 9 / 128, so within a slot the term grows
+    linearly with the symbol index. The alternating part rho is taken from the parity of the symbol within
+    the subframe, which equals that of the count from the start of the transmission.
+    """
+    k = user['first_sc'] - 6
+    rho = 64 if (format2 or user['bpsk']) else 32
+    return (rho * (symbol % 2) + symbol * (128 + 9 * (2 * k + 1))) % FINE_STEPS
 
 
 def split(word):
@@ -243,7 +270,18 @@ def run(cfg, symbols):
                 imag += di * yq - dq * yi
             weights.append((saturate(round_shift(real, shift), 16), saturate(round_shift(imag, shift), 16)))
 
-        # Rotate by reference phase, transform and phase ramp
+        # Turn single-tone weights by the phase term between reference and data symbol
+        if sizes['single']:
+            turned = []
+            for (wr, wi), (reference, _) in zip(weights, terms):
+                angle = symbol_phase(user, format2, reference) - symbol_phase(user, format2, symbol)
+                c = fine_cosine(angle)
+                s = fine_cosine(angle - 64)
+                turned.append((saturate(round_shift(wr * c - wi * s, 10), 16),
+                               saturate(round_shift(wr * s + wi * c, 10), 16)))
+            weights = turned
+
+        # Rotate by reference phase and transform
         slot_in_unit = 2 * state.subframe + slot
         if format2:
             entry_base = 3 * (slot_in_unit % 4)
@@ -251,10 +289,6 @@ def run(cfg, symbols):
             entry_base = slot_in_unit % 16
         else:
             entry_base = 0
-        if sizes['single'] and symbol % 2:
-            rho = 6 if (format2 or user['bpsk']) else 3
-        else:
-            rho = 0
         step = 0 if sizes['single'] else 24 // sizes['tones']
         outputs = 1 if sizes['single'] else sizes['tones']
         for n in range(outputs):
@@ -262,7 +296,7 @@ def run(cfg, symbols):
             imag = 0
             for j, (wr, wi) in enumerate(weights):
                 phase = (user['dmrs_phase'] >> (5 * ((entry_base + j) % 16))) & 31
-                q = (phase + step * j * n - rho) % 24
+                q = (phase + step * j * n) % 24
                 c = cosine(q, format2)
                 s = cosine(q + 18, format2)
                 real += wr * c - wi * s

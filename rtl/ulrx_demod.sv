@@ -336,7 +336,6 @@ module ulrx_demod
   // Job parameters of the picked slot
   logic       job_bpsk;
   logic [3:0] job_entry_base;
-  logic [4:0] job_rho;
   logic [4:0] job_step;
 
   always_comb begin
@@ -350,11 +349,6 @@ module ulrx_demod
       job_entry_base = 4'd0;
     end else begin
       job_entry_base = {subframe[job_user][2:0], slot};
-    end
-    if (!multi[job_user] && job_symbol[0]) begin
-      job_rho = job_bpsk ? 5'd6 : 5'd3;
-    end else begin
-      job_rho = 5'd0;
     end
     case (tones[job_user])
       4'd3:    job_step = 5'd8;
@@ -382,7 +376,6 @@ module ulrx_demod
     .job_first_sc   (first_sc[job_user]),
     .job_bpsk       (job_bpsk),
     .job_entry_base (job_entry_base),
-    .job_rho        (job_rho),
     .job_step       (job_step),
     .job_phase      (dmrs_phase[job_user]),
     .four_ant       (cfg.four_ant),

@@ -14,7 +14,6 @@ module ulrx_demod_equalizer
   input  logic [3:0]       job_first_sc,
   input  logic             job_bpsk,
   input  logic [3:0]       job_entry_base,
-  input  logic [4:0]       job_rho,
   input  logic [4:0]       job_step,
   input  logic [79:0]      job_phase,
   input  logic             four_ant,
@@ -146,12 +145,14 @@ module ulrx_demod_equalizer
 
   // Job progress
   logic       busy_job;
+  logic       phase_done;
   logic       rotate_done;
   logic [3:0] emitted;
   logic [3:0] weight_count;
 
   // Step through the rotation terms
   logic       rotating;
+  logic       phase_pass;
   logic [3:0] rotate_output;
   logic [3:0] rotate_term;
   logic       rotate_im;
@@ -159,14 +160,15 @@ module ulrx_demod_equalizer
   logic [4:0] term_phase;
   logic [3:0] entry;
   logic [4:0] reference_phase;
-  logic signed [6:0] phase_sum;
-  logic [5:0] phase_wrapped;
+  logic [5:0] phase_sum;
   logic [4:0] phase_index;
   logic [3:0] outputs;
+  logic [3:0] weights_written;
   logic       advance;
 
-  assign outputs = job_multi ? job_tones : 4'd1;
-  assign advance = rotating && (credit || rotate_term != 4'd0 || rotate_im);
+  assign outputs         = job_multi ? job_tones : 4'd1;
+  assign weights_written = job_multi ? terms : terms << 1;
+  assign advance         = rotating && (phase_pass || credit || rotate_term != 4'd0 || rotate_im);
 
   function automatic logic [4:0] add_mod24(input logic [4:0] a, input logic [4:0] b);
     logic [5:0] sum;
@@ -176,10 +178,45 @@ module ulrx_demod_equalizer
 
   assign entry           = job_entry_base + rotate_term;
   assign reference_phase = job_phase[5 * entry +: 5];
-  assign phase_sum       = $signed({2'b00, reference_phase}) + $signed({2'b00, term_phase}) - $signed({2'b00, job_rho});
-  assign phase_wrapped   = phase_sum < 0 ? 6'(phase_sum + 7'sd24) : 6'(phase_sum);
-  assign phase_index     = phase_wrapped >= 6'd48 ? 5'(phase_wrapped - 6'd48) : (phase_wrapped >= 6'd24 ? 5'(phase_wrapped - 6'd24) : phase_wrapped[4:0]);
+  assign phase_sum       = {1'b0, reference_phase} + {1'b0, term_phase};
+  assign phase_index     = phase_sum >= 6'd24 ? 5'(phase_sum - 6'd24) : phase_sum[4:0];
 
+  // Phase term of a single-tone job in steps of 2 pi / 256
+  logic [3:0]  first_reference;
+  logic [7:0]  rho;
+  logic [7:0]  fine_step;
+  logic [7:0]  fine_parity;
+  logic [3:0]  fine_distance;
+  logic [7:0]  fine_base;
+  logic [7:0]  fine_angle;
+  logic [7:0]  fine_next;
+
+  assign first_reference = slot_base + (job_format2 ? 4'd2 : 4'd3);
+  assign rho             = job_bpsk ? 8'd64 : 8'd32;
+
+  // Take the step per symbol as pi + 9 pi (2k + 1) / 128 with k = first_sc - 6. The step into the first symbol
+  // of a slot uses 10 in place of 9, but it never enters, because a data symbol and its reference share a slot.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fine_step     <= 8'({job_first_sc, 4'd0} + {job_first_sc, 1'b0} + 8'd29);
+      fine_distance <= first_reference - job_symbol;
+      if (first_reference[0] == job_symbol[0]) begin
+        fine_parity <= 8'd0;
+      end else if (first_reference[0]) begin
+        fine_parity <= rho;
+      end else begin
+        fine_parity <= -rho;
+      end
+    end
+  end
+
+  // Form the angle of the first term and the step to the next reference symbol
+  assign fine_base = (fine_distance[0] ? fine_step : 8'd0) + (fine_distance[1] ? {fine_step[6:0], 1'b0} : 8'd0)
+                     + (fine_distance[2] ? {fine_step[5:0], 2'b0} : 8'd0)
+                     - (fine_distance[3] ? {fine_step[4:0], 3'b0} : 8'd0) + fine_parity;
+  assign fine_next = fine_angle + fine_step + ((first_reference[0] ^ rotate_term[0]) ? -rho : rho);
+
+  // Turn single-tone weights by the phase term first, then rotate by the reference phase and transform
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotating      <= 1'b0;
@@ -188,6 +225,8 @@ module ulrx_demod_equalizer
       rotate_im     <= 1'b0;
       output_phase  <= '0;
       term_phase    <= '0;
+      phase_pass    <= 1'b0;
+      fine_angle    <= '0;
     end else if (start) begin
       rotating      <= 1'b0;
       rotate_output <= '0;
@@ -195,8 +234,16 @@ module ulrx_demod_equalizer
       rotate_im     <= 1'b0;
       output_phase  <= '0;
       term_phase    <= '0;
+      phase_pass    <= 1'b0;
     end else if (!rotating) begin
-      rotating <= busy_job && weight_count == terms && !rotate_done;
+      if (busy_job && !job_multi && !phase_done && weight_count == terms) begin
+        rotating   <= 1'b1;
+        phase_pass <= 1'b1;
+        fine_angle <= fine_base;
+      end else if (busy_job && !rotate_done && weight_count == weights_written) begin
+        rotating   <= 1'b1;
+        phase_pass <= 1'b0;
+      end
     end else if (advance) begin
       rotate_im <= !rotate_im;
       if (rotate_im) begin
@@ -212,6 +259,7 @@ module ulrx_demod_equalizer
         end else begin
           rotate_term <= rotate_term + 4'd1;
           term_phase  <= add_mod24(term_phase, output_phase);
+          fine_angle  <= fine_next;
         end
       end
     end
@@ -235,7 +283,10 @@ module ulrx_demod_equalizer
   logic [3:1] turn_im;
   logic [3:1] turn_first;
   logic [3:1] turn_last;
+  logic [3:1] turn_pass;
   logic [4:0] turn_index [3:1];
+  logic [7:0] turn_angle [2:1];
+  logic [1:0] turn_term [3:1];
   logic [31:0] turn_word;
   logic [31:0] weight_word;
 
@@ -249,11 +300,17 @@ module ulrx_demod_equalizer
 
   always_ff @(posedge clk) begin
     turn_im       <= {turn_im[2:1], rotate_im};
-    turn_first    <= {turn_first[2:1], rotate_term == 4'd0};
-    turn_last     <= {turn_last[2:1], rotate_term == terms - 4'd1};
+    turn_first    <= {turn_first[2:1], phase_pass || rotate_term == 4'd0};
+    turn_last     <= {turn_last[2:1], phase_pass || rotate_term == terms - 4'd1};
+    turn_pass     <= {turn_pass[2:1], phase_pass};
     turn_index[1] <= phase_index;
     turn_index[2] <= turn_index[1];
     turn_index[3] <= turn_index[2];
+    turn_angle[1] <= fine_angle;
+    turn_angle[2] <= turn_angle[1];
+    turn_term[1]  <= rotate_term[1:0];
+    turn_term[2]  <= turn_term[1];
+    turn_term[3]  <= turn_term[2];
   end
 
   assign weight_word = turn_im[3] ? turn_word : acc_rd_data[2];
@@ -289,11 +346,39 @@ module ulrx_demod_equalizer
     end
   endfunction
 
+  // Look up cosine in steps of 2 pi / 256, scaled by 1024
+  localparam logic [10:0] FINE_QUARTER [0:64] = '{
+    11'd1024, 11'd1024, 11'd1023, 11'd1021, 11'd1019, 11'd1016, 11'd1013, 11'd1009, 11'd1004, 11'd999,
+    11'd993,  11'd987,  11'd980,  11'd972,  11'd964,  11'd955,  11'd946,  11'd936,  11'd926,  11'd915,
+    11'd903,  11'd891,  11'd878,  11'd865,  11'd851,  11'd837,  11'd822,  11'd807,  11'd792,  11'd775,
+    11'd759,  11'd742,  11'd724,  11'd706,  11'd688,  11'd669,  11'd650,  11'd630,  11'd610,  11'd590,
+    11'd569,  11'd548,  11'd526,  11'd505,  11'd483,  11'd460,  11'd438,  11'd415,  11'd392,  11'd369,
+    11'd345,  11'd321,  11'd297,  11'd273,  11'd249,  11'd224,  11'd200,  11'd175,  11'd150,  11'd125,
+    11'd100,  11'd75,   11'd50,   11'd25,   11'd0
+  };
+
+  function automatic logic [11:0] fine_cosine(input logic [7:0] q);
+    logic [10:0] magnitude;
+    magnitude   = q[6] ? FINE_QUARTER[7'd64 - 7'(q[5:0])] : FINE_QUARTER[q[5:0]];
+    fine_cosine = (q[7] ^ q[6]) ? -{1'b0, magnitude} : {1'b0, magnitude};
+  endfunction
+
   logic [11:0] turn_cos;
   logic [11:0] turn_sin;
+  logic [11:0] fine_cos;
+  logic [11:0] fine_sin;
+  logic [11:0] rotate_cos;
+  logic [11:0] rotate_sin;
 
-  assign turn_cos = cosine(turn_index[3], job_format2);
-  assign turn_sin = cosine(add_mod24(turn_index[3], 5'd18), job_format2);
+  always_ff @(posedge clk) begin
+    fine_cos <= fine_cosine(turn_angle[2]);
+    fine_sin <= fine_cosine(turn_angle[2] - 8'd64);
+  end
+
+  assign turn_cos   = cosine(turn_index[3], job_format2);
+  assign turn_sin   = cosine(add_mod24(turn_index[3], 5'd18), job_format2);
+  assign rotate_cos = turn_pass[3] ? fine_cos : turn_cos;
+  assign rotate_sin = turn_pass[3] ? fine_sin : turn_sin;
 
   // Load multiplier operands
   logic        op_valid;
@@ -319,14 +404,14 @@ module ulrx_demod_equalizer
     if (turn_valid[3]) begin
       op_x1     <= weight_word[15:0];
       op_x2     <= weight_word[31:16];
-      op_y1     <= turn_im[3] ? {{4{turn_sin[11]}}, turn_sin} : {{4{turn_cos[11]}}, turn_cos};
-      op_y2     <= turn_im[3] ? {{4{turn_cos[11]}}, turn_cos} : {{4{turn_sin[11]}}, turn_sin};
+      op_y1     <= turn_im[3] ? {{4{rotate_sin[11]}}, rotate_sin} : {{4{rotate_cos[11]}}, rotate_cos};
+      op_y2     <= turn_im[3] ? {{4{rotate_cos[11]}}, rotate_cos} : {{4{rotate_sin[11]}}, rotate_sin};
       op_sub    <= !turn_im[3];
       op_im     <= turn_im[3];
       op_first  <= turn_first[3];
       op_last   <= turn_last[3];
-      op_rotate <= 1'b1;
-      op_term   <= '0;
+      op_rotate <= !turn_pass[3];
+      op_term   <= {2'b00, turn_term[3]};
     end else begin
       op_x1     <= reference_q[15:0];
       op_x2     <= reference_q[31:16];
@@ -432,7 +517,7 @@ module ulrx_demod_equalizer
     end
   end
 
-  // Scale the weights by 2^-(5 + llr_shift), real part first
+  // Scale the weights by 2^-(5 + llr_shift) and turned weights by 2^-10, real part first
   logic               weight_store;
   logic               hold_valid;
   logic signed [34:0] hold_im;
@@ -449,7 +534,7 @@ module ulrx_demod_equalizer
   logic [4:0]         weight_shift;
 
   assign weight_store = emit_valid && !emit_rotate;
-  assign weight_shift = 5'd4 + {1'b0, llr_shift};
+  assign weight_shift = phase_done ? 5'd9 : 5'd4 + {1'b0, llr_shift};
   assign r1_rounded   = (r1_value + 35'sd1) >>> 1;
   assign weight_clip  = r1_rounded > 35'sd32767 || r1_rounded < -35'sd32768;
   assign weight_half  = r1_rounded > 35'sd32767 ? 16'h7FFF : (r1_rounded < -35'sd32768 ? 16'h8000 : r1_rounded[15:0]);
@@ -489,17 +574,22 @@ module ulrx_demod_equalizer
       busy_job     <= 1'b0;
       weight_count <= '0;
       emitted      <= '0;
+      phase_done   <= 1'b0;
       rotate_done  <= 1'b0;
     end else if (start) begin
       busy_job     <= 1'b1;
       weight_count <= '0;
       emitted      <= '0;
+      phase_done   <= 1'b0;
       rotate_done  <= 1'b0;
     end else begin
       if (r2_valid) begin
         weight_count <= weight_count + 4'd1;
       end
-      if (rotating) begin
+      if (rotating && phase_pass) begin
+        phase_done <= 1'b1;
+      end
+      if (rotating && !phase_pass) begin
         rotate_done <= 1'b1;
       end
       if (emit_valid && emit_rotate) begin

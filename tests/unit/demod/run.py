@@ -93,8 +93,22 @@ def modulate(bits, bpsk):
     return ((1 - 2 * bits[0]) + 1j * (1 - 2 * bits[1])) / math.sqrt(2)
 
 
-def transmit(cfg, rng, subframes_total, start_sfn, gap):
-    """Build the bin stream of every subframe, with each user's signal on its tones."""
+def phase_term(first_sc, rho, count):
+    """phi_k of 3GPP TS 36.211, section 10.1.5, for the first count symbols of a single-tone transmission."""
+    k = first_sc - 6
+    phases = [0.0]
+    for symbol in range(1, count):
+        prefix = 160 if symbol % 7 == 0 else 144
+        phases.append(phases[-1] + 2 * math.pi * (k + 0.5) * (2048 + prefix) / 2048)
+    return [rho * (symbol % 2) + phase for symbol, phase in enumerate(phases)]
+
+
+def transmit(cfg, rng, subframes_total, start_sfn, gap, whole_phase=True):
+    """Build the bin stream of every subframe, with each user's signal on its tones.
+
+    A single-tone user's symbols carry the phase term phi_k, or only rho on odd data symbols with whole_phase
+    off (the transmitter of a receiver that does not remove the term).
+    """
     antennas = 4 if cfg['four_ant'] else 2
     amplitude = 2000.0
     noise = 20.0
@@ -131,6 +145,11 @@ def transmit(cfg, rng, subframes_total, start_sfn, gap):
             tones = sizes['tones']
             format2 = sizes['format2']
             bpsk_mod = sizes['per_symbol'] == 1
+            rho = math.pi / 2 if bpsk_mod else math.pi / 4
+            if tones == 1 and whole_phase:
+                phases = phase_term(user['first_sc'], rho, 14 * (t + 1))[14 * t:]
+            else:
+                phases = [0.0] * 14
             data_symbols = [l for l in range(14) if not demod.is_dmrs(format2, l)]
             per_subframe = len(data_symbols) * sizes['per_symbol']
             for l in range(14):
@@ -152,8 +171,7 @@ def transmit(cfg, rng, subframes_total, start_sfn, gap):
                     bits = scrambled[position:position + sizes['per_symbol']]
                     if tones == 1:
                         value = modulate(bits, bpsk_mod)
-                        if l % 2:
-                            rho = math.pi / 2 if bpsk_mod else math.pi / 4
+                        if l % 2 and not whole_phase:
                             value *= cmath.exp(1j * rho)
                         values[0] = value
                     else:
@@ -161,6 +179,7 @@ def transmit(cfg, rng, subframes_total, start_sfn, gap):
                         for k in range(tones):
                             values[k] = sum(spread[i] * cmath.exp(-2j * math.pi * i * k / tones)
                                             for i in range(tones)) / math.sqrt(tones)
+                values = [value * cmath.exp(1j * phases[l]) for value in values]
                 for antenna in range(antennas):
                     for k in range(tones):
                         sc = user['first_sc'] + k
@@ -232,7 +251,7 @@ def hard_errors(beats, codeword, sizes):
     return errors
 
 
-def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=()):
+def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_phase=True):
     rng = random.Random(seed)
     cfg = dict(run=1, four_ant=spec['four_ant'], cell_id=rng.randrange(504), llr_shift=spec['llr_shift'],
                user=[user_slot() for _ in range(4)])
@@ -247,7 +266,7 @@ def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=()):
         sizes = demod.plan(user)
         end = user['start_frame'] * 10 + user['start_subframe'] + sizes['subframes'] * (1 << user['rep'])
         total = max(total, end)
-    symbols, codewords = transmit(cfg, rng, total + spec.get('tail', 1), 0, spec.get('gap', 600))
+    symbols, codewords = transmit(cfg, rng, total + spec.get('tail', 1), 0, spec.get('gap', 600), whole_phase)
 
     # Repeat the stream with RUN low in between, each run expected on its own
     expected = {}
@@ -333,9 +352,11 @@ def main():
         compared = run_case('basic', CASES['basic'], binary, args.seed, model_cell_offset=1)
         print('negative: accumulator writes dropped, the turnaround assertion must fail', flush=True)
         asserted = run_case('three_tones', CASES['three_tones'], binary, args.seed, plusargs=['+drop_write'])
-        if compared or asserted:
+        print('negative: phase term left out of the transmitter, the hard-decision check must fail', flush=True)
+        decided = run_case('format2', CASES['format2'], binary, args.seed, whole_phase=False)
+        if compared or asserted or decided:
             sys.exit('FAIL: a check passed on a bad input')
-        print('negative: both checks failed as expected')
+        print('negative: all three checks failed as expected')
         sys.exit(0)
     passed = 0
     for number, name in enumerate(args.cases):

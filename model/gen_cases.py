@@ -74,7 +74,7 @@ def base_cfg(four_ant, first, cell_id):
 class Segment:
     """One stretch of the run: programming, a stream from a subframe start, and what must come out."""
 
-    def __init__(self, cfg, subframes, gap=0, seed=1, cfo=0, noise=6.0, whole_phase=False):
+    def __init__(self, cfg, subframes, gap=0, seed=1, cfo=0, noise=6.0, whole_phase=True):
         self.cfg = cfg
         self.antennas = 4 if cfg["four_ant"] else 2
         self.clk_sel = cfg["four_ant"]
@@ -763,7 +763,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--block-phase", action="store_true",
-                        help="send the single_tone users without the continuous-phase term, as the block expects")
+                        help="send the single_tone users without the continuous-phase term, a signal that the "
+                             "block must not decode")
     arguments = parser.parse_args()
     names = arguments.cases or list(CASES)
     for name in names:

@@ -2,13 +2,12 @@
 
 Follows 3GPP TS 36.211: NPUSCH (section 10.1.3), its DMRS (section 10.1.4),
 the SC-FDMA signal (section 10.1.5) and NPRACH (section 10.1.6). The DMRS
-values and the single-tone phase rotation follow the block's convention. A
-DMRS symbol is exp(j*2*pi*phase/24) with phase taken from the user's
-dmrs_phase entry, and a single-tone data symbol in an odd SC-FDMA symbol is
-turned by rho (pi/2 for BPSK, pi/4 for QPSK). By default the continuous-phase
-term of section 10.1.5 is left out, because the block does not remove it.
-With whole_phase set, a single-tone user is sent as a terminal sends it, with
-rho (l mod 2) and the continuous phase on every data and DMRS symbol.
+values follow the block's convention: a DMRS symbol is exp(j*2*pi*phase/24)
+with phase taken from the user's dmrs_phase entry. A single-tone user is sent
+as a terminal sends it, with the whole phase rho (l mod 2) + phihat_k(l) of
+section 10.1.5 on every data and DMRS symbol. With whole_phase cleared, the
+continuous phase and the rho of the DMRS symbols are left out, which is the
+signal that the demodulator of RTL 6ed6081 expected.
 """
 
 import numpy as np
@@ -133,7 +132,7 @@ def terminal_phase(grids, first_sc, rho):
     return turned
 
 
-def pusch_grids(user, cell_id, codewords, whole_phase=False):
+def pusch_grids(user, cell_id, codewords, whole_phase=True):
     """Resource grids of one transmission, one [14][12] complex array per subframe from the start.
 
     codewords maps the redundancy version (0 or 2) to its G bits.
@@ -249,7 +248,7 @@ def nprach(candidate, format1, repetitions, cell_id):
 class Scene:
     """What the antennas receive over a number of subframes from the first marked subframe."""
 
-    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1, whole_phase=False):
+    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1, whole_phase=True):
         self.subframes = subframes
         self.whole_phase = whole_phase
         self.antennas = antennas

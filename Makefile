@@ -263,7 +263,7 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi
 
 # Whole sign-off: the layout to GDS, the sign-off command in every mode, and the project's own checks
-SIGNOFF_STEPS := signoff-run scan-check scan-sim reset-xsim clock-report-final check-floorplan
+SIGNOFF_STEPS := signoff-run scan-check scan-sim reset-xsim clock-report-final check-floorplan views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=

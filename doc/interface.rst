@@ -680,10 +680,16 @@ User slots
 DMRS_PHASE holds 16 entries of 5 bits, entry i in bits [5i+4:5i], each a
 reference phase in units of 2 pi / 24. You compute them from the DMRS base
 sequence and cyclic shift of 3GPP TS 36.211, section 10.1.4.1. A multi-tone
-user uses entry t for tone t, and a single-tone user uses entry (m mod 16) for
-the m-th DMRS symbol of a resource unit. The section "Demodulator" of the
-plan gives the rest of the meaning of each field, including when the slot
-takes its settings.
+user uses entry t for tone t, and a single-tone user (format 1 or 2) uses
+entry (m mod 16) for the m-th DMRS symbol of a resource unit. For a
+single-tone user each entry is the phase of the reference value alone. The
+block removes the phase rotation phi_k of section 10.1.5 (the alternating rho
+and the continuous phase) from the DMRS and data symbols itself, from
+FIRST_SC and the position of each symbol in the transmission. Every
+allocation uses 15 kHz spacing, and 3.75 kHz single-tone NPUSCH is not
+supported. The section
+"Demodulator" of the plan gives the rest of the meaning of each field,
+including when the slot takes its settings.
 
 Write USER_ALLOC last when you set up a slot, because ENABLE is in it and the
 LLR store check is made on it.

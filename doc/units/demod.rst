@@ -26,10 +26,11 @@ The unit has four parts, each in its own file.
    * - ``ulrx_demod_llr``
      - descrambling, LLR combining in u_llr0 and u_llr1, output queue and port
 
-The function follows 3GPP TS 36.211, sections 10.1.3 and 10.1.4 (NPUSCH and
-its reference signal at 15 kHz spacing), and 3GPP TS 36.213, section 16.5.1.2
-(redundancy versions of repetition cycles). ``model/demod.py`` is the
-bit-exact model (``run(cfg, symbols)``).
+The function follows 3GPP TS 36.211, sections 10.1.3, 10.1.4 and 10.1.5
+(NPUSCH, its reference signal and the single-tone phase term at 15 kHz
+spacing), and 3GPP TS 36.213, section 16.5.1.2 (redundancy versions of
+repetition cycles). Single-tone NPUSCH at 3.75 kHz spacing is not supported.
+``model/demod.py`` is the bit-exact model (``run(cfg, symbols)``).
 
 User slots
 ~~~~~~~~~~
@@ -166,10 +167,16 @@ For each term j of the job the weight is::
    w_j  = sum over antennas of conj(y_ref) * y         (exact, 35 bits)
    w'_j = sat16(floor((w_j + 2^(s-1)) / 2^s)),  s = 5 + llr_shift
 
+A single-tone job then turns each weight by the phase term t_j between its
+reference and data symbols (see below), and a multi-tone job keeps it
+(v_j = w'_j)::
+
+   v_j = sat16(floor((w'_j * (F(t_j) + j F(t_j - 64)) + 2^9) / 2^10))
+
 and each output n is::
 
-   out_n = sum over j of w'_j * (C(q) + j S(q))
-   q     = (p(e + j) + (24 / M) j n - rho) mod 24
+   out_n = sum over j of v_j * (C(q) + j S(q))
+   q     = (p(e + j) + (24 / M) j n) mod 24
 
 with S(q) = C(q - 6). C(q) is round(1024 cos(2 pi q / 24)) for format 1 and
 round(1024 cos(2 pi q / 24) / 3) for format 2, from a quarter-wave table
@@ -184,42 +191,62 @@ third in format 2 averages the three estimates of the slot.
      - Reference symbol of term j
      - Entry e + j of dmrs_phase
      - Outputs n
-     - rho (steps of 2 pi / 24)
+     - Phase term (rho in steps of 2 pi / 256)
    * - M = 3, 6, 12 tones
      - tone 0 to M - 1
      - symbol 3 of the slot, tone j
      - j
      - 0 to M - 1
-     - 0
+     - none
    * - 1 tone, format 1
      - 0
      - symbol 3 of the slot
      - m mod 16
      - 0
-     - 6 (BPSK) or 3 (QPSK) in odd symbols, else 0
+     - rho 32 (QPSK) or 64 (BPSK)
    * - format 2
      - 0, 1, 2
      - symbol 2 + j of the slot
      - 3 (m mod 4) + j
      - 0
-     - 6 in odd symbols, else 0
+     - rho 64
 
 m is the slot index within the resource unit, 2 s + (slot of the subframe),
 where s counts the codeword's subframes from 0. For multi-tone the rotation
 merges the reference phase of tone j with the inverse transform
-out_n = sum_k z_k exp(j 2 pi k n / M). For a single tone it removes the
-alternating phase rho (l mod 2) of 3GPP TS 36.211, section 10.1.5, where l is
-the symbol index within the subframe. Since a subframe has 14 symbols, l mod 2
-equals the parity of the symbol counter from the start of the transmission.
-The continuous-phase term of that section is not removed. The DMRS phase that
-you program must therefore contain the whole phase of each DMRS symbol,
-including that term, and the data symbols of a slot see the term's change
-since the DMRS symbol.
+out_n = sum_k z_k exp(j 2 pi k n / M).
+
+A single-tone terminal turns SC-FDMA symbol l~ of its transmission, data and
+DMRS alike, by phi_k(l~) = rho (l~ mod 2) + phihat_k(l~) (3GPP TS 36.211,
+section 10.1.5). l~ counts the symbols from the start of the transmission,
+k = first_sc - 6, and phihat_k grows from symbol to symbol by pi + pi (2k + 1)
+N_CP,l / N, where N_CP,l is the prefix of the symbol entered. The unit removes
+the difference of phi_k between the reference symbol and the data symbol,
+which it computes in steps of 2 pi / 256 as t_j = (f(r_j) - f(l)) mod 256
+with::
+
+   f(x) = rho (x mod 2) + x (128 + 9 (2k + 1))
+
+Here r_j and l are the indices (0 to 13) of the reference and data symbols
+within the subframe, and rho is given in the table above. Both symbols lie in
+one slot, so every step between them uses the 9-sample prefix, and the
+phase accumulated before the slot cancels. A subframe has 14 symbols, so
+l~ mod 2 equals l mod 2. The DMRS phase that you program is therefore the
+phase of the reference value of 3GPP TS 36.211, section 10.1.4.1, alone.
+
+F(t) is round(1024 cos(2 pi t / 256)), from a quarter-wave table of 65
+entries. The turning pass goes through the same multipliers as the rotation.
 
 The datapath forms two 16 x 16 products per cycle and adds them, pipelined
 over four stages. A job takes 2 N_ant cycles per term for the weights and 2
 cycles per term and output for the rotation, 2 x 12 x 4 + 2 x 144 = 384 cycles
-for 12 tones on four antennas.
+for 12 tones on four antennas. The turning pass of a single-tone job adds 2
+cycles per term and 13 cycles until its weights are written back. In the unit
+test the last bin to last beat time grew from 109 to 124 cycles for
+single_qpsk and from 68 to 87 for format2. A single-tone user never shares a
+subframe with the 12-tone job that sets the latency (420 cycles), because a
+12-tone allocation fills the carrier, and the mixed case (3 tones, 1 tone,
+format 2 and 3 tones) took 181 cycles.
 
 Demapping and descrambling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,10 +265,12 @@ bit 0. llr_shift therefore sets the scale of the LLRs through the weights.
      - 16-bit I and Q, two's complement
    * - antenna sum w
      - 35-bit I and Q
-   * - weight w'
+   * - weight w', turned weight
      - 16-bit I and Q
-   * - rotation C, S
+   * - rotation C, S and phase term F
      - 12-bit, 1024 is 1
+   * - phase term t
+     - 8-bit, steps of 2 pi / 256
    * - output out
      - 35-bit I and Q
    * - LLR, combined LLR
@@ -387,8 +416,11 @@ Unit test
 
 ``tests/unit/demod/run.py`` builds a testbench with Verilator and the
 SRAM model of the PDK, drives bins from a small transmitter that follows this
-section, and compares every beat with ``model/demod.py``. It also checks the
-model's LLR signs against the sent codeword. ``--negative`` runs it on two
-bad inputs (a model with another cell identity, and dropped accumulator
-writes), and both must fail. The ``rerun`` case sends one subframe twice with
-RUN low for 50 cycles in between and expects the beats of both runs.
+section, and compares every beat with ``model/demod.py``. The transmitter
+turns single-tone symbols by phi_k(l~), computed from the recursion of the
+standard. The test also checks the model's LLR signs against the sent
+codeword. ``--negative`` runs it on three bad inputs (a model with another
+cell identity, dropped accumulator writes, and a format 2 user sent without
+the phase term), and all three must fail. The ``rerun`` case sends one
+subframe twice with RUN low for 50 cycles in between and expects the beats of
+both runs.

@@ -1,0 +1,566 @@
+ULRX integration guide
+======================
+
+``ulrx`` is delivered as a flat sky130hd hard block of 3,242.54 x 2,037.28 um
+with one supply (VDD, VSS), nine SRAM macros inside and 183 signal pins on its
+four edges. The chip sees it through the views that ``make views`` writes. This
+guide gives what the chip team needs to place, supply, clock, reset and test
+the block.
+
+The block is not yet signed off. Every figure below names the run that made
+it, and most come from run r09 (``runs/r09_full_pass.rst``), the first full
+pass to GDS. Each topic keeps its figures in one table, so that a table can be
+replaced as a whole when a later run lands.
+
+Views
+-----
+
+``make views`` reads the final database (``build/flow/final/ulrx.odb``) and
+its GDS and writes every view into ``build/flow/handoff/``. The Liberty models
+and the clock figures come from one OpenROAD session per mode and corner,
+because a forwarded clock's latency mixes the corners when several are loaded.
+The step fails when any view is missing or empty.
+
+.. list-table:: Views in build/flow/handoff/
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``ulrx.gds``
+     - the final GDS, with the kit's cells and both SRAM layouts merged in
+   * - abstract
+     - ``ulrx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, so met1 to met5 are
+       blocked over the whole block except at the pins
+   * - netlist
+     - ``ulrx.v``
+     - without fill, tap and decap cells, and without supply pins
+   * - netlist with supplies
+     - ``ulrx_power.v``
+     - every cell, with VDD and VSS on each supply pin, for LVS and power
+   * - parasitics
+     - ``spef/ulrx_<corner>.spef``
+     - one file for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, all
+       three from the same extraction (see below)
+   * - constraints
+     - ``sdc/<mode>.sdc``
+     - high_rate, low_rate and scan_shift, as read on the routed block
+   * - timing models
+     - ``lib/ulrx_<mode>_<corner>.lib``
+     - high_rate and low_rate at each of the three corners, six in all
+   * - clock figures
+     - ``clocks/<mode>_<corner>.rpt``
+     - latency, skew, SRAM clock phases and port slack of each session
+
+The kit's OpenRCX rules hold one extraction model, so there is no slow or fast
+RC corner. Each corner's SPEF is a copy of the one nominal extraction under the
+corner's name. Cell delays still follow each corner's Liberty, but the wires
+do not, and slack from these files is more optimistic than the sign-off's at
+the slow corner, because the sign-off extracts with the kit's slow and fast RC
+rules.
+
+The constraint files are written by ``write_sdc`` after the mode's SDC has
+been read on the routed block at the typical corner. Each port budget then
+names the register (``-reference_pin``) whose clock latency is nearest the
+mean of its clock, so the files stand alone. The sessions of the other corners
+read the same files, so each budget keeps that register at every corner.
+
+Use the timing model of the mode that the chip runs in. The two models differ
+in their arcs (pll_clk against ref_clk), so load only one of them for the
+block in a scene. Each model was written with no driving cell on the clock
+ports, because ``write_timing_model`` would otherwise add the driver's delay to
+every arc and make the block's hold look better than it is. The arcs include
+the block's derates (5% on cells and nets, 10% on the SRAMs), so do not derate
+the model again. A model carries no timing exception, which matters at the
+ports below.
+
+- The scan ports are false paths in the functional modes. The models still
+  show arcs from scan_in and to scan_out, which you should set false at the
+  top in those modes.
+- core_rst_n, smp_aresetn and apb_presetn are asynchronous. The models show
+  them as setup arcs, which you should replace with a ``set_max_delay`` bound
+  of 13.021 ns and no hold check, as the block's own constraints do.
+- llr_clk appears as an output clocked by the core source. Create the
+  forwarded clock at the top on the block's llr_clk pin with
+  ``create_generated_clock -combinational``, with pll_clk (high_rate) or
+  ref_clk (low_rate) as master, as ``constraints/high_rate.sdc`` does on the
+  port.
+
+Pins
+----
+
+Pins stand on the edges that ``pin_sides`` in ``flow/config.tcl`` gives them,
+on met2 on the north and south edges and on met3 on the west and east edges.
+The pin placer chose the order within each edge, which does not follow the
+bit index. The LEF gives the place of every pin.
+
+.. list-table:: Pins (r09, ``build/flow/final/ulrx.lef``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pin shape (um)
+     - Span along the edge (um)
+     - Pitch (um)
+   * - south
+     - pll_clk, ref_clk, smp_clk, apb_clk, scan_clk, core_rst_n, scan_mode,
+       scan_en, scan_in, scan_out (24 pins)
+     - met2
+     - 0.14 x 0.485
+     - x 1,521.91 to 1,636.91, in the clock gap
+     - 2.30
+   * - north
+     - apb_* (83 pins)
+     - met2
+     - 0.14 x 0.485
+     - x 1,531.11 to 1,719.71, in the APB gap
+     - 2.30
+   * - west
+     - smp_* (38 pins)
+     - met3
+     - 0.80 x 0.30
+     - y 980.90 to 1,056.38
+     - 2.04
+   * - east
+     - llr_* (38 pins)
+     - met3
+     - 0.80 x 0.30
+     - y 980.90 to 1,054.34, and llr_clk alone at y 511.70
+     - 2.04
+
+Note that llr_clk leaves the east edge about 470 um south of the LLR data
+pins. Route it to the decoder so that it arrives with the data, because the
+LLR budget counts from the llr_clk pin (see "Clocks").
+
+Supply
+------
+
+The block has one supply. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS
+inside. The pins are the block's own met5 straps, which run the full core
+width. met5 is the kit's top metal, so the chip grid cannot cross the block
+on a higher layer. It must connect to the straps at the block's west and east
+ends, where each strap ends 10.12 um inside the outline, or run its own met5
+straps on the same tracks into them.
+
+.. list-table:: Supply pins (r09, ``ulrx.lef``)
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Layer
+     - Strap
+     - First strap (y, um)
+     - Pitch (um)
+   * - VDD
+     - 74
+     - met5
+     - 1.6 um wide, x 10.12 to 3,232.42
+     - 37.28
+     - 27.2
+   * - VSS
+     - 74
+     - met5
+     - 1.6 um wide, x 10.12 to 3,232.42
+     - 23.68
+     - 27.2
+
+.. list-table:: Power and IR drop (r09 sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the bench workload, typical corner
+     - 141.3 mW, of which the SRAMs 91.0 mW (estimate, see below)
+   * - static IR drop per rail
+     - 0.048% (0.861 mV)
+   * - feed assumed by the IR figure
+     - every met5 pin shape of each rail held at the supply over its whole
+       length (74 straps a rail)
+
+The IR figure therefore covers only the drop below met5. The drop along the
+straps themselves is the chip's. As a rough estimate from the kit's met5
+sheet resistance (0.0285 ohm a square), one strap measures 57.4 ohm from end
+to end. With the 78.5 mA of 141.3 mW at 1.8 V shared evenly over 74 straps
+and drawn evenly along them, a strap fed at both ends drops about 7.6 mV
+(0.42%) at its middle, and one fed at one end only about 30 mV (1.7%). This
+is arithmetic, not a run. Feed every strap of both rails at both ends.
+
+Clocks
+------
+
+Every clock enters on the south edge. The figures below were measured by
+``make views`` on the r09 database (sessions of ``flow/handoff_timing.tcl``,
+commit 326f1e1). Each session loads one corner's cell Liberty, the SRAM
+views, the SPEF of the one nominal extraction and one mode's hand-off
+constraints, with the clock ports undriven (an ideal edge at the pin). For
+every register, latch and SRAM clock pin that a clock reaches under the mode's
+case analysis, it takes the earliest (early) and latest (late) arrival of the
+rising edge, derates included. The mean is the average of the midpoints of
+early and late, which is what the port budgets count from, and the skew is the
+spread of the late arrivals.
+
+.. list-table:: Clock latency from each port (r09, ns, earliest / mean / latest, skew)
+   :header-rows: 1
+
+   * - Port (mode, sinks)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - pll_clk (high_rate, 8,797)
+     - 4.032 / 4.736 / 5.300, 0.816
+     - 2.278 / 2.665 / 2.985, 0.453
+     - 1.552 / 1.813 / 2.061, 0.336
+   * - ref_clk (low_rate, 8,797)
+     - 4.016 / 4.719 / 5.281, 0.816
+     - 2.268 / 2.654 / 2.973, 0.453
+     - 1.544 / 1.805 / 2.052, 0.336
+   * - the 18 SRAM clock pins among them (high_rate)
+     - 4.272 / 4.675 / 5.110, 0.361
+     - 2.418 / 2.671 / 2.916, 0.230
+     - 1.657 / 1.834 / 2.061, 0.220
+   * - smp_clk (high_rate and low_rate, 594)
+     - 2.868 / 3.966 / 4.273, 1.096
+     - 1.606 / 2.211 / 2.387, 0.606
+     - 1.090 / 1.499 / 1.619, 0.409
+   * - apb_clk (high_rate and low_rate, 947)
+     - 2.973 / 4.028 / 4.483, 1.187
+     - 1.674 / 2.255 / 2.523, 0.666
+     - 1.135 / 1.530 / 1.715, 0.454
+   * - scan_clk (scan_shift, 10,338)
+     - 2.879 / 4.436 / 5.055, 1.844
+     - 1.613 / 2.497 / 2.853, 1.046
+     - 1.095 / 1.703 / 1.981, 0.751
+
+The clock multiplexer's own registers hang on pll_clk (5) and ref_clk (14)
+ahead of the gates in every mode. They are reached in 0.232 to 0.345 ns at
+ss_100C_1v60, 0.132 to 0.204 ns at tt_025C_1v80 and 0.091 to 0.146 ns at
+ff_n40C_1v95, and they only exchange data with the core through
+synchronizers. The models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` cover these registers too and leave out the 5% derate
+(pll_clk at ss_100C_1v60: 0.245 and 5.047 ns).
+
+.. list-table:: Clock pin load (r09, ``lib/ulrx_high_rate_ss_100C_1v60.lib``)
+   :header-rows: 1
+
+   * - Port
+     - pll_clk
+     - ref_clk
+     - smp_clk
+     - apb_clk
+     - scan_clk
+   * - capacitance (pF)
+     - 0.0683
+     - 0.0614
+     - 0.0178
+     - 0.0158
+     - 0.0339
+
+The project's limits on skew (0.6 ns in the core tree, 0.5 ns in the others)
+are missed in r09, as ``README.md`` lists. Balance the chip's clock tree to the
+mean latency of each port, because every port budget counts from it.
+
+The forwarded clock
+~~~~~~~~~~~~~~~~~~~
+
+llr_clk is the core clock, taken from the core tree one stage above the leaf
+that clocks the LLR output registers, and leaves on the east edge ungated. The
+decoder samples the LLR outputs and drives llr_tready on its rising edge. The
+block's constraints give the logic outside 50% of the core period on every LLR
+port, counted from the llr_clk pin (6.510 ns in high_rate and 13.021 ns in
+low_rate), with a minimum external delay of 0.
+
+.. list-table:: LLR interface against the llr_clk pin (r09, high_rate, ns)
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - llr_clk at its pin after pll_clk at its pin, early / late
+     - 4.289 / 4.768
+     - 2.434 / 2.704
+     - 1.668 / 1.854
+   * - LLR outputs change after the llr_clk edge, earliest / latest
+     - 0.746 / 2.247
+     - 0.336 / 1.185
+     - 0.193 / 0.783
+   * - setup slack at the LLR outputs
+     - 4.181
+     - 5.105
+     - 5.450
+   * - setup slack from llr_tready
+     - 0.773
+     - 3.334
+     - 4.261
+
+In low_rate the pin latency and output window are within 0.02 ns of the
+high_rate ones. The hold figures of the LLR ports are in "Hold margin".
+
+Hold margin
+-----------
+
+The flow repairs hold to 0.05 ns (``hold_margin`` in ``flow/config.tcl``) on
+top of the 0.05 ns hold uncertainty of every clock. At the ports the minimum
+external delay is 0, counted from the mean latency of the port's clock. The
+hold slack of a port path is therefore the time by which the chip may move its
+side of the path against that point, an input earlier or the clock of an
+outside register later.
+
+.. list-table:: Worst hold slack at the ports (r09, ns, high_rate and low_rate alike)
+   :header-rows: 1
+
+   * - Ports
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - smp inputs
+     - 0.236
+     - 0.094
+     - 0.051
+   * - smp_tready
+     - 2.145
+     - 1.047
+     - 0.660
+   * - apb inputs
+     - 0.965
+     - 0.467
+     - 0.290
+   * - apb outputs
+     - 1.184
+     - 0.572
+     - 0.361
+   * - llr_tready
+     - 0.496
+     - 0.231
+     - 0.137
+   * - LLR outputs
+     - 1.014
+     - 0.465
+     - 0.266
+   * - every data port, scan_shift
+     - 0.204
+     - 0.051
+     - -0.004 (llr_tready)
+
+The sample inputs keep the least margin. At the fast corner they must not
+change sooner than 1.499 - 0.051 = 1.448 ns after the smp_clk edge at the
+block's pin, so the chip's sample source needs at least that much clock
+latency, clock-to-output and wire delay together. In scan_shift llr_tready
+misses hold at the fast corner, as the r09 sign-off found (-0.012 ns into
+llr_tvalid_reg).
+
+Resets and clock switching
+--------------------------
+
+Each reset asserts asynchronously and is released inside the block through a
+synchronizer on its own clock, so you may release it at any time.
+
+.. list-table:: Reset rules
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - What the chip must do
+   * - core_rst_n
+     - Keep ref_clk running whenever core_rst_n is asserted or released. If
+       pll_clk may be stopped, hold core_rst_n low for at least 12 ref_clk
+       cycles (313 ns), so that the pll_clk half of the multiplexer is
+       cleared. After release the core comes out of reset on ref_clk about
+       seven ref_clk cycles later.
+   * - smp_aresetn
+     - Resets the sample interface only. smp_tready stays low while it is
+       asserted.
+   * - apb_presetn
+     - Resets the APB side only. The core keeps its settings, clock select and
+       antenna mode, so software must write every setting again before it
+       relies on a read back.
+
+After power-up or a core reset, software polls STATUS (0x014) until
+CORE_READY is 1 before it writes a core register. Until then an access to a
+core register ends with PSLVERR (ERROR bit 0, CORE_RESET).
+
+Software changes the core clock only with RUN at 0, in this order:
+
+#. Write CTRL (0x010) with RUN 0, CLK_SEL (1 for pll_clk, 0 for ref_clk) and
+   FOUR_ANT (1 in high_rate, 0 in low_rate).
+#. Poll STATUS until PLL_ON is 1 and REF_ON is 0 (to pll_clk), or REF_ON is 1
+   and PLL_ON is 0 (to ref_clk). STATUS reads 00 while the switch is under
+   way.
+#. Only once STATUS reads REF_ON 1 and PLL_ON 0 may the chip stop the PLL. The
+   PLL must be running again before software selects pll_clk.
+#. Write CTRL with RUN 1.
+
+A switch takes at most 131 ns from ref_clk to pll_clk and 144 ns from pll_clk
+to ref_clk, and the core clock has no edge in between. A PLL stopped before
+its gate has closed leaves the core with no clock, and only a core reset
+recovers it.
+
+While the core clock is stopped, a write of a core setting or a read of
+CORE_STATUS ends after 64 apb_clk cycles with PSLVERR and ERROR bit 1
+(TIMEOUT), an access phase of 66 cycles. A timed-out write may still take
+effect once the clock runs, and ERROR bit 8 (OUTSTANDING) stays set until it
+has. Registers held on the APB side, STATUS among them, answer normally
+throughout. ``doc/interface.rst`` gives the full register map.
+
+Scan
+----
+
+With scan_mode high, scan_clk drives all three clock trees and every reset
+follows its pin. With scan_en high as well, every scan flop shifts and every
+clock gate is open. Only shift is timed (mode scan_shift), with 30% of the
+40 ns scan_clk period outside the block on every data port.
+
+To shift, hold core_rst_n, smp_aresetn and apb_presetn high, set scan_mode
+and scan_en high and run scan_clk. The functional clocks may stop. A bit
+applied to scan_in[i] before rising edge k appears on scan_out[i] after edge
+k + L - 1, where L is the chain's length. scan_mode must be static, because
+the clock scan multiplexers are not glitch-free on their select.
+
+.. list-table:: Chains (r09, ``build/flow/stitch/chains.rpt``)
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - Trees in shift order
+     - Lockup latches
+   * - 0
+     - 1,287
+     - core, smp, core
+     - 2
+   * - 1, 2, 5, 6
+     - 1,287
+     - core
+     - 0
+   * - 3, 7
+     - 1,288
+     - core
+     - 0
+   * - 4
+     - 1,287
+     - core, apb, core
+     - 2
+
+Each lockup latch is a ``sky130_fd_sc_hd__dlxtn_1`` clocked by the tree that
+the chain leaves, and adds no cycle. The 19 flops of the clock multiplexer are
+in no chain. The r09 shift simulation of the final netlist passed on all eight
+chains (``make scan-sim``). The scan_out pins switch slowly at the slow corner
+(1.69 ns slew in r09), so give them a short wire to the first buffer.
+
+The switch simulation and the latency figures
+---------------------------------------------
+
+Three runs of the top-level testbench carry the figures that the chip relies
+on. You build and run them with::
+
+    tb/run.sh clock_switch latency_hr latency_lr
+
+The bench is built with Verilator into ``build/bench/`` (or ``$BENCH_BUILD``),
+and each run prints one line with its wall time, its verdict (``BENCH PASS``)
+and its figure. The logs stay in the build folder. ``tb/README.rst`` describes
+the bench.
+
+.. list-table:: Bench runs and figures (bench at commit 6ed6081)
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Run
+     - What it measures, and where
+     - Limit
+     - Figure
+   * - ``clock_switch``
+     - 12 switches from pll_clk to ref_clk and back at random times, pll_clk
+       stopped only after STATUS reads ref_clk and restarted at a random
+       phase, then traffic in each mode. It measures the shortest high or low
+       phase of the core clock across the switches at the multiplexer output,
+       as llr_clk shows it in zero-delay simulation of the RTL.
+     - at least 6.5 ns
+     - 6.510 ns (``min_clock_phase_ns``)
+   * - ``latency_hr``
+     - core cycles from the last sample beat of a 12-tone subframe to its last
+       LLR beat, high_rate, one beat per 10 core cycles, preamble path idle
+     - at most 3,072
+     - 2,285 (``latency_hr_cycles``)
+   * - ``latency_lr``
+     - the same in low_rate
+     - at most 1,536
+     - 1,320 (``latency_lr_cycles``)
+
+The switch figure holds at the multiplexer output only. Through the routed
+tree the phases change with the rise and fall delays of every stage, so the
+shortest phases at the SRAM clock pins are taken from the routed block. Run
+r09's clock report (``make clock-report-final``) gives them as a late rise
+against an early fall and the reverse. Its session extracts the routed wires
+but times without them, so the same figures measured on the SPEF by ``make
+views`` stand beside it. All are for high_rate, whose 13.021 ns period is the
+shorter.
+
+.. list-table:: Shortest phases at the SRAM clock pins, high_rate (r09, ns, high / low)
+   :header-rows: 1
+
+   * - Source
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - r09 clock report, without wire parasitics
+     - 6.299 / 6.062
+     - 6.422 / 6.235
+     - 6.455 / 6.320
+   * - ``make views``, on the SPEF, late against early
+     - 5.561 / 6.281
+     - 5.992 / 6.352
+     - 6.196 / 6.375
+   * - ``make views``, on the SPEF, mean of early and late
+     - 6.032 / 6.749
+     - 6.262 / 6.616
+     - 6.383 / 6.557
+
+The SRAMs take their inputs at the rising edge and write and read at the
+falling edge. Static timing covers those half-cycle paths through the SRAM
+view, whose read data arcs start at the falling edge of the macro's clock
+pin. Each read path to the register in the wrapper is timed from the falling
+edge as it arrives through the tree to the next rising edge, so the phase at
+each pin enters that path's slack. The write at the falling edge is held to
+the view's minimum pulse width (0.978 ns for the 512x32 macros, 0.896 ns for
+the 256x32 one), which the sign-off's pulse-width check covers.
+
+Estimates
+---------
+
+The SRAM macros have typical views only (TT, 1.8 V, 25 C). The flow and the
+models use that view at every corner with a 10% derate, so every figure that
+rests on an SRAM is an estimate at the slow and fast corners.
+
+.. list-table:: Figures that rest on the typical-only SRAM views
+   :header-rows: 1
+
+   * - Figure
+     - Where
+   * - the SRAM clock pins' latency and phases
+     - "Clocks", the last two tables of "The switch simulation and the latency
+       figures"
+   * - the slack of every path into or out of an SRAM
+     - r09 sign-off, the timing models
+   * - the arcs and clock tree paths of the timing models that reach an SRAM
+     - ``lib/*.lib``, which say so in their comment line
+   * - SRAM power (91.0 mW) and so the block's power and IR drop
+     - "Supply"
+
+What is open
+------------
+
+r09 is not signed off. The misses that reach the chip are listed below, and
+``README.md`` lists all of them.
+
+- 166 nets break the antenna rule after routing, so the GDS is not yet
+  clean for tape-out.
+- 672 pins are over the 0.75 ns slew limit at the slow corner, scan_out the
+  worst, and five inputs (apb_presetn, apb_psel, core_rst_n, llr_tready,
+  scan_clk) reach logic without a port buffer.
+- The skew limits of the clock trees are missed (see "Clocks").
+- In the functional modes the paths from scan_in to the first flop of each
+  chain have no bound.
+- scan_shift misses hold by 0.012 ns at the fast corner on llr_tready.

@@ -25,6 +25,13 @@ proc read_design {top parameters} {
   read_slang {*}$slang_args {*}$::env(RTL_FILES)
   hierarchy -check -top $top
   setattr -unset init
+
+  # Name each register bit after its RTL variable while the source names still hold, and keep equal
+  # registers apart. Merged or renamed flip-flops have no partner in the RTL comparison.
+  simplemap t:\$*dff* t:\$*dlatch*
+  splitnets
+  yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_*DLATCH*
+  setattr -set keep 1 t:\$_*DFF* t:\$_*DLATCH*
 }
 
 # Map to the slow corner's cells
@@ -39,9 +46,10 @@ proc map_cells {abc_args} {
   # Gate clocks of enabled registers; SCE stays low until scan is stitched
   clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
-  # Name every register bit after its output before mapping
+  # Name the memory bits after their outputs, and let unread registers go
   splitnets
   yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_*DLATCH*
+  setattr -unset keep t:\$_*DFF* t:\$_*DLATCH*
 
   set dont_use {}
   foreach pattern $dont_use_cells {
@@ -79,16 +87,16 @@ if {$units_only} {
                               ulrx_clkrst {} ulrx_sram_512x32 {} ulrx_sram_256x32 {}] {
     design -reset
     read_design $top $parameters
-    synth -top $top -flatten -run :fine
+    synth -top $top -flatten -nofsm -run :fine
     map_cells $abc_args
     tee -a $out/units_stat.txt stat -liberty $slow_lib
   }
   exit
 }
 
-# Map the flat design for the flow
+# Map the flat design for the flow, with state machines left in their RTL encoding
 read_design $design_top [list PRACH_HYPOTHESES=$::env(PRACH_HYPOTHESES)]
-synth -top $design_top -flatten -run :fine
+synth -top $design_top -flatten -nofsm -run :fine
 map_cells $abc_args
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 

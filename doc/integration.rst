@@ -72,10 +72,12 @@ Use the timing model of the mode that the chip runs in. The two models differ
 in their arcs (pll_clk against ref_clk), so load only one of them for the
 block in a scene. Each model was written with no driving cell on the clock
 ports, because ``write_timing_model`` would otherwise add the driver's delay to
-every arc and make the block's hold look better than it is. The arcs include
-the block's derates (5% on cells and nets, 10% on the SRAMs), so do not derate
-the model again. A model carries no timing exception, which matters at the
-ports below.
+every arc and make the block's hold look better than it is. The models were
+written with the block's derates set (5% on cells and nets, 10% on the SRAMs).
+Their clock tree paths leave the derate out (see "Clocks"), and whether the
+data arcs keep it was not checked, so compare a model with the clock figures
+below before you derate it at the top. A model carries no timing exception,
+which matters at the ports below.
 
 - The scan ports are false paths in the functional modes. The models still
   show arcs from scan_in and to scan_out, which you should set false at the

@@ -217,7 +217,7 @@ if {[info exists ::env(LIB_OUT)]} {
   set text [read $handle]
   close $handle
   set note "$design_top in $mode at $corner from the routed block. The SRAM macros have typical views only, so\
-    arcs and clock paths that reach them are estimates at this corner. Arcs include the block's derates."
+    arcs and clock paths that reach them are estimates at this corner. Written with the block's derates set."
   if {[regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text] != 1} {
     utl::error FLW 31 "no comment line in $::env(LIB_OUT)"
   }

@@ -19,8 +19,10 @@ if {$routed} {
   # The timer sees extracted wires only through a SPEF, so write one and read it back
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stage_dir/$design_top.spef
-  read_spef $stage_dir/$design_top.spef
+  set spef $stage_dir/${mode}_[file rootname [file tail $::env(SLOW_LIB)]].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   puts "FIGURE parasitics extracted"
 } else {
   estimate_parasitics -placement

@@ -7,6 +7,15 @@ concrete case worked through the plan. The plan was then corrected, and each
 row names the bench run, assertion or flow run that covers the finding. Bench
 runs are named by their ``+test=`` plusarg.
 
+The demodulator's single-tone phase removal was changed after the RTL freeze
+(commit a9aaf18, with its documents in d45ddde and its cases in 89cd1e7). That
+change was reviewed on its own against 3GPP TS 36.211, sections 10.1.4.1 and
+10.1.5, and the unit's documents, and its findings are rows S1 to S3. The
+review's own cases were run from scripts kept outside the repository. They
+drive the unit testbench of ``tests/unit/demod/run.py`` and
+``model/demod.py``, and each row says what its script did. S1 is still open,
+because its fix changes the RTL.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -181,3 +190,90 @@ runs are named by their ``+test=`` plusarg.
        lend when the other half frees, and a deadlock without the urgent
        lend), ``workload`` (both paths at full speed), ``preamble`` (start
        phase swept), ``backpressure``
+   * - S1
+     - A single-tone format 1 user with N_RU = 2 sends the DMRS r(n) =
+       (1 + j) / sqrt(2) (1 - 2 c(n)) w(n mod 16) of 3GPP TS 36.211, section
+       10.1.4.1.1. There n counts the slots of the whole transmission,
+       repetitions included, and c(n) is loaded with c_init = 35 once, at the
+       start. DMRS_PHASE has 16 entries, which the block uses again in every
+       resource unit and repetition cycle. The entries that
+       ``doc/interface.rst`` asks for (the reference values of slots 0 to
+       15) are therefore off by pi in the 9 slots of 16 to 31 whose c(n)
+       differs from c(n - 16), and the data of those slots is inverted. The
+       results were 108 of 384 LLR signs wrong with N_RU = 2 (QPSK), 54 of 192
+       with N_rep = 2 (BPSK) and 12 of 16 for format 2 with N_rep = 4. With
+       one resource unit and one cycle no sign was wrong. The RTL matched the
+       model beat for beat in every run. The fault predates a9aaf18, but
+       d45ddde gives the programming rule without this limit. The
+       ``single_tone`` run cannot show it, because its transmitter reuses the
+       entries in the same way as the block.
+     - high
+     - Open, since it needs another RTL change after the freeze. The block
+       must form the slot sign (1 - 2 c(n)) w(n mod 16) itself. c(n) comes
+       from a sequence generator that is loaded with 35 at the first subframe
+       of the transmission and steps once per slot across resource units and
+       repetition cycles, and w comes from the cell identity. DMRS_PHASE then
+       holds only the (1 + j) phase and the format 2 cover. Until that
+       change, the interface must limit single-tone format 1 to N_RU = N_rep
+       = 1 and format 2 to N_rep = 1, and the transmitter model must send the
+       DMRS of section 10.1.4.1.1. The sequence index under group hopping
+       was not checked.
+     - No committed run. A review script replaced the DMRS of the unit
+       test's transmitter with the DMRS of section 10.1.4.1.1 (format 2 with
+       a fixed cover) and programmed DMRS_PHASE from slots 0 to 15. The
+       failing cases are ``dmrs_qpsk_2ru``, ``dmrs_bpsk_rep2`` and
+       ``dmrs_f2_rep4``, and the controls that passed are ``dmrs_qpsk_1ru``
+       and ``dmrs_f2_rep1``.
+   * - S2
+     - A phase term that is wrong by less than 45 degrees for QPSK (90
+       degrees for BPSK) passes every committed check. The unit test compares
+       the RTL with the model bit for bit and checks only the model's LLR
+       signs against the sent bits, at high SNR. For example, stepping
+       phihat with the prefix of the symbol left instead of the symbol
+       entered leaves up to 15.5 degrees of error on symbols 0 and 7 (FIRST_SC
+       = 0), and no check fails. The committed cases also have no single-tone
+       format 1 user with more than one resource unit, no QPSK user at
+       FIRST_SC = 11 and no format 1 BPSK user at FIRST_SC = 0.
+     - low
+     - None needed in the RTL. The unit test should compare the model's
+       phase term with the recursion of section 10.1.5 for every FIRST_SC,
+       format and pair of data and reference symbol, as the review script
+       did. It should also add single-tone cases for the missing corners.
+     - Review runs only. The phase script checked 23,040 pairs of data and
+       reference symbols. On the unit testbench, ``st_qpsk_sc0_3ru``,
+       ``st_bpsk_sc11_2ru_rep2``, ``st_bpsk_sc0``, ``st_qpsk_sc11``,
+       ``f2_sc0`` and ``f2_sc11`` passed, with the RTL equal to the model and
+       no wrong LLR sign.
+   * - S3
+     - Checked with no failing case. The model's term equals the recursion of
+       section 10.1.5, stepped with the prefix of the symbol entered (the step
+       that keeps the tone continuous). The largest error was below 0.000001
+       degrees over every FIRST_SC, QPSK (rho 32), BPSK and format 2 (rho 64)
+       and 40 subframes. A bit-level transcription of fine_base and fine_next
+       in ``ulrx_demod_equalizer`` equals the model for every pair. Each
+       data symbol and its reference symbols lie in one slot, so only 9-sample
+       prefixes lie between them. The block keeps no symbol counter and uses
+       l mod 2. That equals l~ mod 2, because every 15 kHz transmission starts
+       at symbol 0 of a subframe and every subframe counts 14 symbols, so a
+       gap, a second redundancy version or a new repetition cycle cannot
+       change it. Single-tone users have M_identical = 1, so bins of
+       different subframes are never added. The 65 table entries equal
+       round(1024 cos(2 pi i / 256)), the turning gain lies between 0.99952
+       and 1.00057 and the angle error is at most 0.032 degrees. A turned
+       weight can reach 46,336. It is then clipped to 16 bits, which keeps
+       the sign of each component and raises the saturation status bit. The
+       pass adds 15 cycles to a format 1 job and 19 to a format 2 job
+       (``single_qpsk`` 124 and ``format2`` 87 cycles from the last bin to the
+       last beat). The slowest single-tone subframe found has four format 2
+       users, at 334 cycles on four antennas and 270 on two. That is below
+       the 420 and 372 cycles of the 12-tone job and the about 970 and 480 cycles
+       available.
+     - none
+     - None needed.
+     - ``DEMOD_BUILD=/var/cache/ulrx-build/h6_review python3
+       tests/unit/demod/run.py`` (12 of 12 cases passed), the same with
+       ``--negative`` (all three checks failed as expected),
+       ``BENCH_BUILD=/var/cache/ulrx-build/h6_review/bench tb/run.sh
+       single_tone tones`` (both ``BENCH PASS``), and the review cases
+       ``four_format2``, ``four_format2_2ant`` and ``four_qpsk`` on the unit
+       testbench (passed)

@@ -266,8 +266,8 @@ because its fix changes the RTL.
        (``single_qpsk`` 124 and ``format2`` 87 cycles from the last bin to the
        last beat). The slowest single-tone subframe found has four format 2
        users, at 334 cycles on four antennas and 270 on two. That is below
-       the 420 and 372 cycles of the 12-tone job and the about 970 and 480 cycles
-       available.
+       the 420 and 372 cycles of the 12-tone job, and well within the roughly
+       970 and 480 cycles available.
      - none
      - None needed.
      - ``DEMOD_BUILD=/var/cache/ulrx-build/h6_review python3

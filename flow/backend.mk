@@ -8,13 +8,12 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts hold grt drt eco finish clock-report clock-report-final
+.PHONY: cts hold grt drt finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
 grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
-eco: $(FLOW)/eco/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -52,17 +51,6 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
-
-# Repair round on the routed block with extracted parasitics, in one mode. Not in the chain to the final views:
-# its detailed route did not converge in r09 (see doc/units/backend.rst).
-ECO_MODE ?= high_rate
-$(FLOW)/eco/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/extract.tcl flow/eco.tcl,ECO_MODE=$(ECO_MODE))
-
-$(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
-	$(call run_stage,eco,( STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb SPEF_OUT=$(FLOW)/eco/routed.spef \
-	  $(OPENROAD_RUN) flow/extract.tcl && ECO_MODE=$(ECO_MODE) STAGE_DIR=$(FLOW)/eco INPUT_DB=$(FLOW)/drt/ulrx.odb \
-	  SPEF_IN=$(FLOW)/eco/routed.spef $(OPENROAD_RUN) flow/eco.tcl ))
 
 # Final database, views and GDS
 $(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE

@@ -49,6 +49,9 @@ CLOCK_PLL = 0x2
 
 ZERO_RUN = 64
 
+# Cleared by --block-dmrs to send the single-tone DMRS the way the block reuses its entries
+STANDARD_DMRS = True
+
 
 def sfn_of(frame, subframe):
     return (frame << 4) | subframe
@@ -84,7 +87,7 @@ class Segment:
         self.cfo = cfo
         self.noise = noise
         self.first = sfn_of(cfg["first_frame"], cfg["first_subframe"])
-        self.scene = tx.Scene(subframes, self.antennas, self.first, cfg["cell_id"], seed, whole_phase)
+        self.scene = tx.Scene(subframes, self.antennas, self.first, cfg["cell_id"], seed, whole_phase, STANDARD_DMRS)
         self.users = []
         self.preambles = []
         self.event = None
@@ -109,6 +112,9 @@ class Segment:
         self.sent_bits = {}
 
     def add_user(self, slot, settings, amplitude=1500.0, delay=0):
+        # Program a single-tone user with the reference phases of its first 16 DMRS symbols
+        if settings["format2"] or tx.TONES[settings["tones"]] == 1:
+            settings["dmrs_phase"] = tx.single_tone_programming(settings, self.cfg["cell_id"])
         self.cfg["user"][slot] = settings
         self.users.append((slot, settings, amplitude, delay))
 
@@ -563,35 +569,19 @@ def case_tones():
     write_case("tones", [prepare(low), prepare(twelve)])
 
 
-def base_sequence_phases(seed, format2, cover=1):
-    """DMRS_PHASE of a single-tone user from the form of the base sequence, in steps of 2 pi / 24.
-
-    Format 1 sends (1 + j) / sqrt(2) (1 - 2 c(n)) w(n mod 16) in slot n, phase 3 or 15. Format 2
-    multiplies that by the cover exp(j 2 pi cover i / 3) on its DMRS symbol i = 0, 1, 2 of the slot.
-    """
-    # Draw the signs at random in place of c(n) w(n mod 16), because the block takes the phases as programmed
-    signs = np.random.default_rng(seed).integers(0, 2, 16)
-    if format2:
-        phases = [(3 + 12 * signs[entry // 3] + 8 * cover * (entry % 3)) % 24 for entry in range(12)]
-    else:
-        phases = [3 + 12 * sign for sign in signs]
-    return sum(int(p) << (5 * i) for i, p in enumerate(phases))
-
-
 def single_tone_segment(four_ant, first, cell_id, seed, users, whole_phase=True):
     """Single-tone users from a terminal, noise-free, with the LLR signs checked against the sent bits."""
     segment = Segment(base_cfg(four_ant, first, cell_id), 9, seed=seed, noise=0.0, whole_phase=whole_phase)
     for slot, (first_sc, format2, bpsk, ru, rep, llr_base) in enumerate(users):
         settings = user(first_sc, 1, tx.next_sfn(first), 0x5100 + 16 * seed + slot, llr_base=llr_base, ru=ru,
                         rep=rep, format2=format2, bpsk=bpsk)
-        settings["dmrs_phase"] = base_sequence_phases(seed + slot, format2, cover=1 + slot % 2)
         segment.add_user(slot, settings)
     segment.sign_check = True
     return prepare(segment)
 
 
 def case_single_tone(whole_phase=True):
-    # DMRS_PHASE holds the phases of the base sequence alone, as the interface defines it. The case
+    # DMRS_PHASE holds the reference phases alone, as the interface defines them. The case
     # therefore expects the block to remove phi_k(l) of 3GPP TS 36.211, section 10.1.5, from the DMRS
     # symbols as well as from the data symbols.
     # Each user is (first_sc, format2, bpsk, ru, rep, llr_base) and spans 8 subframes
@@ -612,6 +602,24 @@ def case_single_tone(whole_phase=True):
         single_tone_segment(1, sfn_of(1023, 8), 258, 102, high, whole_phase),
     ]
     write_case("single_tone", segments)
+
+
+def case_single_tone_long():
+    # Every user sends more than 16 DMRS symbols, so c(n) runs past the 16 programmed entries
+    # Each user is (first_sc, format2, bpsk, ru, rep, llr_base)
+    users = [
+        (2, 0, 0, 1, 0, 0),
+        (9, 0, 1, 0, 1, 128),
+        (5, 1, 1, 0, 2, 192),
+    ]
+    first = sfn_of(301, 4)
+    segment = Segment(base_cfg(0, first, 77), 17, seed=103, noise=0.0)
+    for slot, (first_sc, format2, bpsk, ru, rep, llr_base) in enumerate(users):
+        settings = user(first_sc, 1, tx.next_sfn(first), 0x5200 + slot, llr_base=llr_base, ru=ru, rep=rep,
+                        format2=format2, bpsk=bpsk)
+        segment.add_user(slot, settings)
+    segment.sign_check = True
+    write_case("single_tone_long", [prepare(segment)])
 
 
 def case_apb():
@@ -756,6 +764,7 @@ CASES = {
     "apb": case_apb,
     "backpressure": case_backpressure,
     "single_tone": case_single_tone,
+    "single_tone_long": case_single_tone_long,
 }
 
 
@@ -765,7 +774,12 @@ def main():
     parser.add_argument("--block-phase", action="store_true",
                         help="send the single_tone users without the continuous-phase term, a signal that the "
                              "block must not decode")
+    parser.add_argument("--block-dmrs", action="store_true",
+                        help="send the single-tone DMRS from the 16 programmed entries in every resource unit and "
+                             "repetition cycle, as the block reuses them")
     arguments = parser.parse_args()
+    global STANDARD_DMRS
+    STANDARD_DMRS = not arguments.block_dmrs
     names = arguments.cases or list(CASES)
     for name in names:
         start = time.time()

@@ -1,13 +1,16 @@
 """NB-IoT uplink transmitter for the testbench stimulus.
 
 Follows 3GPP TS 36.211: NPUSCH (section 10.1.3), its DMRS (section 10.1.4),
-the SC-FDMA signal (section 10.1.5) and NPRACH (section 10.1.6). The DMRS
-values follow the block's convention: a DMRS symbol is exp(j*2*pi*phase/24)
-with phase taken from the user's dmrs_phase entry. A single-tone user is sent
-as a terminal sends it, with the whole phase rho (l mod 2) + phihat_k(l) of
-section 10.1.5 on every data and DMRS symbol. With whole_phase cleared, the
-continuous phase and the rho of the DMRS symbols are left out, which is the
-signal that the demodulator of RTL 6ed6081 expected.
+the SC-FDMA signal (section 10.1.5) and NPRACH (section 10.1.6). A multi-tone
+DMRS symbol is exp(j*2*pi*phase/24) with phase taken from the user's
+dmrs_phase entry. A single-tone user sends the DMRS of section 10.1.4.1.1 over
+the whole transmission, and with standard_dmrs cleared it reuses the 16
+programmed entries in every resource unit and repetition cycle, as the block
+does. A single-tone user is sent as a terminal sends it, with the whole phase
+rho (l mod 2) + phihat_k(l) of section 10.1.5 on every data and DMRS symbol.
+With whole_phase cleared, the continuous phase and the rho of the DMRS symbols
+are left out, which is the signal that the demodulator of RTL 6ed6081
+expected.
 """
 
 import numpy as np
@@ -106,6 +109,40 @@ def dmrs_entry(dmrs_phase, index):
     return (dmrs_phase >> (5 * (index % 16))) & 31
 
 
+def hadamard(u, n):
+    """w_u(n) of the Hadamard table in 3GPP TS 36.211, section 10.1.4.1.1."""
+    return -1 if bin(u & n).count("1") % 2 else 1
+
+
+def single_tone_dmrs(user, cell_id, n, symbol):
+    """Phase in steps of 2 pi / 24 of DMRS symbol symbol (0..13) in slot n of a single-tone transmission.
+
+    Format 1 sends r(n) = (1 + j) / sqrt(2) (1 - 2 c(n)) w(n mod 16) with c(n) started once with
+    c_init = 35, and format 2 sends r(n) times the cover exp(j 2 pi n_oc m / 3) on its DMRS symbol m
+    (3GPP TS 36.211, section 10.1.4.1.1). The sequence index is N_ID^Ncell mod 16, without group hopping.
+    """
+    sign = (1 - 2 * int(gold(35, n + 1)[n])) * hadamard(cell_id % 16, n % 16)
+    phase = 3 if sign > 0 else 15
+    if user["format2"]:
+        start = (user["start_frame"] << 4) | user["start_subframe"]
+        slot_in_frame = 2 * (next_sfn(start, n // 2) & 15) + n % 2
+        c = gold(cell_id, 8 * slot_in_frame + 8)
+        cover = sum(int(c[8 * slot_in_frame + i]) << i for i in range(8)) % 3
+        phase += 8 * cover * (symbol % 7 - 2)
+    return phase % 24
+
+
+def single_tone_programming(user, cell_id):
+    """DMRS_PHASE of a single-tone user: the reference phases of DMRS symbols 0 to 15 of the transmission."""
+    phases = []
+    for entry in range(16):
+        if user["format2"]:
+            phases.append(single_tone_dmrs(user, cell_id, entry // 3, 2 + entry % 3) if entry < 12 else 0)
+        else:
+            phases.append(single_tone_dmrs(user, cell_id, entry, 3))
+    return sum(p << (5 * i) for i, p in enumerate(phases))
+
+
 def continuous_phase(first_sc, symbols):
     """phihat_k(l) of 3GPP TS 36.211, section 10.1.5, for SC-FDMA symbols l = 0 .. symbols - 1 of a transmission."""
     k = first_sc - 6
@@ -132,7 +169,7 @@ def terminal_phase(grids, first_sc, rho):
     return turned
 
 
-def pusch_grids(user, cell_id, codewords, whole_phase=True):
+def pusch_grids(user, cell_id, codewords, whole_phase=True, standard_dmrs=True):
     """Resource grids of one transmission, one [14][12] complex array per subframe from the start.
 
     codewords maps the redundancy version (0 or 2) to its G bits.
@@ -165,6 +202,11 @@ def pusch_grids(user, cell_id, codewords, whole_phase=True):
                         else:
                             entry = tone
                         phase = dmrs_entry(user["dmrs_phase"], entry)
+
+                        # Count the slots of a single-tone DMRS over the whole transmission
+                        if plan["single"] and standard_dmrs:
+                            slot = 2 * (cycle * plan["subframes"] + subframe) + symbol // 7
+                            phase = single_tone_dmrs(user, cell_id, slot, symbol)
                         grid[symbol, first + tone] = np.exp(2j * np.pi * phase / 24)
                     continue
 
@@ -248,9 +290,10 @@ def nprach(candidate, format1, repetitions, cell_id):
 class Scene:
     """What the antennas receive over a number of subframes from the first marked subframe."""
 
-    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1, whole_phase=True):
+    def __init__(self, subframes, antennas, first_sfn, cell_id, seed=1, whole_phase=True, standard_dmrs=True):
         self.subframes = subframes
         self.whole_phase = whole_phase
+        self.standard_dmrs = standard_dmrs
         self.antennas = antennas
         self.first_sfn = first_sfn
         self.cell_id = cell_id
@@ -282,7 +325,7 @@ class Scene:
         """Add one NPUSCH transmission; returns its codewords (rv 0 and 2)."""
         plan = user_plan(user)
         codewords = {version: self.random.integers(0, 2, plan["bits"]) for version in (0, 2)}
-        grids = pusch_grids(user, self.cell_id, codewords, self.whole_phase)
+        grids = pusch_grids(user, self.cell_id, codewords, self.whole_phase, self.standard_dmrs)
         start = self.offset_of((user["start_frame"] << 4) | user["start_subframe"])
         waveform = np.concatenate([sc_fdma(grid) for grid in grids])
         self.add(start * SAMPLES_PER_SUBFRAME, waveform, amplitude, delay)

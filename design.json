@@ -99,7 +99,8 @@
       "+test=tones",
       "+test=apb",
       "+test=backpressure",
-      "+test=single_tone"
+      "+test=single_tone",
+      "+test=single_tone_long"
     ]
   },
   "spec": "doc/plan.rst",

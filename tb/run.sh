@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/models"
-tests=(workload latency_hr latency_lr clock_switch resets preamble tones apb backpressure single_tone)
+tests=(workload latency_hr latency_lr clock_switch resets preamble tones apb backpressure single_tone single_tone_long)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

@@ -133,6 +133,46 @@ class Gold:
         return value
 
 
+DMRS_SEED = 35
+DMRS_SLOTS = 128 * 10 * 16
+_dmrs_bits = []
+_covers = {}
+
+
+def dmrs_bit(n):
+    """c(n) of the single-tone DMRS, 3GPP TS 36.211, section 10.1.4.1.1, with n the slot of the transmission."""
+    if not _dmrs_bits:
+        gold = Gold(DMRS_SEED)
+        _dmrs_bits.extend(gold.bit() for _ in range(DMRS_SLOTS))
+    return _dmrs_bits[n]
+
+
+def cover_table(cell_id):
+    """Orthogonal cover index of format 2 for each slot n_s of a frame (Table 5.5.2.2.1-2 of 3GPP TS 36.211)."""
+    if cell_id not in _covers:
+        gold = Gold(cell_id)
+        bits = [gold.bit() for _ in range(160)]
+        _covers[cell_id] = [sum(bits[8 * slot + i] << i for i in range(8)) % 3 for slot in range(20)]
+    return _covers[cell_id]
+
+
+def dmrs_turn(cfg, user, format2, count, sfn):
+    """Turn of slot count's single-tone DMRS against its programmed entry, as (base, step per term) in 2 pi / 24.
+
+    Format 1 entry (count mod 16) and format 2 entries of slot (count mod 4) hold r for the first slots, so the
+    sign (1 - 2 c(n)) w(n mod 16) and the format 2 cover of the slot in its frame are taken relative to them.
+    """
+    period = 4 if format2 else 16
+    flip = dmrs_bit(count) ^ dmrs_bit(count % period)
+    if not format2:
+        return 12 * flip, 0
+    flip ^= bin(cfg['cell_id'] & count & 12).count('1') & 1
+    covers = cover_table(cfg['cell_id'])
+    now = covers[2 * (sfn & 15) + count % 2]
+    programmed = covers[(2 * user['start_subframe'] + count % 4) % 20]
+    return 12 * flip, 8 * ((now - programmed) % 3)
+
+
 class UserState:
     def __init__(self):
         self.active = False
@@ -290,13 +330,17 @@ def run(cfg, symbols):
         else:
             entry_base = 0
         step = 0 if sizes['single'] else 24 // sizes['tones']
+        turn = (0, 0)
+        if sizes['single']:
+            count = 2 * (state.cycle * sizes['subframes'] + state.subframe) + slot
+            turn = dmrs_turn(cfg, user, format2, count, current_sfn)
         outputs = 1 if sizes['single'] else sizes['tones']
         for n in range(outputs):
             real = 0
             imag = 0
             for j, (wr, wi) in enumerate(weights):
                 phase = (user['dmrs_phase'] >> (5 * ((entry_base + j) % 16))) & 31
-                q = (phase + step * j * n) % 24
+                q = (phase + step * j * n + turn[0] + turn[1] * j) % 24
                 c = cosine(q, format2)
                 s = cosine(q + 18, format2)
                 real += wr * c - wi * s

@@ -52,6 +52,7 @@ module ulrx_demod
   logic [3:0][15:0] rnti;
   logic [3:0][9:0]  llr_base;
   logic [3:0][79:0] dmrs_phase;
+  logic [3:0][3:0]  start_subframe;
 
   // Position in the transmission
   logic [3:0][1:0]  copy;
@@ -257,15 +258,16 @@ module ulrx_demod
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
       if (starting[u]) begin
-        format2[u]    <= cfg.user[u].format2;
-        bpsk[u]       <= cfg.user[u].bpsk;
-        first_sc[u]   <= cfg.user[u].first_sc;
-        tones_code[u] <= cfg.user[u].tones;
-        ru_code[u]    <= cfg.user[u].ru;
-        rep_code[u]   <= cfg.user[u].rep;
-        rnti[u]       <= cfg.user[u].rnti;
-        llr_base[u]   <= cfg.user[u].llr_base;
-        dmrs_phase[u] <= cfg.user[u].dmrs_phase;
+        format2[u]        <= cfg.user[u].format2;
+        bpsk[u]           <= cfg.user[u].bpsk;
+        first_sc[u]       <= cfg.user[u].first_sc;
+        tones_code[u]     <= cfg.user[u].tones;
+        ru_code[u]        <= cfg.user[u].ru;
+        rep_code[u]       <= cfg.user[u].rep;
+        rnti[u]           <= cfg.user[u].rnti;
+        llr_base[u]       <= cfg.user[u].llr_base;
+        dmrs_phase[u]     <= cfg.user[u].dmrs_phase;
+        start_subframe[u] <= cfg.user[u].start_subframe;
       end
     end
   end
@@ -287,6 +289,105 @@ module ulrx_demod
     end
   end
 
+  // Step the single-tone DMRS sequence c(n), c_init = 35, two slots per subframe
+  localparam logic [30:0] DMRS_X1    = 31'h5E485840;
+  localparam logic [30:0] DMRS_X2    = 31'h3EED2E1D;
+  localparam logic [15:0] DMRS_FIRST = 16'h765D;
+
+  logic [3:0][30:0] dmrs_x1;
+  logic [3:0][30:0] dmrs_x2;
+  logic [3:0][2:0]  elapsed;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (starting[u]) begin
+        dmrs_x1[u] <= DMRS_X1;
+        dmrs_x2[u] <= DMRS_X2;
+        elapsed[u] <= '0;
+      end else if (frame_start && active[u] && !finishing[u] && last_copy[u]) begin
+        dmrs_x1[u] <= {dmrs_x1[u][4] ^ dmrs_x1[u][1], dmrs_x1[u][3] ^ dmrs_x1[u][0], dmrs_x1[u][30:2]};
+        dmrs_x2[u] <= {^dmrs_x2[u][4:1], ^dmrs_x2[u][3:0], dmrs_x2[u][30:2]};
+        elapsed[u] <= elapsed[u] + 3'd1;
+      end
+    end
+  end
+
+  // Find the format 2 cover index of every slot of a frame for the cell
+  logic [8:0]       cover_cell;
+  logic             cover_valid;
+  logic             cover_busy;
+  logic             cover_ready;
+  logic [10:0]      cover_warm;
+  logic [4:0]       cover_slot;
+  logic [2:0]       cover_bit;
+  logic [1:0]       cover_residue;
+  logic [1:0]       cover_sum;
+  logic [30:0]      cover_x1;
+  logic [30:0]      cover_x2;
+  logic [19:0][1:0] cover_index;
+
+  // Add 2^i mod 3 for every set bit i of the byte
+  always_comb begin
+    cover_sum = cover_residue;
+    if (cover_x1[0] ^ cover_x2[0]) begin
+      if (cover_bit[0]) begin
+        cover_sum = cover_residue == 2'd0 ? 2'd2 : cover_residue - 2'd1;
+      end else begin
+        cover_sum = cover_residue == 2'd2 ? 2'd0 : cover_residue + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cover_cell    <= '0;
+      cover_valid   <= 1'b0;
+      cover_busy    <= 1'b0;
+      cover_warm    <= '0;
+      cover_slot    <= '0;
+      cover_bit     <= '0;
+      cover_residue <= '0;
+      cover_x1      <= '0;
+      cover_x2      <= '0;
+      cover_index   <= '0;
+    end else if (!cover_busy && (!cover_valid || cover_cell != cfg.cell_id)) begin
+      cover_cell    <= cfg.cell_id;
+      cover_valid   <= 1'b0;
+      cover_busy    <= 1'b1;
+      cover_warm    <= 11'd1600;
+      cover_slot    <= '0;
+      cover_bit     <= '0;
+      cover_residue <= '0;
+      cover_x1      <= 31'd1;
+      cover_x2      <= {22'd0, cfg.cell_id};
+    end else if (cover_busy) begin
+      cover_x1 <= {cover_x1[3] ^ cover_x1[0], cover_x1[30:1]};
+      cover_x2 <= {^cover_x2[3:0], cover_x2[30:1]};
+      if (cover_warm != 11'd0) begin
+        cover_warm <= cover_warm - 11'd1;
+      end else begin
+        cover_bit     <= cover_bit + 3'd1;
+        cover_residue <= cover_bit == 3'd7 ? 2'd0 : cover_sum;
+        if (cover_bit == 3'd7) begin
+          cover_index[cover_slot] <= cover_sum;
+          cover_slot              <= cover_slot + 5'd1;
+          if (cover_slot == 5'd19) begin
+            cover_busy  <= 1'b0;
+            cover_valid <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cover_ready <= 1'b0;
+    end else begin
+      cover_ready <= cover_valid && cover_cell == cfg.cell_id;
+    end
+  end
+
   // Pick the next data symbol to equalize
   always_comb begin
     for (int u = 0; u < 4; u++) begin
@@ -295,7 +396,7 @@ module ulrx_demod
       reference  = (next_symbol[u] >= 4'd7 ? 4'd7 : 4'd0) + (format2[u] ? 4'd4 : 4'd3);
       pending[u] = active[u] && last_copy[u] && next_symbol[u] < 4'd14
                    && next_symbol[u] < symbols_done && reference < symbols_done;
-      ready[u]   = pending[u] && gold_ready[u];
+      ready[u]   = pending[u] && gold_ready[u] && (!format2[u] || cover_ready);
     end
     pick = 2'd0;
     for (int u = 3; u >= 0; u--) begin
@@ -358,6 +459,45 @@ module ulrx_demod
     endcase
   end
 
+  // Turn a single-tone reference against its programmed entry, two cycles after the job starts
+  logic       job_slot;
+  logic       dmrs_now;
+  logic       dmrs_first;
+  logic [4:0] ref_sum;
+  logic       flip_q;
+  logic [4:0] now_index_q;
+  logic [4:0] ref_index_q;
+  logic       job_flip;
+  logic [1:0] job_cover;
+  logic [1:0] cover_now;
+  logic [1:0] cover_ref;
+
+  assign job_slot  = job_symbol >= 4'd7;
+  assign dmrs_now  = job_slot ? dmrs_x1[job_user][1] ^ dmrs_x2[job_user][1]
+                              : dmrs_x1[job_user][0] ^ dmrs_x2[job_user][0];
+  assign ref_sum   = {start_subframe[job_user], 1'b0} + {3'd0, elapsed[job_user][0], job_slot};
+  assign cover_now = cover_index[now_index_q];
+  assign cover_ref = cover_index[ref_index_q];
+
+  // Take the sign of the slot whose entry is used. In format 2 that is slot n mod 4, so w(n mod 16) and
+  // w(n mod 4) can differ as well as c.
+  always_comb begin
+    if (format2[job_user]) begin
+      dmrs_first = DMRS_FIRST[{2'b00, elapsed[job_user][0], job_slot}]
+                   ^ (^(cover_cell[3:2] & elapsed[job_user][2:1]));
+    end else begin
+      dmrs_first = DMRS_FIRST[{elapsed[job_user], job_slot}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flip_q      <= dmrs_now ^ dmrs_first;
+    now_index_q <= {frame_sfn[3:0], job_slot};
+    ref_index_q <= ref_sum >= 5'd20 ? ref_sum - 5'd20 : ref_sum;
+    job_flip    <= flip_q;
+    job_cover   <= cover_now >= cover_ref ? cover_now - cover_ref : cover_now - cover_ref + 2'd3;
+  end
+
   // Equalizer, despreader and demapper
   logic       eq_llr_valid;
   logic       eq_llr_pair;
@@ -378,6 +518,8 @@ module ulrx_demod
     .job_entry_base (job_entry_base),
     .job_step       (job_step),
     .job_phase      (dmrs_phase[job_user]),
+    .job_flip       (job_flip),
+    .job_cover      (job_cover),
     .four_ant       (cfg.four_ant),
     .llr_shift      (cfg.llr_shift),
     .credit         (llr_credit),

@@ -16,6 +16,8 @@ module ulrx_demod_equalizer
   input  logic [3:0]       job_entry_base,
   input  logic [4:0]       job_step,
   input  logic [79:0]      job_phase,
+  input  logic             job_flip,
+  input  logic [1:0]       job_cover,
   input  logic             four_ant,
   input  logic [3:0]       llr_shift,
   input  logic             credit,
@@ -216,6 +218,14 @@ module ulrx_demod_equalizer
                      - (fine_distance[3] ? {fine_step[4:0], 3'b0} : 8'd0) + fine_parity;
   assign fine_next = fine_angle + fine_step + ((first_reference[0] ^ rotate_term[0]) ? -rho : rho);
 
+  // Start a single-tone pass at the DMRS sign and step the format 2 cover per term. Both are loaded when a pass
+  // begins, not at start, because job_flip and job_cover settle two cycles after start.
+  logic [4:0] first_term_phase;
+  logic [4:0] cover_step;
+
+  assign first_term_phase = !job_multi && job_flip ? 5'd12 : 5'd0;
+  assign cover_step       = job_multi ? 5'd0 : {job_cover[1], job_cover[0], 3'd0};
+
   // Turn single-tone weights by the phase term first, then rotate by the reference phase and transform
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,12 +247,16 @@ module ulrx_demod_equalizer
       phase_pass    <= 1'b0;
     end else if (!rotating) begin
       if (busy_job && !job_multi && !phase_done && weight_count == terms) begin
-        rotating   <= 1'b1;
-        phase_pass <= 1'b1;
-        fine_angle <= fine_base;
+        rotating     <= 1'b1;
+        phase_pass   <= 1'b1;
+        fine_angle   <= fine_base;
+        term_phase   <= first_term_phase;
+        output_phase <= cover_step;
       end else if (busy_job && !rotate_done && weight_count == weights_written) begin
-        rotating   <= 1'b1;
-        phase_pass <= 1'b0;
+        rotating     <= 1'b1;
+        phase_pass   <= 1'b0;
+        term_phase   <= first_term_phase;
+        output_phase <= cover_step;
       end
     end else if (advance) begin
       rotate_im <= !rotate_im;

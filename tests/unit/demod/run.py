@@ -60,6 +60,19 @@ CASES = {
                   four_ant=1, llr_shift=8, gap=400, stall=50),
     'stall': dict(users={0: dict(tones=3, rnti=0x2222, rep=1)}, four_ant=1, llr_shift=9, stall=70, gap=0),
     'rerun': dict(users={0: dict(tones=3, rnti=0x5555)}, four_ant=0, llr_shift=8, gap=300, tail=0, runs=2),
+    'dmrs_qpsk_2ru': dict(users={0: dict(tones=0, first_sc=2, ru=1, rnti=61, llr_base=0)},
+                          four_ant=1, llr_shift=7, gap=100),
+    'dmrs_bpsk_2ru_rep2': dict(users={1: dict(tones=0, first_sc=9, bpsk=1, ru=1, rep=1, rnti=62, llr_base=200)},
+                               four_ant=0, llr_shift=6, gap=100),
+    'dmrs_f2_rep4': dict(users={2: dict(format2=1, first_sc=5, rep=2, rnti=64, llr_base=500)},
+                         four_ant=1, llr_shift=8, gap=100),
+    'dmrs_f2_rep8_sf9': dict(users={3: dict(format2=1, first_sc=0, rep=3, rnti=66, llr_base=20, start_subframe=9)},
+                             four_ant=0, llr_shift=8, gap=100),
+    'dmrs_mixed_long': dict(users={0: dict(tones=0, first_sc=1, ru=1, rep=1, rnti=71, llr_base=0),
+                                   1: dict(format2=1, first_sc=4, rep=3, rnti=72, llr_base=400, start_subframe=2),
+                                   2: dict(tones=0, first_sc=8, bpsk=1, rep=2, rnti=73, llr_base=600,
+                                           start_subframe=5)},
+                            four_ant=1, llr_shift=7, gap=300),
 }
 
 # Cycles with RUN low between two runs of a case
@@ -103,11 +116,52 @@ def phase_term(first_sc, rho, count):
     return [rho * (symbol % 2) + phase for symbol, phase in enumerate(phases)]
 
 
-def transmit(cfg, rng, subframes_total, start_sfn, gap, whole_phase=True):
+def walsh(u, n):
+    return -1 if bin(u & n).count('1') % 2 else 1
+
+
+def dmrs_signs(length):
+    """1 - 2 c(n) of 3GPP TS 36.211, section 10.1.4.1.1, c_init = 35 at the start of the transmission."""
+    gold = demod.Gold(35)
+    return [1 - 2 * gold.bit() for _ in range(length)]
+
+
+def frame_covers(cell_id):
+    """Format 2 cover index of each slot n_s: (sum of c(8 n_s + i) 2^i over i = 0 to 7) mod 3, c_init = cell_id."""
+    gold = demod.Gold(cell_id)
+    bits = [gold.bit() for _ in range(160)]
+    return [sum(bits[8 * n_s + i] << i for i in range(8)) % 3 for n_s in range(20)]
+
+
+DMRS_SIGNS = dmrs_signs(128 * 10 * 16)
+
+
+def single_dmrs(cfg, format2, n, n_s, m):
+    """Phase in 2 pi / 24 of single-tone DMRS value m of slot n, as sent by a terminal."""
+    sign = DMRS_SIGNS[n] * walsh(cfg['cell_id'] % 16, n % 16)
+    phase = 3 if sign > 0 else 15
+    if format2:
+        phase += 8 * m * frame_covers(cfg['cell_id'])[n_s]
+    return phase % 24
+
+
+def programmed_dmrs(cfg, user):
+    """DMRS_PHASE of a single-tone user, the reference values of the first slots of the transmission."""
+    format2 = bool(user['format2'])
+    value = 0
+    for entry in range(12 if format2 else 16):
+        n, m = divmod(entry, 3) if format2 else (entry, 0)
+        n_s = (2 * user['start_subframe'] + n) % 20
+        value |= single_dmrs(cfg, format2, n, n_s, m) << (5 * entry)
+    return value
+
+
+def transmit(cfg, rng, subframes_total, start_sfn, gap, whole_phase=True, whole_dmrs=True):
     """Build the bin stream of every subframe, with each user's signal on its tones.
 
     A single-tone user's symbols carry the phase term phi_k, or only rho on odd data symbols with whole_phase
-    off (the transmitter of a receiver that does not remove the term).
+    off (the transmitter of a receiver that does not remove the term). Its DMRS follows the standard over the
+    whole transmission, or repeats the programmed entries with whole_dmrs off.
     """
     antennas = 4 if cfg['four_ant'] else 2
     amplitude = 2000.0
@@ -158,6 +212,11 @@ def transmit(cfg, rng, subframes_total, start_sfn, gap, whole_phase=True):
                 if demod.is_dmrs(format2, l):
                     slot_in_unit = 2 * codeword_subframe + slot
                     for k in range(tones):
+                        if tones == 1 and whole_dmrs:
+                            n_s = 2 * (sfn_index % 10) + slot
+                            phase = single_dmrs(cfg, format2, 2 * t + slot, n_s, l % 7 - 2)
+                            values[k] = cmath.exp(2j * math.pi * phase / 24)
+                            continue
                         if format2:
                             entry = 3 * (slot_in_unit % 4) + (l % 7) - 2
                         elif tones == 1:
@@ -251,7 +310,7 @@ def hard_errors(beats, codeword, sizes):
     return errors
 
 
-def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_phase=True):
+def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_phase=True, whole_dmrs=True):
     rng = random.Random(seed)
     cfg = dict(run=1, four_ant=spec['four_ant'], cell_id=rng.randrange(504), llr_shift=spec['llr_shift'],
                user=[user_slot() for _ in range(4)])
@@ -260,13 +319,16 @@ def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_p
         for entry in range(16):
             phases |= rng.randrange(24) << (5 * entry)
         cfg['user'][index] = user_slot(enable=1, dmrs_phase=phases, **fields)
+        if fields.get('format2') or fields.get('tones') == 0:
+            cfg['user'][index]['dmrs_phase'] = programmed_dmrs(cfg, cfg['user'][index])
     total = 0
     for index in spec['users']:
         user = cfg['user'][index]
         sizes = demod.plan(user)
         end = user['start_frame'] * 10 + user['start_subframe'] + sizes['subframes'] * (1 << user['rep'])
         total = max(total, end)
-    symbols, codewords = transmit(cfg, rng, total + spec.get('tail', 1), 0, spec.get('gap', 600), whole_phase)
+    symbols, codewords = transmit(cfg, rng, total + spec.get('tail', 1), 0, spec.get('gap', 600), whole_phase,
+                                  whole_dmrs)
 
     # Repeat the stream with RUN low in between, each run expected on its own
     expected = {}
@@ -354,9 +416,11 @@ def main():
         asserted = run_case('three_tones', CASES['three_tones'], binary, args.seed, plusargs=['+drop_write'])
         print('negative: phase term left out of the transmitter, the hard-decision check must fail', flush=True)
         decided = run_case('format2', CASES['format2'], binary, args.seed, whole_phase=False)
-        if compared or asserted or decided:
+        print('negative: DMRS entries repeated in every 16 slots, the hard-decision check must fail', flush=True)
+        repeated = run_case('dmrs_qpsk_2ru', CASES['dmrs_qpsk_2ru'], binary, args.seed, whole_dmrs=False)
+        if compared or asserted or decided or repeated:
             sys.exit('FAIL: a check passed on a bad input')
-        print('negative: all three checks failed as expected')
+        print('negative: all four checks failed as expected')
         sys.exit(0)
     passed = 0
     for number, name in enumerate(args.cases):

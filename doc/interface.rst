@@ -678,14 +678,21 @@ User slots
      -
 
 DMRS_PHASE holds 16 entries of 5 bits, entry i in bits [5i+4:5i], each a
-reference phase in units of 2 pi / 24. You compute them from the DMRS base
-sequence and cyclic shift of 3GPP TS 36.211, section 10.1.4.1. A multi-tone
-user uses entry t for tone t, and a single-tone user (format 1 or 2) uses
-entry (m mod 16) for the m-th DMRS symbol of a resource unit. For a
-single-tone user each entry is the phase of the reference value alone. The
-block removes the phase rotation phi_k of section 10.1.5 (the alternating rho
+reference phase in units of 2 pi / 24. You compute them from 3GPP TS 36.211,
+section 10.1.4.1. A multi-tone user uses entry t for tone t, from the base
+sequence and cyclic shift. A single-tone format 1 user takes entry n as the
+phase of r(n) of section 10.1.4.1.1 for slots n = 0 to 15 of the
+transmission, and a format 2 user takes entry 3n + m as the phase of DMRS
+symbol m (0 to 2) of slot n = 0 to 3, cover included. Each entry holds the
+sign (1 - 2 c(n)) w(n mod 16) of its slot, with c started at the first
+subframe of the transmission. The block forms the reference of every later
+slot from these entries, c(n), the Walsh row cell_id mod 16 and, for format 2,
+the cover of the slot within its frame. A transmission of any length is then
+demodulated. Group hopping of the sequence index is not supported. The block
+also removes the phase rotation phi_k of section 10.1.5 (the alternating rho
 and the continuous phase) from the DMRS and data symbols itself, from
-FIRST_SC and the position of each symbol in the transmission. Every
+FIRST_SC and the position of each symbol in the transmission, so each
+single-tone entry is the phase of the reference value alone. Every
 allocation uses 15 kHz spacing, and 3.75 kHz single-tone NPUSCH is not
 supported. The section
 "Demodulator" of the plan gives the rest of the meaning of each field,

@@ -39,8 +39,9 @@ A slot starts when the first bin of a subframe arrives with bin_sfn equal to
 its start frame and subframe while its enable bit is set and the slot is idle
 or in its last subframe. All of its settings except enable are latched at that
 moment, so you can rewrite a slot while its transmission runs. cell_id is read
-at the start of every repetition cycle. four_ant and llr_shift are read while
-the unit works, so change them only with RUN at 0.
+at the start of every repetition cycle, and the format 2 cover table follows it
+(see "Single-tone DMRS"). four_ant and llr_shift are read while the unit
+works, so change them only with RUN at 0.
 
 While RUN is 0 every slot ends and the unit forgets the number of the last
 subframe. The first bin after RUN rises therefore starts a subframe even when
@@ -176,9 +177,10 @@ reference and data symbols (see below), and a multi-tone job keeps it
 and each output n is::
 
    out_n = sum over j of v_j * (C(q) + j S(q))
-   q     = (p(e + j) + (24 / M) j n) mod 24
+   q     = (p(e + j) + (24 / M) j n + d_j) mod 24
 
-with S(q) = C(q - 6). C(q) is round(1024 cos(2 pi q / 24)) for format 1 and
+with S(q) = C(q - 6). d_j is 0 in a multi-tone job and the DMRS turn of
+"Single-tone DMRS" in a single-tone job. C(q) is round(1024 cos(2 pi q / 24)) for format 1 and
 round(1024 cos(2 pi q / 24) / 3) for format 2, from a quarter-wave table
 (1024, 989, 887, 724, 512, 265, 0 and 341, 330, 296, 241, 171, 88, 0). The
 third in format 2 averages the three estimates of the slot.
@@ -233,6 +235,50 @@ one slot, so every step between them uses the 9-sample prefix, and the
 phase accumulated before the slot cancels. A subframe has 14 symbols, so
 l~ mod 2 equals l mod 2. The DMRS phase that you program is therefore the
 phase of the reference value of 3GPP TS 36.211, section 10.1.4.1, alone.
+
+Single-tone DMRS
+~~~~~~~~~~~~~~~~
+
+Slot n of a single-tone transmission, counted from 0 over every resource unit
+and repetition cycle, carries the reference value
+r(n) = (1 + j) / sqrt(2) (1 - 2 c(n)) w(n mod 16) of 3GPP TS 36.211, section
+10.1.4.1.1. c is the sequence of section 7.2, started once at the first
+subframe with c_init = 35, and w is row u = cell_id mod 16 of the Walsh table
+of that section (no group hopping). Format 2 multiplies DMRS symbol m (0 to 2)
+of the slot by the cover exp(j 2 pi n_oc m / 3) of Table 5.5.2.2.1-2, whose
+index n_oc depends on the slot number n_s within the frame::
+
+   n_oc(n_s) = (sum over i = 0 to 7 of c'(8 n_s + i) 2^i) mod 3
+
+where c' is the sequence of section 7.2 with c_init = cell_id. The sign of
+r(n) repeats neither with the 16 entries of dmrs_phase nor with a resource
+unit, and the cover repeats with the frame. The entries therefore hold r for
+the first slots of the transmission only (slots 0 to 15 for format 1, slots 0
+to 3 for format 2), and the unit turns the entry of slot n mod P (P = 16 for
+format 1, 4 for format 2) to the value of slot n::
+
+   d_j = (12 (b(n) XOR b(n mod P)) + 8 j ((n_oc(n_s) - n_oc(n_s')) mod 3)) mod 24
+
+b(n) = c(n) XOR parity(u AND (n mod 16)) is the sign bit of r(n), n_s' is the
+slot number within the frame of slot n mod P, and the cover term is 0 for
+format 1. In format 1 the Walsh factors of both slots are equal and cancel.
+
+Each user slot keeps its own generator for c. It is loaded at the first
+subframe with the state that follows the 1,600 initial steps, a constant
+because c_init is fixed, and steps two slots per subframe. The longest
+transmission (format 1, N_RU = 10, N_rep = 128) has 20,480 slots, well within
+the period of 2^31 - 1, so no counter limits its length. A 3-bit count of the
+transmission's subframes gives n mod 16.
+
+The 20 cover indices of a frame are found from cell_id by one generator shared
+by all slots. It runs for about 1,760 cycles after the core reset and after every
+change of cell_id, and format 2 jobs wait until it has finished. Change
+cell_id only while no format 2 transmission runs.
+
+The turn is formed in two register stages after a job starts and loaded when
+the turning pass begins, so it adds no cycles. The unit test gives the same
+times as before (``single_qpsk`` 124, ``format2`` 87, ``mixed`` 181 and
+``basic`` 420 cycles from the last bin to the last beat).
 
 F(t) is round(1024 cos(2 pi t / 256)), from a quarter-wave table of 65
 entries. The turning pass goes through the same multipliers as the rotation.
@@ -418,9 +464,14 @@ Unit test
 SRAM model of the PDK, drives bins from a small transmitter that follows this
 section, and compares every beat with ``model/demod.py``. The transmitter
 turns single-tone symbols by phi_k(l~), computed from the recursion of the
-standard. The test also checks the model's LLR signs against the sent
-codeword. ``--negative`` runs it on three bad inputs (a model with another
-cell identity, dropped accumulator writes, and a format 2 user sent without
-the phase term), and all three must fail. The ``rerun`` case sends one
+standard. It sends the single-tone DMRS r(n) of every slot as section
+10.1.4.1.1 defines it, format 2 cover included, and programs dmrs_phase with
+the values of the first slots. The ``dmrs_`` cases add single-tone users with
+N_RU = 2, N_rep up to 8 and a format 2 user that starts in subframe 9. The
+test also checks the model's LLR signs against the sent codeword.
+``--negative`` runs it on four bad inputs (a model with another cell
+identity, dropped accumulator writes, a format 2 user sent without the phase
+term, and a QPSK user with N_RU = 2 whose transmitter repeats the 16 entries),
+and all four must fail. The ``rerun`` case sends one
 subframe twice with RUN low for 50 cycles in between and expects the beats of
 both runs.

@@ -9,8 +9,9 @@ define_scene slow -mode default -liberty [concat $::env(SLOW_LIB) $sram_libs]
 define_scene fast -mode default -liberty [concat $::env(FAST_LIB) $sram_libs]
 
 read_constraints high_rate
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met4-met5
-set_wire_rc -clock -layers {met4 met5}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+set_wire_rc -clock -layers {met3 met4 met5}
+source flow/balance.tcl
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
@@ -162,6 +163,7 @@ set wide_gate 80
 set free {}
 set gates {}
 set wide_gates {}
+set sram_pins {}
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -169,6 +171,10 @@ foreach iterm [$port_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set item [list $iterm [um $x] [um $y]]
   set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    lappend sram_pins $item
+    continue
+  }
   if {![string match *clkp_* [[$inst getMaster] getName]]} {
     lappend free $item
     continue
@@ -188,6 +194,20 @@ set group_size 40
 set tap_size 10
 set branch_size 4
 set groups [cut $free [expr {max(1, round([llength $free] / double($group_size)))}]]
+
+# Give each SRAM clock pin a group of its own, with the group buffer outside the macro next to the pin. Grouped with
+# registers, the long wire to a pin at the macro's far corner slowed the clock edge at every register of the group.
+set sram_clearance 12.0
+foreach item $sram_pins {
+  lassign $item iterm x y
+  set box [[$iterm getInst] getBBox]
+  set sides [list [list [expr {$x - [um [$box xMin]]}] [expr {[um [$box xMin]] - $sram_clearance}] $y] \
+                  [list [expr {[um [$box xMax]] - $x}] [expr {[um [$box xMax]] + $sram_clearance}] $y] \
+                  [list [expr {$y - [um [$box yMin]]}] $x [expr {[um [$box yMin]] - $sram_clearance}]] \
+                  [list [expr {[um [$box yMax]] - $y}] $x [expr {[um [$box yMax]] + $sram_clearance}]]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+  lappend groups [list [list $iterm $x $y]]
+}
 set loads $gates
 set index 0
 foreach group $groups {
@@ -262,16 +282,26 @@ foreach arm {west east} {
 }
 puts "Clock trunk: [llength $upper_nets] trunk buffers, [llength $tap_nets] taps, [llength $group_nets] groups"
 
-# Carry the sample and APB clocks from their scan multiplexers in the gap to the middle of their registers
+# Carry the sample and APB clocks from their scan multiplexers in the gap to the middle of their registers, and plan
+# each as the core is planned: groups of free sinks beside the gates, on taps of about 10, so that every sink sits
+# one gate stage below a tap and the taps' loads can be balanced.
 set domain_nets {}
+set domain_taps {}
 foreach {domain mux} {smp u_clkrst.u_smp_scan_mux.u_out apb u_clkrst.u_apb_scan_mux.u_out} {
   set mux_pin [[[block] findInst $mux] findITerm Y]
   set domain_net [$mux_pin getNet]
-  set points {}
+  set domain_free {}
+  set domain_loads {}
   foreach iterm [$domain_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $iterm [um $x] [um $y]]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set item [list $iterm [um $x] [um $y]]
+    if {[string match *clkp_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend domain_loads $item
+    } else {
+      lappend domain_free $item
     }
   }
   set source_net [odb::dbNet_create [block] clk_${domain}_root]
@@ -280,14 +310,40 @@ foreach {domain mux} {smp u_clkrst.u_smp_scan_mux.u_out apb u_clkrst.u_apb_scan_
   $mux_pin connect $source_net
   lassign [$mux_pin getAvgXY] found x y
   set near_net [trunk_buffer clk_${domain}_trunk [um $x] [expr {[um $y] + 10.0}] $source_net]
-  set far_net [trunk_buffer clk_${domain}_tap {*}[centre $points] $near_net]
-  foreach point $points {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $far_net
-  }
   lappend upper_nets $source_net $near_net
-  lappend domain_nets $far_net
+
+  set domain_groups [cut $domain_free [expr {max(1, round([llength $domain_free] / double($group_size)))}]]
+  set index 0
+  foreach group $domain_groups {
+    lappend domain_loads [list [list group $index] {*}[centre $group]]
+    incr index
+  }
+  set taps [cut $domain_loads [expr {int(ceil([llength $domain_loads] / double($tap_size)))}]]
+  set centre_net [trunk_buffer clk_${domain}_centre {*}[centre [lmap tap $taps {list $tap {*}[centre $tap]}]] $near_net]
+  lappend upper_nets $centre_net
+  set tap_index 0
+  foreach tap $taps {
+    set tap_net [trunk_buffer clk_${domain}_tap_$tap_index {*}[centre $tap] $centre_net]
+    lappend domain_taps $tap_net
+    foreach item $tap {
+      lassign $item what x y
+      if {[lindex $what 0] ne "group"} {
+        $what disconnect
+        $what connect $tap_net
+        continue
+      }
+      set group [lindex $domain_groups [lindex $what 1]]
+      set group_net [trunk_buffer clk_${domain}_group_[lindex $what 1] {*}[centre $group] $tap_net]
+      lappend domain_nets $group_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+    }
+    incr tap_index
+  }
+  puts "Clock $domain: [llength $domain_groups] groups, [llength $taps] taps"
 }
 
 # Route the trunk at double width and spacing on met4 and met5
@@ -298,7 +354,7 @@ foreach net [concat [list $root_net] $upper_nets] {
 
 # List the leaf nets: groups, the core gates, and the other domains with their gates
 set leaf_nets [concat $group_nets $domain_nets]
-set gate_inputs [concat $trunk_nets $domain_nets]
+set gate_inputs [concat $trunk_nets $domain_taps]
 foreach inst [[block] getInsts] {
   if {![string match *clkp_* [[$inst getMaster] getName]]} {
     continue
@@ -316,113 +372,10 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -root_buf $c
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -no_insertion_delay \
   -apply_ndr none -dont_use_dummy_load
 
-# Latest rising arrival at a pin, in ns
-proc late_arrival {pin} {
-  set found ""
-  foreach vertex [[sta::get_port_pin_error pin $pin] vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set time [[$paths next] arrival]
-      if {$found eq "" || $time > $found} {
-        set found $time
-      }
-    }
-    $paths finish
-  }
-  if {$found eq ""} {
-    utl::error FLW 30 "no clock arrival at $pin"
-  }
-  return [expr {$found * 1e9}]
-}
-
-# Collect the register and SRAM clock pins below a net
-proc sinks_below {net} {
-  set queue [list $net]
-  set found {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *clkbuf* $master]} {
-        lappend queue [[$inst getFirstOutput] getNet]
-      } elseif {[string match *clkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } else {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-
-# Balance at the gate stage: every gate and group below a tap or branch, and the sample and APB trees as a whole.
-# Latency counts from each tree's scan multiplexer, so that the three trees also line up for scan_clk.
-set balance_points {}
-set gate_nets $tap_nets
-foreach net $upper_nets {
-  if {[regexp {^clk_trunk_(west|east)_[0-9]+_net$} [$net getName]]} {
-    lappend gate_nets $net
-  }
-}
-foreach net $gate_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match clk_tap_* [$inst getName]]} {
-      continue
-    }
-    set output [expr {[string match *clkp_* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
-    lappend balance_points [list "[$inst getName]/[[$iterm getMTerm] getName]" u_clkrst.u_core_scan_mux.u_out/Y \
-      [sinks_below [$output getNet]]]
-  }
-}
-foreach domain {smp apb} {
-  set tap [[block] findInst clk_${domain}_tap]
-  lappend balance_points [list clk_${domain}_tap/A u_clkrst.u_${domain}_scan_mux.u_out/Y \
-    [sinks_below [[$tap getFirstOutput] getNet]]]
-}
-
-# Add delay cells ahead of the early points: all of the shortfall in the first round, then one cell a round
-set delay_cell sky130_fd_sc_hd__clkbuf_2
-set delay_step 0.38
-set delay_count 0
+# Legalize the leaves, then balance the gates and groups below each tap on placement estimates
+detailed_placement -max_displacement {1000 400}
 set_propagated_clock [all_clocks]
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set latencies {}
-  foreach point $balance_points {
-    lassign $point pin root sinks
-    set start [late_arrival $root]
-    lappend latencies [expr {[tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival $sink}]] - $start}]
-  }
-  set target [tcl::mathfunc::max {*}$latencies]
-  puts [format "Balance round %d: %d points, latest %.3f ns, spread %.3f ns" $round [llength $balance_points] \
-    $target [expr {$target - [tcl::mathfunc::min {*}$latencies]}]]
-  set added 0
-  foreach point $balance_points latency $latencies {
-    set count [expr {int(($target - $latency) / $delay_step)}]
-    if {$round > 1} {
-      set count [expr {min($count, 1)}]
-    }
-    set pin [lindex $point 0]
-    set location [lmap value [[[block] findInst [lindex [split $pin /] 0]] getLocation] {um $value}]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
-        -buffer_name clk_delay_$delay_count -net_name clk_delay_net_$delay_count
-      incr delay_count
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-}
-puts "Clock balance: $delay_count delay cells"
+balance_clock {estimate_parasitics -placement}
 
 # Keep the non-default rule on the trunk alone. A delay cell put on a trunk net passes the rule to its own net.
 foreach net [[block] getNets] {
@@ -450,6 +403,9 @@ $port_driver setPlacementStatus PLACED
 [$port_driver findITerm A] connect $leaf_input
 [$port_driver findITerm X] connect $port_net
 puts "llr_clk driven beside [$leaf_inst getName] ([[$leaf_inst getMaster] getName])"
+
+# Bring the estimates up to date with the driver that odb added, or the resizer stops (EST-0104)
+estimate_parasitics -placement
 
 # The clock multiplexer's own registers on the pll_clk and ref_clk sides hang on the ports. Give them a buffer, so
 # that a tree stands between each port and its registers.

@@ -15,8 +15,8 @@ define_scene fast -mode default -liberty [concat $::env(FAST_LIB) $sram_libs]
 set ::clock_tree_built 1
 read_constraints scan_shift
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met4-met5
-set_wire_rc -clock -layers {met4 met5}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+set_wire_rc -clock -layers {met3 met4 met5}
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 

@@ -32,33 +32,37 @@ switch $step {
     }
     global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt -verbose {*}$congestion_flags
 
-    # Repair the slews and setup paths that the routes lengthened, rerouting what the repair and legalization touch
     estimate_parasitics -global_routing
     report_slack $stage_dir/slack_routed.rpt high_rate
     set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
-    repair_design
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt {*}$congestion_flags
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt {*}$congestion_flags
 
-    # Repair antennas while the guides are fresh
+    # Repair on global-route parasitics, then legalize and reroute what the repair and legalization touched
+    proc repair_round {name body} {
+      global stage_dir congestion_flags
+      estimate_parasitics -global_routing
+      uplevel #0 $body
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $stage_dir/congestion_$name.rpt {*}$congestion_flags
+    }
+
+    # Repair slew and load with the case analysis lifted, since a net held constant in one mode switches in another
+    set repair_electrical {
+      unset_case_analysis [all_inputs]
+      repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+      read_constraints high_rate
+      set_propagated_clock [all_clocks]
+    }
+    set repair_setup {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    }
+    repair_round design $repair_electrical
+    repair_round timing $repair_setup
+
+    # Repair antennas while the guides are fresh, then the slew, load and setup paths that the diodes and the
+    # rerouted nets changed
     repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion_flags
-
-    # Legalize once more: the diodes and the resized repeaters can leave an overlap that the repairs' own passes miss
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_final.rpt {*}$congestion_flags
-    # The reroute after the diodes can lengthen a few nets again: repair setup once more
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion_last.rpt {*}$congestion_flags
+    repair_round antennas "$repair_electrical\n$repair_setup"
 
     # Keep the unchecked database for a look when the check below fails
     write_db $stage_dir/unchecked.odb
@@ -79,6 +83,16 @@ switch $step {
     # Pin the thread count, because the router's result depends on it
     set_thread_count 8
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
+
+    # Repair the antennas that the routed wires still break, then route the diodes. The rows are full, so the fill
+    # makes way for the diodes and closes up again.
+    for {set round 1} {$round <= 2 && [check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0} {incr round} {
+      remove_fillers
+      repair_antennas -iterations 5 -ratio_margin 10
+      filler_placement [concat $decap_cells $fill_cells]
+      global_connect
+      detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
+    }
     check_antennas -report_file $stage_dir/antenna.rpt
   }
 }

@@ -131,6 +131,16 @@ proc place_beside {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# Place a new cell in the core next to a port's pin; detailed placement legalizes it later
+proc place_at_pin {inst bterm} {
+  set core [[block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set block [block]
 set microns [$block getDbUnitsPerMicron]
 set scan_en [$block findNet scan_en]
@@ -335,7 +345,7 @@ foreach members $chains {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   attach $buffer A [pin_net $previous Q]
   attach $buffer X $out
-  place_beside $buffer $previous
+  place_at_pin $buffer [$block findBTerm "scan_out\[$chain\]"]
 
   puts $report [format "%-6d %7d %8d  %-20s %.0f" $chain [llength $members] $lockups [join $path >] \
     [expr {double($wire) / $microns}]]
@@ -347,6 +357,42 @@ puts $report "lockups $lockup_total"
 puts $report "unscanned [llength $unscanned]"
 close $report
 close $listing
+
+# Put a buffer at each input port that meets logic. buffer_ports skips inputs under case analysis and the resets,
+# so each one is inserted here, next to its pin.
+set port_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set logic [lmap iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__(clk)?buf_|__s?dlclkp_} $master] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set iterm
+  }]
+  if {[llength $logic] == 0} {
+    continue
+  }
+  set clock [expr {[$net getSigType] eq "CLOCK" || [string match *_clk [$bterm getName]]}]
+  set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__buf_4"}]
+  set buffer [odb::dbInst_create $block [master $cell] port_buffer_[regsub -all {[][]} [$bterm getName] _]]
+  set inner [odb::dbNet_create $block [$buffer getName]_net]
+  $inner setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  attach $buffer A $net
+  attach $buffer X $inner
+  place_at_pin $buffer $bterm
+  lappend port_inputs [$bterm getName]
+}
+puts "Input port buffers: [llength $port_inputs] ([join $port_inputs { }])"
 
 # Buffer scan_en and the port wires, then legalize the new cells. The functional constraints hold scan_en at 0,
 # and the resizer leaves a constant net alone, so free it for the repair: unbuffered, its 10,500 loads would make

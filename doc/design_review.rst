@@ -13,8 +13,8 @@ change was reviewed on its own against 3GPP TS 36.211, sections 10.1.4.1 and
 10.1.5, and the unit's documents, and its findings are rows S1 to S3. The
 review's own cases were run from scripts kept outside the repository. They
 drive the unit testbench of ``tests/unit/demod/run.py`` and
-``model/demod.py``, and each row says what its script did. S1 is still open,
-because its fix changes the RTL.
+``model/demod.py``, and each row says what its script did. S1 was fixed
+later by an RTL change after the freeze (58f56bb).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -208,22 +208,26 @@ because its fix changes the RTL.
        ``single_tone`` run cannot show it, because its transmitter reuses the
        entries in the same way as the block.
      - high
-     - Open, since it needs another RTL change after the freeze. The block
-       must form the slot sign (1 - 2 c(n)) w(n mod 16) itself. c(n) comes
-       from a sequence generator that is loaded with 35 at the first subframe
-       of the transmission and steps once per slot across resource units and
-       repetition cycles, and w comes from the cell identity. DMRS_PHASE then
-       holds only the (1 + j) phase and the format 2 cover. Until that
-       change, the interface must limit single-tone format 1 to N_RU = N_rep
-       = 1 and format 2 to N_rep = 1, and the transmitter model must send the
-       DMRS of section 10.1.4.1.1. The sequence index under group hopping
-       was not checked.
-     - No committed run. A review script replaced the DMRS of the unit
-       test's transmitter with the DMRS of section 10.1.4.1.1 (format 2 with
-       a fixed cover) and programmed DMRS_PHASE from slots 0 to 15. The
-       failing cases are ``dmrs_qpsk_2ru``, ``dmrs_bpsk_rep2`` and
-       ``dmrs_f2_rep4``, and the controls that passed are ``dmrs_qpsk_1ru``
-       and ``dmrs_f2_rep1``.
+     - Fixed in 58f56bb. DMRS_PHASE keeps its meaning, the reference
+       values of slots 0 to 15 (format 2, slots 0 to 3 with their cover).
+       Each user slot steps its own generator of c(n), loaded at the first
+       subframe, two slots per subframe. The block turns the reference by pi
+       where the sign bit of slot n differs from that of slot n mod 16
+       (format 2, n mod 4, with the Walsh row cell_id mod 16). The format 2
+       cover changes from slot to slot, because its index is taken from the
+       sequence with c_init = cell_id at 8 n_s. A table of the 20 slots of a
+       frame, found from cell_id, turns each format 2 reference by the cover
+       of its slot against that of its programmed slot. ``model/demod.py``
+       forms the same turn, and the unit test gives the same cycle counts as
+       before. Group hopping of the sequence index is not supported.
+     - The unit test sends the DMRS of section 10.1.4.1.1 in every case and
+       adds ``dmrs_qpsk_2ru``, ``dmrs_bpsk_2ru_rep2``, ``dmrs_f2_rep4``,
+       ``dmrs_f2_rep8_sf9`` and ``dmrs_mixed_long`` (17 of 17 passed). On
+       the RTL and model of 966bc60, 9 of its 10 single-tone cases failed,
+       and ``dmrs_f2_rep8_sf9`` passed because its eight added cycles kept
+       the signs. ``--negative`` adds a transmitter that repeats the 16
+       entries, which fails as expected. The bench runs ``single_tone`` and
+       ``single_tone_long`` pass with ``tb/run.sh``.
    * - S2
      - A phase term that is wrong by less than 45 degrees for QPSK (90
        degrees for BPSK) passes every committed check. The unit test compares

@@ -8,6 +8,10 @@
 # that the first round falls short rather than overshoots
 set balance_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkbuf_2 0.22}
 
+# Latency counts from each tree's scan multiplexer, or from the pin named here (scan_clk in scan_shift lines up
+# the three trees as the tester sees them)
+set balance_root ""
+
 # Latest rising arrival at a pin, in ns
 proc late_arrival {pin} {
   set found ""
@@ -70,6 +74,9 @@ proc balance_points {} {
       set root u_clkrst.u_${domain}_scan_mux.u_out/Y
     } else {
       continue
+    }
+    if {$::balance_root ne ""} {
+      set root $::balance_root
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -366,10 +366,11 @@ foreach inst [[block] getInsts] {
 }
 puts "Leaf nets: [llength $leaf_nets]"
 
-# Build the leaves
+# Build the leaves. Clusters of at most 16 sinks within 60 um keep the clock edge at the registers fast enough
+# for the clock-pin slew limit on the signal layers that the leaves are routed on.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 -no_insertion_delay \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -no_insertion_delay \
   -apply_ndr none -dont_use_dummy_load
 
 # Legalize the leaves, then balance the gates and groups below each tap on placement estimates

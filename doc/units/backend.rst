@@ -27,9 +27,9 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make drt``
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna.rpt``
-   * - ``make eco`` (not in the chain)
+   * - ``make eco``
      - ``flow/extract.tcl``, ``flow/eco.tcl``
-     - ``build/flow/eco/ulrx.odb``, ``slack_before.rpt``, ``hold_before.rpt``, ``drc.rpt``
+     - ``build/flow/eco/ulrx.odb``, ``routed.spef``, ``hold_*.rpt``, ``electrical_*.rpt``, ``drc.rpt``, ``antenna.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -172,39 +172,115 @@ the stage frees the port from case analysis for that repair. Unbuffered, its
 Repair round on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` repairs the routed block on parasitics extracted from its
-wires, in one mode (``ECO_MODE``, high_rate unless make is told otherwise;
-``build/flow/eco``). ``flow/extract.tcl`` first extracts the routed block with
-OpenRCX in a session of its own, because extraction changes the wires that it
-reads and a detailed route in the same session then stops on non-orthogonal
-segments (DRT-1010). The round reads that SPEF for the slow and the fast
-corner, removes the fill and decap cells, runs ``repair_design``,
-``repair_timing -setup`` and ``repair_timing -hold`` (margin 0.05 ns), legalizes
-with every unchanged cell locked so that only new and resized cells move,
-deletes the wires of each net whose pins, cells or places changed, and routes
-again (incremental global route, then detailed route on 8 threads). It then
-repairs antennas on the routed wires (``repair_antennas -ratio_margin 10``),
-routes the diodes, fills the rows and checks supplies, placement and antennas. Before the
-incremental global route it takes the non-default rule off every net: the
-trunk keeps its wires, and a rerouted net with the rule stopped the router with
-a heap underflow (GRT-0183).
+``make eco`` (``flow/eco.mk``) repairs the routed block on parasitics extracted
+from its wires and routes it again. It reads ``build/flow/drt/ulrx.odb`` and
+writes ``build/flow/eco/ulrx.odb``, in eleven OpenROAD sessions. Every session
+after the first repair session reads the database of the session before.
 
-The LLR port paths (the outputs, and the path from llr_tready) are left out of
-this hold repair. They are timed against llr_clk, which the core tree forwards,
-and with two corners in one session that clock's latency mixes them: they then
-show hold misses of up to 3.4 ns that exist at neither corner alone, and the
-repair would pad them and stop there (it did, in a first try of the round). The
-clock report and sign-off time them one corner at a time. A round takes one
-detailed route of the whole block, so only one mode is repaired this way.
+1. ``flow/extract.tcl`` extracts the routed block with OpenRCX into
+   ``routed.spef``. It runs in a session of its own, because extraction changes
+   the wires that it reads and a detailed route in the same session then stops
+   on non-orthogonal segments (DRT-1010).
+2. ``flow/eco.tcl`` with ``ECO_STEP=repair`` runs once for each mode at the
+   slow and the fast corner together, then at the slow corner alone and at the
+   fast corner alone. Each session runs ``repair_design``, ``repair_timing
+   -setup`` and ``repair_timing -hold`` (margin 0.05 ns), legalizes the new and
+   resized cells with every other cell locked, and routes the changed nets
+   globally. The first session records the routed cells and nets in
+   ``routed_state.tcl`` and removes the fill and decap cells, so that new cells
+   find room next to their nets.
+3. ``flow/eco.tcl`` with ``ECO_STEP=route`` fills the rows again, removes the
+   wires of the nets that the repair touched, routes them on 6 threads, and
+   repairs antennas on the routed wires.
 
-The round is not in the chain to the final views. In r09 it found 173 hold
-misses in high_rate and mended them with 93 buffers (placement and rerouted
-nets: 270), but its detailed route began with 12,674 violations, mostly met1
-and met2 shorts where new cells sit under the wires of untouched nets, which
-have no guides in that session, and after two iterations still had 12,343, at
-7 minutes an iteration. ``make finish`` therefore takes the detailed-route
-database as it is. Rerouting every net with the guides kept is the next thing
-to try.
+Every repair session reads the same SPEF, so a net that an earlier session
+changed keeps its old parasitics (OpenSTA warns with STA-1651) and a new net
+has none (EST-0027). The resizer then sees hold buffers and their nets as
+slightly faster than they are, which errs on the safe side for hold.
+
+The LLR port paths (the outputs, and the path from llr_tready) are timed
+against llr_clk, which the core tree forwards. With two corners in one session
+that clock's latency mixes them, and those paths show hold misses of up to
+3.4 ns that exist at neither corner alone. The sessions of two corners
+therefore leave them out of hold repair, and the sessions of one corner repair
+them. The non-default rule of the trunk is taken off every net for the
+incremental global route and put back after it, because a rerouted net with the
+rule stopped the router with a heap underflow (GRT-0183).
+
+The route session removes the wires of every net whose pins changed, and of
+every net with a shape on li1, met1 or met2 within 0.5 um of a new, moved or
+resized cell, fill and decap cells included. The detailed router's first three
+iterations route only the nets that have no wires and never rip up a routed
+one, so a new cell under an untouched net's wire stays a short until the
+fourth iteration. The fill and decap cells are placed before the route, so
+that the router sees them. After the route, ``check_antennas`` runs, and while
+it finds a net over the rule the session removes the fill again, runs
+``repair_antennas -ratio_margin 10``, fills the rows, removes the wires around
+the diodes in the same way and routes again, three rounds at most. The stage
+fails when a route leaves a violation or antennas remain after the last round.
+
+.. list-table:: Reports in ``build/flow/eco``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hold_before_<mode>-<corners>.rpt``, ``hold_<mode>-<corners>.rpt``
+     - worst hold endpoints before and after each repair session
+   * - ``electrical_before_<mode>-<corners>.rpt``, ``electrical_<mode>-<corners>.rpt``
+     - slew and capacitance violators before and after each repair session
+   * - ``drc.rpt``, ``drc_antenna_<round>.rpt``
+     - violations left by each detailed route
+   * - ``antenna_<round>.rpt``, ``antenna.rpt``
+     - antenna check after each route and on the final database
+
+The stage was run by hand on a copy of r09's routed database, with the
+scripts of commit 079fe14 and the constraints of d8dac2f, session by session
+as ``flow/eco.mk`` runs them. Extraction took 27 s and the nine repair sessions
+673 s.
+
+.. list-table:: Repair on r09's routed database (resizer messages)
+   :header-rows: 1
+
+   * - Session
+     - Found
+     - Repaired
+   * - high_rate, slow and fast
+     - 88 slew and 4 capacitance violations, 173 hold endpoints
+     - 40 cells resized, 9 buffers, 93 hold buffers
+   * - scan_shift, slow and fast
+     - 8 hold endpoints
+     - 23 hold buffers
+   * - scan_shift, fast alone
+     - 1 hold endpoint (llr_tvalid_reg/D, -0.04 ns)
+     - 1 hold buffer
+   * - every other session
+     - no hold endpoint
+     -
+
+At the slow corner 442 pins were over the 0.75 ns slew limit before the first
+session and 87 after it, and the later sessions changed none of them. They are
+the SRAM din0 pins, the scan_out ports and a few scan-enable pins, on long nets
+that ``repair_design`` counts but leaves as they are. The likely reason is that
+it has no wire estimate in these sessions (EST-0027). Global-route estimates
+under the SPEF would give it one, but ``estimate_parasitics -global_routing``
+followed by ``read_spef`` stops with EST-0104. Three SRAM dout1 pins stay a
+fraction of a femtofarad over their capacitance limit.
+
+The route does not converge yet, so ``make finish`` still reads the
+detailed-route database. The earlier round's first pass, repeated on the same
+database on 6 threads, gave 12,674 violations after the first iteration and
+12,343 after the second, as in r09. Its route began with 780 nets without
+wires (270 taken off by the script and 510 more by the incremental global
+route), and 11,722 of the 12,097 violations in its report lie in the 200 um
+square at the south edge below the clock gap (x 1,500 to 1,700 um, y 0 to
+200 um). The write-data nets to the SRAM port-0 pins cross there, and
+22 cells there were resized or moved by the repair. The route of this stage
+began with 1,321 nets to route (318 by their pins, 1,003 by their wires over
+484 changed cells). Its violations fell from 7,249 after the first iteration
+to 3,411, 3,001, 2,568, 2,533 and 2,483 (about 1,000 met1 and 940 met2 shorts),
+at 2 to 7 minutes an iteration, and the run was stopped in the seventh. The
+antenna rounds were therefore not reached. Rerouting every signal net with
+the guides kept was not tried.
 
 Final views
 ~~~~~~~~~~~

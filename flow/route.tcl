@@ -84,15 +84,6 @@ switch $step {
     set_thread_count 8
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
 
-    # Repair the antennas that the routed wires still break, then route the diodes. The rows are full, so the fill
-    # makes way for the diodes and closes up again.
-    for {set round 1} {$round <= 2 && [check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0} {incr round} {
-      remove_fillers
-      repair_antennas -iterations 5 -ratio_margin 10
-      filler_placement [concat $decap_cells $fill_cells]
-      global_connect
-      detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
-    }
     check_antennas -report_file $stage_dir/antenna.rpt
   }
 }

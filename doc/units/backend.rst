@@ -35,8 +35,8 @@ with a hash of its inputs, as for the earlier stages.
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
 
 The repository's Makefile includes ``flow/backend.mk``. Every OpenROAD run
-uses the ``NUM_THREADS`` of the Makefile except detailed routing, which always
-runs on 8 threads because its result depends on the thread count.
+uses the ``NUM_THREADS`` of the Makefile except the detailed routes, which
+always run on 8 threads because their result depends on the thread count.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -46,9 +46,13 @@ The core tree starts at ``u_clkrst.u_core_scan_mux.u_out/Y`` in the clock gap.
 ``clock_tree_synthesis``. The tree is planned from the leaves up, so that every
 buffer of one stage drives a similar load:
 
-1. Registers and SRAM clock pins that no clock gate drives are cut into groups
-   of about 40 (``clk_group_<n>``). Each group gets a clkbuf_16 at its centre,
-   which stands in for the gate stage that the gated registers pass.
+1. Registers that no clock gate drives are cut into groups of about 40
+   (``clk_group_<n>``). Each group gets a clkbuf_16 at its centre, which stands
+   in for the gate stage that the gated registers pass. Each SRAM clock pin
+   gets a group of its own, with its buffer 12 um outside the macro next to
+   the pin. In r09 an SRAM pin shared a group with registers, and the long
+   wire to the pin slowed the clock edge at every register of that group
+   (426.5 ps at tt against the 150 ps limit).
 2. Clock gates and groups are cut into clusters of about 10, each driven by a
    tap (``clk_tap_<n>``).
 3. Taps are cut into clusters of about four, each driven by a branch buffer
@@ -63,7 +67,7 @@ Every buffer down to the taps is a clkbuf_16 placed by the script. The cuts are
 strips along y and then along x with equal counts, which keeps each cluster
 compact without an iterative clustering. ``clock_tree_synthesis -clk_nets``
 then builds a root buffer and leaf buffers below every group and every clock
-gate, with sink clusters of at most 24 pins and 80 um.
+gate, with sink clusters of at most 16 pins and 60 um.
 
 The nets from the scan multiplexer down to the branches use the non-default
 rule ``clock_trunk`` (3.2 um wide with 3.2 um spacing on met5, 0.6 um on met4).
@@ -72,13 +76,17 @@ trunk runs on met5 along the band and on met4 up from the gap. Every other
 clock net is routed as a signal, because the router would otherwise hold the
 short nets of the delay cells and leaf roots on those layers too.
 
-After the leaves exist, the script balances the gate stage. It measures the
-latest register below each clock gate and each group, counted from the scan
-multiplexer, and puts clkbuf_2 delay cells (``clk_delay_<n>``) ahead of the
-early ones: the whole shortfall in 0.38 ns steps in the first round, then one
-cell per round for two more rounds. The sample and APB trees are lifted the
-same way as a whole, at ``clk_smp_tap`` and ``clk_apb_tap``, so that all three
-trees line up when scan_clk drives them.
+After the leaves exist, ``flow/balance.tcl`` balances the gate stage. Every
+load of a tap or branch net (a clock gate or a group buffer) is a balance
+point. The script measures the latest sink below each point, counted from the
+tree's scan multiplexer, and puts delay cells (``clk_delay_<n>``) ahead of the
+early points: in the first round the clkdlybuf4s25_1 and clkbuf_2 cells that
+the shortfall calls for (taken at 0.55 and 0.22 ns, a little above their delay
+at the slow corner, so that the first round falls short rather than
+overshoots), then one clkbuf_2 a round wherever a point is still short by more
+than 0.11 ns, for up to eight rounds. On the r09 netlist the spread of the
+points fell from 2.03 ns to 0.17 ns on placement estimates. The repair stage
+balances again on the extracted wires (below).
 
 Note that the placer may leave cells in the strips between the macro rows and
 the core edge, and in the 60 um channels between neighbouring macros. Every net
@@ -99,9 +107,12 @@ Other trees and llr_clk
 
 smp_clk and apb_clk leave their scan multiplexers in the clock gap through a
 clkbuf_16 (``clk_smp_trunk``, ``clk_apb_trunk``) to a second one at the centre
-of their registers (``clk_smp_tap``, ``clk_apb_tap``). ``clock_tree_synthesis``
-builds the rest, gated branches included. The scan_clk port only feeds the
-three scan multiplexers, so its tree is the union of the three trees.
+of their registers (``clk_smp_centre``, ``clk_apb_centre``). Below it each tree
+is planned like the core: free registers in groups of about 40, groups and
+clock gates on taps of about 10 (``clk_smp_tap_<n>``, ``clk_apb_tap_<n>``), and
+the gates and groups of the taps are balance points of their own. The scan_clk
+port only feeds the three scan multiplexers, so its tree is the union of the
+three trees.
 
 The llr_clk port is driven by ``llr_clk_driver`` (clkbuf_8). Its input is
 taken one stage above the leaf buffer that clocks the register behind
@@ -130,10 +141,11 @@ Routing
    * - overflow repair
      - 30 extra global-route iterations a round
    * - repair on global-route parasitics
-     - ``repair_design``, then ``repair_timing -setup``, each followed by legalization and an incremental
-       global route; once more after the antenna repair
+     - ``repair_design`` (slew and load margins 10%, case analysis lifted), then ``repair_timing -setup``,
+       each followed by legalization and an incremental global route; both once more after the antenna repair
    * - antenna repair
-     - ``repair_antennas -iterations 5 -ratio_margin 30``, after global routing
+     - ``repair_antennas -iterations 5 -ratio_margin 30`` after global routing, and ``-ratio_margin 20`` on
+       the routed wires in the repair stage
    * - fill
      - decap_12 to decap_3, then fill_8 to fill_1, before detailed routing
    * - detailed routing
@@ -174,29 +186,34 @@ Repair round on the routed block
 
 ``make eco`` (``flow/eco.mk``) repairs the routed block on parasitics extracted
 from its wires and routes it again. It reads ``build/flow/drt/ulrx.odb`` and
-writes ``build/flow/eco/ulrx.odb``, in eleven OpenROAD sessions. Every session
-after the first repair session reads the database of the session before.
+writes ``build/flow/eco/ulrx.odb``, which the final stage reads, in twelve
+OpenROAD sessions, each of which reads the database of the one before:
 
 1. ``flow/extract.tcl`` extracts the routed block with OpenRCX into
    ``routed.spef``. It runs in a session of its own, because extraction changes
    the wires that it reads and a detailed route in the same session then stops
    on non-orthogonal segments (DRT-1010).
-2. ``flow/eco.tcl`` with ``ECO_STEP=repair`` runs once for each mode at the
+2. ``flow/eco.tcl`` with ``ECO_STEP=balance`` reads the scan_shift
+   constraints and balances the gate stage of all three trees again with
+   ``flow/balance.tcl``, now on the extracted wires and counted from the
+   scan_clk port, so that the trees also line up for the tester. It removes
+   the fill and decap cells first, so that new cells find room next to their
+   nets.
+3. ``flow/eco.tcl`` with ``ECO_STEP=repair`` runs once for each mode at the
    slow and the fast corner together, then at the slow corner alone and at the
    fast corner alone. Each session runs ``repair_design``, ``repair_timing
-   -setup`` and ``repair_timing -hold`` (margin 0.05 ns), legalizes the new and
-   resized cells with every other cell locked, and routes the changed nets
-   globally. The first session records the routed cells and nets in
-   ``routed_state.tcl`` and removes the fill and decap cells, so that new cells
-   find room next to their nets.
-3. ``flow/eco.tcl`` with ``ECO_STEP=route`` fills the rows again, removes the
-   wires of the nets that the repair touched, routes them on 6 threads, and
-   repairs antennas on the routed wires.
+   -setup`` and ``repair_timing -hold`` (margin 0.05 ns).
+4. ``flow/eco.tcl`` with ``ECO_STEP=route`` repairs antennas on the routed
+   wires (``repair_antennas -ratio_margin 20``), fills the rows again, removes
+   the wires of every signal net and routes the whole block again from its
+   guides on 8 threads. The stage fails when the route leaves a violation.
 
-Every repair session reads the same SPEF, so a net that an earlier session
-changed keeps its old parasitics (OpenSTA warns with STA-1651) and a new net
-has none (EST-0027). The resizer then sees hold buffers and their nets as
-slightly faster than they are, which errs on the safe side for hold.
+Each session after the extraction legalizes only its new and resized cells,
+with every other cell locked, and routes their nets globally. Every session
+reads the same SPEF, so a net that an earlier session changed keeps its old
+parasitics (OpenSTA warns with STA-1651) and a new net has none (EST-0027). The
+resizer then sees hold buffers and their nets as slightly faster than they
+are, which errs on the safe side for hold.
 
 The LLR port paths (the outputs, and the path from llr_tready) are timed
 against llr_clk, which the core tree forwards. With two corners in one session
@@ -207,17 +224,14 @@ them. The non-default rule of the trunk is taken off every net for the
 incremental global route and put back after it, because a rerouted net with the
 rule stopped the router with a heap underflow (GRT-0183).
 
-The route session removes the wires of every net whose pins changed, and of
-every net with a shape on li1, met1 or met2 within 0.5 um of a new, moved or
-resized cell, fill and decap cells included. The detailed router's first three
-iterations route only the nets that have no wires and never rip up a routed
-one, so a new cell under an untouched net's wire stays a short until the
-fourth iteration. The fill and decap cells are placed before the route, so
-that the router sees them. After the route, ``check_antennas`` runs, and while
-it finds a net over the rule the session removes the fill again, runs
-``repair_antennas -ratio_margin 10``, fills the rows, removes the wires around
-the diodes in the same way and routes again, three rounds at most. The stage
-fails when a route leaves a violation or antennas remain after the last round.
+An incremental detailed route of only the changed nets did not converge on the
+r09 database: it started at 7,249 violations and stalled at 2,483 after six
+iterations (30 minutes), mostly met1 and met2 shorts between rerouted nets on
+the south edge below the clock gap, where the write-data nets to the SRAMs
+cross. The router's first three iterations only route nets without wires and
+never rip up a routed one. The route step therefore removes every signal wire
+and routes the block again from the guides, which takes about as long as the
+first detailed route.
 
 .. list-table:: Reports in ``build/flow/eco``
    :header-rows: 1
@@ -228,12 +242,12 @@ fails when a route leaves a violation or antennas remain after the last round.
      - worst hold endpoints before and after each repair session
    * - ``electrical_before_<mode>-<corners>.rpt``, ``electrical_<mode>-<corners>.rpt``
      - slew and capacitance violators before and after each repair session
-   * - ``drc.rpt``, ``drc_antenna_<round>.rpt``
+   * - ``drc.rpt``
      - violations left by each detailed route
-   * - ``antenna_<round>.rpt``, ``antenna.rpt``
-     - antenna check after each route and on the final database
+   * - ``antenna.rpt``
+     - antenna check on the routed database
 
-The stage was run by hand on a copy of r09's routed database, with the
+The repair sessions were first run by hand on a copy of r09's routed database, with the
 scripts of commit 079fe14 and the constraints of d8dac2f, session by session
 as ``flow/eco.mk`` runs them. Extraction took 27 s and the nine repair sessions
 673 s.
@@ -266,21 +280,15 @@ under the SPEF would give it one, but ``estimate_parasitics -global_routing``
 followed by ``read_spef`` stops with EST-0104. Three SRAM dout1 pins stay a
 fraction of a femtofarad over their capacitance limit.
 
-The route does not converge yet, so ``make finish`` still reads the
-detailed-route database. The earlier round's first pass, repeated on the same
-database on 6 threads, gave 12,674 violations after the first iteration and
-12,343 after the second, as in r09. Its route began with 780 nets without
-wires (270 taken off by the script and 510 more by the incremental global
-route), and 11,722 of the 12,097 violations in its report lie in the 200 um
-square at the south edge below the clock gap (x 1,500 to 1,700 um, y 0 to
-200 um). The write-data nets to the SRAM port-0 pins cross there, and
-22 cells there were resized or moved by the repair. The route of this stage
-began with 1,321 nets to route (318 by their pins, 1,003 by their wires over
-484 changed cells). Its violations fell from 7,249 after the first iteration
-to 3,411, 3,001, 2,568, 2,533 and 2,483 (about 1,000 met1 and 940 met2 shorts),
-at 2 to 7 minutes an iteration, and the run was stopped in the seventh. The
-antenna rounds were therefore not reached. Rerouting every signal net with
-the guides kept was not tried.
+With the incremental route of that trial, which removed only the wires of
+the changed nets and of nets over changed cells, the route began with 1,321
+nets to route (318 by their pins, 1,003 by their wires over 484 changed
+cells). Its violations fell from 7,249 after the first iteration to 3,411,
+3,001, 2,568, 2,533 and 2,483 (about 1,000 met1 and 940 met2 shorts), at 2 to
+7 minutes an iteration, and the run was stopped in the seventh. The r09 round
+had stopped the same way (12,674 and 12,343 violations), with 11,722 of its
+12,097 violations in the 200 um square at the south edge below the clock gap
+(x 1,500 to 1,700 um, y 0 to 200 um). Hence the full route from the guides.
 
 Final views
 ~~~~~~~~~~~

@@ -475,3 +475,11 @@ term, and a QPSK user with N_RU = 2 whose transmitter repeats the 16 entries),
 and all four must fail. The ``rerun`` case sends one
 subframe twice with RUN low for 50 cycles in between and expects the beats of
 both runs.
+
+The testbench also pairs every accumulator read of the combiner with the
+next write of the same word, counted from b_read to wr_en_q as the assertion
+counts it, and run.py prints the turnaround over all cases
+(``acc_turnaround_cycles max 3 min 3 pairs N``). The run fails if a
+turnaround exceeds ``--turnaround-limit`` (3 cycles), a read is never written
+back, or no read is paired in the whole run (only multi-tone users with
+N_rep of 4 or more add copies in the accumulator).

@@ -78,6 +78,9 @@ CASES = {
 # Cycles with RUN low between two runs of a case
 RUN_LOW_CYCLES = 50
 
+# Accumulator read-add-write turnaround, largest allowed and seen over every case
+TURNAROUND = dict(limit=3, largest=None, smallest=None, pairs=0)
+
 
 def pack_fields(fields):
     value = 0
@@ -310,6 +313,30 @@ def hard_errors(beats, codeword, sizes):
     return errors
 
 
+def format_turnaround(largest, smallest, pairs):
+    if pairs == 0:
+        return 'acc_turnaround_cycles max - min - pairs 0'
+    return 'acc_turnaround_cycles max %d min %d pairs %d' % (largest, smallest, pairs)
+
+
+def check_turnaround(name, log, failures):
+    """Take the testbench's count of cycles from each accumulator read to the write of the same word."""
+    match = re.search(r'acc_turnaround_cycles max (-?\d+) min (-?\d+) pairs (\d+) open (\d+)', log)
+    if not match:
+        failures.append('no accumulator turnaround line in the simulation log')
+        return
+    largest, smallest, pairs, still_open = (int(value) for value in match.groups())
+    print('%s: %s' % (name, format_turnaround(largest, smallest, pairs)), flush=True)
+    if pairs and largest > TURNAROUND['limit']:
+        failures.append('accumulator turnaround of %d cycles, limit %d' % (largest, TURNAROUND['limit']))
+    if still_open:
+        failures.append('%d accumulator reads never written back' % still_open)
+    if pairs:
+        TURNAROUND['largest'] = max(largest, TURNAROUND['largest'] or largest)
+        TURNAROUND['smallest'] = min(smallest, TURNAROUND['smallest'] or smallest)
+        TURNAROUND['pairs'] += pairs
+
+
 def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_phase=True, whole_dmrs=True):
     rng = random.Random(seed)
     cfg = dict(run=1, four_ant=spec['four_ant'], cell_id=rng.randrange(504), llr_shift=spec['llr_shift'],
@@ -389,6 +416,7 @@ def run_case(name, spec, binary, seed, model_cell_offset=0, plusargs=(), whole_p
     status = re.search(r'status (\w+)', log)
     if status:
         print('%s: status byte %s' % (name, status.group(1)))
+    check_turnaround(name, log, failures)
     if failures:
         for failure in failures:
             print('%s: FAIL %s' % (name, failure))
@@ -402,7 +430,10 @@ def main():
     parser.add_argument('cases', nargs='*', default=list(CASES))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--negative', action='store_true', help='run the checks on bad inputs, which must fail')
+    parser.add_argument('--turnaround-limit', type=int, default=3,
+                        help='largest accumulator read-to-write distance in cycles that passes')
     args = parser.parse_args()
+    TURNAROUND['limit'] = args.turnaround_limit
     for name in args.cases:
         if name not in CASES:
             sys.exit('unknown case %s' % name)
@@ -427,7 +458,16 @@ def main():
         if run_case(name, CASES[name], binary, args.seed + number):
             passed += 1
     print('%d of %d cases passed' % (passed, len(args.cases)))
-    sys.exit(0 if passed == len(args.cases) else 1)
+
+    # Report the turnaround over every case, which must have measured at least one pair
+    print(format_turnaround(TURNAROUND['largest'], TURNAROUND['smallest'], TURNAROUND['pairs']))
+    measured = TURNAROUND['pairs'] > 0
+    if not measured:
+        print('FAIL: no accumulator read was paired with a write')
+    elif TURNAROUND['largest'] > TURNAROUND['limit']:
+        print('FAIL: accumulator turnaround of %d cycles, limit %d' % (TURNAROUND['largest'], TURNAROUND['limit']))
+        measured = False
+    sys.exit(0 if passed == len(args.cases) and measured else 1)
 
 
 if __name__ == '__main__':

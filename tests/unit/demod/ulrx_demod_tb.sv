@@ -220,6 +220,53 @@ module ulrx_demod_tb;
     end
   end
 
+  // Pair accumulator reads with their writes
+  // A read is counted at the cycle where the combiner's b_read is high, for the word b_addr, and a write at the
+  // cycle where wr_en_q is set, for the word {wr_en_q[1], wr_addr_q}. These are the terms of the turnaround
+  // assertion in ulrx_demod_combiner, and the count is the same distance that it checks with $past(b_read, 3).
+  typedef struct {
+    longint     cycle;
+    logic [9:0] address;
+  } acc_read_t;
+
+  acc_read_t acc_reads [$];
+  longint    turnaround_max;
+  longint    turnaround_min;
+  longint    turnaround_pairs;
+
+  initial begin
+    turnaround_max = -1;
+    turnaround_min = -1;
+    turnaround_pairs = 0;
+  end
+
+  always @(posedge clk) begin
+    logic [9:0] written;
+    longint     distance;
+
+    if (rst_n) begin
+      // Close the oldest open read of the written word
+      if (u_demod.u_combiner.wr_en_q != 2'b00) begin
+        written = {u_demod.u_combiner.wr_en_q[1], u_demod.u_combiner.wr_addr_q};
+        for (int i = 0; i < acc_reads.size(); i++) begin
+          if (acc_reads[i].address == written) begin
+            distance = cycle - acc_reads[i].cycle;
+            if (turnaround_pairs == 0 || distance > turnaround_max) turnaround_max = distance;
+            if (turnaround_pairs == 0 || distance < turnaround_min) turnaround_min = distance;
+            turnaround_pairs++;
+            acc_reads.delete(i);
+            break;
+          end
+        end
+      end
+
+      // Open a read issued in this cycle
+      if (u_demod.u_combiner.b_read) begin
+        acc_reads.push_back('{cycle: cycle, address: u_demod.u_combiner.b_addr});
+      end
+    end
+  end
+
   // Finish once the output has been quiet for a while
   initial begin
     longint quiet;
@@ -237,6 +284,8 @@ module ulrx_demod_tb;
         $fclose(out_file);
         $display("tb: %0d beats, status %02h", beats, status);
         $display("tb: last beat at cycle %0d", last_beat_cycle);
+        $display("tb: acc_turnaround_cycles max %0d min %0d pairs %0d open %0d", turnaround_max, turnaround_min,
+                 turnaround_pairs, acc_reads.size());
         $finish;
       end
     end

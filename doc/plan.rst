@@ -445,15 +445,34 @@ latch and never ends on a synchronizer's first stage.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6ed6081: the files that ``design.json`` lists, with
-PRACH_HYPOTHESES at 1. The first full pass to GDS and sign-off (run r09 in
-``runs/``) asked for no change to it; its misses lie in the clock trees, the
-repair and the layout, which the flow settles. The sign-off's rtl check, which
-compares the final netlist with the RTL register by register, fails on
-registers that it cannot pair while the bench passes on both netlists; that
-mismatch is not yet traced. From here an RTL change needs a
-reason from a report, a review finding or a failing test, and its commit names
-that reason.
+The RTL was frozen at commit 6ed6081: the files that ``design.json`` lists,
+with PRACH_HYPOTHESES at 1. Since then an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that reason.
+Two changes to the demodulator have been made under that rule, both for
+single-tone NPUSCH (format 1 with one tone, and format 2):
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Reason
+     - Shown by
+   * - a9aaf18
+     - The continuous-phase term of 3GPP TS 36.211, section 10.1.5 was not
+       removed, so single-tone data from a terminal did not demodulate.
+     - bench run ``single_tone``, which failed on 6ed6081 with 448 wrong bits
+   * - 58f56bb
+     - The single-tone DMRS beyond the 16 programmed slots did not follow 3GPP
+       TS 36.211, section 10.1.4.1.1 (review finding S1), so longer single-tone
+       transmissions did not demodulate.
+     - bench run ``single_tone_long``, which failed on 966bc60 with 170 wrong
+       bits, and the demodulator's unit bench
+
+The die outline stays that of the frozen netlist and is fixed in
+``flow/config.tcl`` as numbers, so that these changes do not move it. The
+synthesis script keeps register names and state encodings since fd7d12b, so
+that the sign-off's rtl check can pair every register of the final netlist
+with the RTL.
 
 .. list-table:: Die outline of the frozen netlist at 45% utilization (r05, ``flow/floorplan.tcl``)
    :header-rows: 1

@@ -189,3 +189,33 @@ proc clock_delay_name {} {
   incr clock_delay_next
   return $name
 }
+
+# Give the register clock pins whose edge is slower than the limit a buffer of their own near them, one for each
+# leaf net. Long leaf wires on the signal layers slow the edge at their far pins.
+proc repair_clock_slew {limit cell} {
+  set slow [dict create]
+  foreach point [balance_points] {
+    foreach sink [lindex $point 2] {
+      set pin [get_pins $sink]
+      if {[get_property $pin slew_max_rise] > $limit && ![[[block] findInst [lindex [split $sink /] 0]] isBlock]} {
+        dict lappend slow [get_full_name [get_nets -of_objects $pin]] $sink
+      }
+    }
+  }
+  set inserted 0
+  dict for {net sinks} $slow {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      lassign [[[block] findInst [lindex [split $sink /] 0]] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set dbu [[block] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}]]
+    set name clk_slew_$inserted
+    insert_buffer -buffer_cell $cell -load_pins $sinks -location $location -buffer_name $name -net_name ${name}_net
+    incr inserted
+  }
+  puts "Clock slew: [dict size $slow] leaf nets with pins over [format %.3f $limit] ns, $inserted buffers"
+}

@@ -88,6 +88,7 @@ switch $step {
     set balance_root scan_clk
     set masters [cell_masters]
     global_route -start_incremental
+    repair_clock_slew 0.20 sky130_fd_sc_hd__clkbuf_8
     balance_clock {}
     legalize_and_route_changes $masters
     write_db $stage_dir/repaired.odb

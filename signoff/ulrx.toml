@@ -42,7 +42,7 @@ reason = "Sample FIFO pointers, Gray-coded so that one bit changes per write or 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input.u_fifo.wr_hold_reg", "u_input.u_fifo.wr_ack_reg", "u_input.u_fifo.rd_hold_reg", "u_input.u_fifo.rd_ack_reg"]
+from = ["u_input.u_fifo.u_wr_flag_sync.d[1]_reg", "u_input.u_fifo.wr_ack_reg", "u_input.u_fifo.rd_hold_reg", "u_input.u_fifo.rd_ack_reg"]
 reason = "Levels of the four-phase handshake that clears both sides of the sample FIFO after either reset"
 
 [[crossing]]
@@ -73,7 +73,7 @@ reason = "Delayed clear of the PLL half from the ref_clk side, released through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.ref_on_early_reg", "u_clkrst.pll_on_early_reg"]
+from = ["u_clkrst.u_ref_enable_sync.q_reg", "u_clkrst.u_pll_enable_sync.q_reg"]
 modes = ["high_rate", "low_rate"]
 reason = "Cross-coupled gate enables of the clock multiplexer: each half's early enable is read on the other side only through that side's enable synchronizer"
 
@@ -87,7 +87,7 @@ reason = "The last flop of each scan chain drives its scan_out port. In the func
 # Crossings in shift, searched only until the scan enables are tied to scan_en
 [[crossing]]
 scheme = "synchroniser"
-from = ["clk_sel_reg", "u_clkrst.pll_on_reg", "u_clkrst.ref_on_reg", "u_clkrst.pll_on_early_reg", "u_clkrst.ref_on_early_reg"]
+from = ["clk_sel_reg", "u_clkrst.pll_on_reg", "u_clkrst.ref_on_reg", "u_clkrst.u_pll_enable_sync.q_reg", "u_clkrst.u_ref_enable_sync.q_reg"]
 gated_by = ["clk_sel_reg"]
 modes = ["scan_shift"]
 reason = "Clock select and the cross-coupled gate enables of the clock multiplexer, each read through a synchronizer on its own source"

@@ -88,10 +88,12 @@ Other targets:
 |---|---|
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
-| `make cts`, `make hold`, `make grt`, `make drt`, `make finish` | clock trees, scan_shift hold repair, global and detailed routing, fill, final views and GDS |
-| `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report and floorplan check; lists the steps that missed |
+| `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global and detailed routing with fill |
+| `make eco` | the repair stage on the routed block: clock balance, hold, slew, load and antennas on extracted parasitics, then a full route again (`doc/units/backend.rst`) |
+| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the repair stage |
+| `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
+| `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
-| `make eco` | one repair round on the routed block with extracted parasitics (not in the chain to the final views; see `doc/units/backend.rst`) |
 | `make reset-xsim` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make scan-check`, `make scan-sim` | chain check and shift simulation through every chain |
 | `make flow-selftest`, `make check-floorplan` | the flow's fault self-tests and the floorplan check |
@@ -100,6 +102,23 @@ Other targets:
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
+
+## Hand-off views
+
+`make views` writes the views for chip integration from the final layout, each
+corner's timing model in an OpenROAD session of its own, and fails when a view
+is missing or empty. `doc/integration.rst` describes how to use them. None is
+committed.
+
+| View | Built in |
+|---|---|
+| GDS | `build/flow/handoff/ulrx.gds` |
+| LEF abstract | `build/flow/handoff/ulrx.lef` |
+| Liberty timing models, high_rate and low_rate at ss, tt and ff (estimates where they rest on the typical-only SRAM views) | `build/flow/handoff/lib/ulrx_<mode>_<corner>.lib` |
+| netlist without and with supply pins | `build/flow/handoff/ulrx.v`, `build/flow/handoff/ulrx_power.v` |
+| SPEF for each corner (one nominal extraction, since the kit's OpenRCX rules hold one model) | `build/flow/handoff/spef/ulrx_<corner>.spef` |
+| SDC for each mode | `build/flow/handoff/sdc/<mode>.sdc` |
+| clock latency and skew at each port, for each mode and corner | `build/flow/handoff/clocks/<mode>_<corner>.rpt` |
 
 ## Tools
 

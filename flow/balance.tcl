@@ -180,7 +180,9 @@ proc clock_delay_name {} {
   if {![info exists clock_delay_next]} {
     set clock_delay_next 0
     foreach inst [[block] getInsts] {
-      if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> number]} {
+      if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> digits]} {
+        # The resizer appends digits to the name, which may then start with 0 and read as octal
+        scan $digits %d number
         set clock_delay_next [expr {max($clock_delay_next, $number + 1)}]
       }
     }

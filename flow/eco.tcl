@@ -39,7 +39,7 @@ proc remove_fill_once {} {
 # Legalize only the cells that are new or of another master, and route their nets globally. A net with the trunk's
 # non-default rule stops the incremental global route with a heap underflow (GRT-0183), so the rule comes off for
 # that step and goes back after it.
-proc legalize_and_route_changes {masters} {
+proc legalize_and_route_changes {masters args} {
   set locked {}
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -61,7 +61,7 @@ proc legalize_and_route_changes {masters} {
       $net setNonDefaultRule NULL
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental {*}$args
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
@@ -150,7 +150,10 @@ switch $step {
     global_route -start_incremental
     set masters [cell_masters]
     repair_antennas -iterations 5 -ratio_margin 20
-    legalize_and_route_changes $masters
+
+    # The diodes leave a few global-route edges over capacity (GRT-0116 in r10). The full detailed route below
+    # takes its guides only as a start, so let the global route finish and keep its congestion report.
+    legalize_and_route_changes $masters -allow_congestion -congestion_report_file $stage_dir/congestion_antenna.rpt
 
     # Fill the rows again ahead of the route, since decap added after routing can break spacing
     filler_placement [concat $decap_cells $fill_cells]

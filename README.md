@@ -59,15 +59,18 @@ R6) passes but takes about 220 s, so it runs outside the sign-off bench with
 
 ## RTL freeze
 
-The RTL is frozen at commit 6ed6081 (the files that `design.json` lists, with
-PRACH_HYPOTHESES at 1). The full pass r09 asked for no RTL change: its misses
-lie in the clock trees, the repair, the layout and the configuration, and the
-one check that compares against the RTL (rtl) fails on registers it cannot
-pair, with the bench passing on both netlists; that mismatch is not yet
-traced (see "What is open"). From
-here an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit. `doc/plan.rst` states the same with the die
-outline.
+The RTL was frozen at commit 6ed6081 (the files that `design.json` lists, with
+PRACH_HYPOTHESES at 1). Two changes to the demodulator followed under the
+freeze's rule, each for a functional defect that a bench run showed, and each
+commit names its reason:
+
+| Commit | Defect | Shown by |
+|---|---|---|
+| a9aaf18 | the continuous-phase term of 3GPP TS 36.211, section 10.1.5 was not removed, so single-tone NPUSCH from a terminal did not demodulate | `single_tone` (448 wrong bits on 6ed6081) |
+| 58f56bb | the single-tone DMRS beyond the 16 programmed slots did not follow section 10.1.4.1.1 (review finding S1) | `single_tone_long` (170 wrong bits on 966bc60), the demodulator's unit bench |
+
+The die outline of the frozen netlist is fixed in `flow/config.tcl` as
+numbers, so these changes left it where it was. `doc/plan.rst` states the same.
 
 ## Building and testing
 

@@ -186,8 +186,11 @@ Repair round on the routed block
 
 ``make eco`` (``flow/eco.mk``) repairs the routed block on parasitics extracted
 from its wires and routes it again. It reads ``build/flow/drt/ulrx.odb`` and
-writes ``build/flow/eco/ulrx.odb``, which the final stage reads, in twelve
-OpenROAD sessions, each of which reads the database of the one before:
+writes ``build/flow/eco/ulrx.odb`` in twelve OpenROAD sessions, each of which
+reads the database of the one before. It is not in the chain to the final
+views: in r10 its full route stalled at about 2,970 violations
+(``runs/r10_closure.rst``), so ``make finish`` reads the detailed-route
+database. The sessions are:
 
 1. ``flow/extract.tcl`` extracts the routed block with OpenRCX into
    ``routed.spef``. It runs in a session of its own, because extraction changes

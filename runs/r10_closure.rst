@@ -1,0 +1,142 @@
+r10: closure pass on the changed RTL
+=====================================
+
+``make finish NUM_THREADS=8`` in the working copy from synthesis, on the RTL
+of 58f56bb (the two demodulator changes after the freeze) with the synthesis
+script of fd7d12b, which keeps register names and state encodings, then
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone whose
+build folder was empty, every stage coming back from the stage cache by the
+hash of its inputs. Stage times are from make's output.
+
+Causes and fixes
+----------------
+
+Each class of r09's misses was traced before this run, and every fix went in
+together:
+
+- Clock trees. Balanced on placement estimates, the gate stage of r09 kept a
+  spread of 0.82 ns even in its own model: the first round sized every
+  shortfall at 0.38 ns a clkbuf_2, where a clkbuf_2 in a chain gives about
+  0.17 ns, and the later rounds added one cell at most. Extracted, the error
+  of the estimate itself varied by 0.2 ns from branch to branch (a probe that
+  timed every clock pin of r09 on its SPEF, on placement estimates and on
+  global-route parasitics). The gate stage is now balanced with coarse
+  (clkdlybuf4s25_1) and fine (clkbuf_2) cells until the points agree, and
+  the repair stage balances again on the extracted wires, counted from
+  scan_clk so that the three trees also line up in shift. The sample and APB
+  trees are planned like the core (groups and gates on taps, each a balance
+  point); in r09 their gated branches were one gate stage deeper than the
+  free ones. Each SRAM clock pin has a group buffer of its own beside the
+  macro; in r09 a group that held an SRAM pin and registers reached 0.856 ns
+  of slew at ss, and the leaves are now clusters of at most 16 pins within
+  60 um.
+- The clock report timed the routed block without wire parasitics:
+  ``extract_parasitics`` alone does not annotate the timer. It now writes the
+  SPEF and reads it back. r09's insertion of 3.438 ns was therefore too low.
+- Electrical. Every input port that meets logic has a buffer at its pin, the
+  scan_out buffers stand at their pins, and slew and load are repaired on
+  global-route parasitics with the case analysis lifted and again after the
+  diodes (in r09 the 2,101 diodes came after the last electrical repair).
+- Antennas. The repair stage repairs antennas on the routed wires and routes
+  the block again.
+- Repair stage. Its incremental route did not converge (7,249 violations,
+  2,483 after six iterations, in the write-data crossing below the clock
+  gap). The stage now removes every signal wire after its repairs and routes
+  the block again from the guides.
+- Constraints. scan_in and scan_out are bounded in the functional modes by
+  ``set_max_delay 40`` with ``set_false_path -hold``.
+- rtl check. Synthesis recoded ``u_prach.proc_state`` to one-hot and merged
+  equal registers (the bank 1 address bits into bank 0's, two mask bits), and
+  every register that read them could not be proved. fd7d12b keeps names and
+  encodings.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 95 s
+     - 60,118 logic cells (1.58 times the plan), 10,935 flip-flops, 214 clock gates
+   * - floorplan
+     - 14 s
+     - the fixed outline of the freeze, 45.37% utilization
+   * - global placement, resize, placed
+     - 905 s, 30 s, 28 s
+     - high_rate setup +1.436 ns at ss on placement estimates
+   * - stitch
+     - 143 s
+     - 8 chains of 1,364 to 1,366 flops, 3 lockup latches; 85 input port buffers
+   * - clock trees
+     - 544 s
+     - 118 groups, 27 taps, 7 branches; balance spread 2.129 -> 0.182 ns in 5 rounds, 1,126 delay cells
+   * - hold in scan_shift
+     - 64 s
+     - 76 endpoints, 49 hold buffers
+   * - global route
+     - 248 s
+     - no overflow; high_rate setup -0.003 ns on global-route parasitics; 3,005 diodes
+   * - detailed route
+     - 3,495 s
+     - 36,611 violations after the first iteration, none after the 17th; 161 antenna nets
+   * - repair stage (``make eco``), by hand for its route session
+     - 15 min repair, stopped in the route
+     - balance on extracted wires from scan_clk: spread 0.924 -> 0.158 ns, 19
+       slew buffers; 253 + 7 hold buffers; 245 diodes; full route stalled
+       (below); not in the chain
+   * - final views and GDS
+     - see the sign-off section
+     - from the detailed-route database
+
+The repair stage
+----------------
+
+``make finish`` ran the repair stage as ``flow/eco.mk`` runs it. Extraction,
+the balance session and the nine repair sessions finished: the balance brought
+the spread of the 333 balance points, counted from scan_clk on the extracted
+wires, from 0.924 to 0.158 ns after 19 slow leaf pins got buffers of their own,
+and the repair sessions found 25 slew and 2 capacitance violations at ss
+(``RSZ-0034``, ``RSZ-0036``) and 269 hold endpoints in high_rate at both
+corners, mended with 253 hold buffers, and 7 more in scan_shift. The route
+session then stopped on its incremental global route after the antenna diodes
+(``[ERROR GRT-0116] Global routing finished with congestion``). With
+``-allow_congestion`` (commit e355a7c), the session was run again by hand on
+the stage's own ``repaired.odb``. It removed the wires of 72,005 nets and
+routed them again from the guides:
+
+.. list-table:: Violations after each iteration of the full route
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 39,445
+     - 20,132
+     - 18,472
+     - 4,612
+     - 3,073
+     - 3,013
+     - 2,997
+     - 2,970
+
+The detailed route of the same block before the repairs had 902 violations
+after its fifth iteration and none after the 17th. Here about 1,190 met1 and
+1,080 met2 shorts stayed from the fifth iteration on, so the run was stopped
+in the eighth (about 9 minutes an iteration) and the final views were taken
+from the detailed route once more (fa28abe). The repairs add about 530 cells
+(hold buffers, delay and slew buffers, diodes) into rows that detailed routing
+had just cleared; where they land, the met1 and met2 tracks run out. Placing
+them with room to spare, or routing only their nets before the full route, is
+the next attempt. The balance, hold and slew figures above therefore rest on
+the repair sessions alone and are not in the layout that sign-off judged.

@@ -92,8 +92,8 @@ Other targets:
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global and detailed routing with fill |
-| `make eco` | the repair stage on the routed block: clock balance, hold, slew, load and antennas on extracted parasitics, then a full route again (`doc/units/backend.rst`) |
-| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the repair stage |
+| `make eco` | the repair stage on the routed block: clock balance, hold, slew, load and antennas on extracted parasitics, then a full route again; not in the chain to the final views, since its route stalled in r10 (`doc/units/backend.rst`) |
+| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the detailed route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |

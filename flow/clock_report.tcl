@@ -70,7 +70,7 @@ proc sinks_below {driver} {
       if {[string match *__diode_* $master]} {
         # An antenna diode on a clock net is no sink
         continue
-      } elseif {[regexp {clkbuf|clkinv} $master]} {
+      } elseif {[regexp {clkbuf|clkdlybuf|clkinv} $master]} {
         lappend queue [[$inst getFirstOutput] getNet]
       } elseif {[string match *clkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend queue [[$inst findITerm GCLK] getNet]

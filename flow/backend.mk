@@ -20,7 +20,7 @@ clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
 
 # Clock tree on the stitched design
 $(FLOW)/cts/inputs.hash: $(FLOW)/stitch/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/stitch/ulrx.odb $(BACKEND_TCL) flow/cts.tcl,)
+	$(call input_hash,$(FLOW)/stitch/ulrx.odb $(BACKEND_TCL) flow/cts.tcl flow/balance.tcl,)
 
 $(FLOW)/cts/ulrx.odb: $(FLOW)/cts/inputs.hash
 	$(call run_stage,cts,STAGE_DIR=$(FLOW)/cts INPUT_DB=$(FLOW)/stitch/ulrx.odb $(OPENROAD_RUN) flow/cts.tcl)

@@ -474,6 +474,18 @@ synthesis script keeps register names and state encodings since fd7d12b, so
 that the sign-off's rtl check can pair every register of the final netlist
 with the RTL.
 
+What was run for release 1.0: the sign-off bench on the RTL and both
+netlists, coverage and mutants, and the whole sign-off on the routed layout of
+r10 (``make signoff`` on a clean checkout, ``runs/r10_closure.rst``); the unit
+benches of each unit; the scan chain check, the shift simulation of every
+chain, the four-state reset simulation, the clock report, the floorplan check
+and the hand-off views. What was not run: ``preamble_long`` is not part of the
+sign-off bench (it takes several minutes and is run on its own); the repair
+stage on the routed block was run but did not reach a clean route, so its
+repairs are not in the layout; no timing view of the SRAMs other than the
+typical one exists, so SRAM paths, power and IR drop are estimates; and
+``signoff run --release`` was not run, since the block is not signed off.
+
 .. list-table:: Die outline of the frozen netlist at 45% utilization (r05, ``flow/floorplan.tcl``)
    :header-rows: 1
 

@@ -1,12 +1,18 @@
 r10: closure pass on the changed RTL
 =====================================
 
-``make finish NUM_THREADS=8`` in the working copy from synthesis, on the RTL
-of 58f56bb (the two demodulator changes after the freeze) with the synthesis
-script of fd7d12b, which keeps register names and state encodings, then
-``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone whose
-build folder was empty, every stage coming back from the stage cache by the
-hash of its inputs. Stage times are from make's output.
+``make drt`` and then ``make finish`` with ``NUM_THREADS=8`` in the working
+copy, from synthesis, on the RTL of 58f56bb (the two demodulator changes after
+the freeze) with the synthesis script of fd7d12b, which keeps register names
+and state encodings. The sign-off of record ran in a fresh clone of e607ed8
+whose build folder was empty, every stage coming back from the stage cache by
+the hash of its inputs: ``make signoff-run SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` and, side by side in the same clone, the other steps
+of ``make signoff`` (scan-check, scan-sim, reset-xsim, clock-report-final,
+check-floorplan, views). A first ``make signoff`` on a clean clone of fa28abe,
+the same layout, ran with the pending rows of r09, so its verdict is not
+used; its clock report still took the coarse delay cells for sinks (fixed in
+9ec11fa). Stage times are from make's output.
 
 Causes and fixes
 ----------------

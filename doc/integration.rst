@@ -8,15 +8,20 @@ guide gives what the chip team needs to place, supply, clock, reset and test
 the block.
 
 The block is not yet signed off. Every figure below names the run that made
-it, and most come from run r09 (``runs/r09_full_pass.rst``), the first full
-pass to GDS. Each topic keeps its figures in one table, so that a table can be
-replaced as a whole when a later run lands.
+it, and most come from the closure run r10 (``runs/r10_closure.rst``). Its
+views, clock figures, chains and clock report were written by ``make signoff``
+in a clean checkout of e607ed8, and its sign-off figures come from a first
+sign-off of the same layout (fa28abe), whose verdict is not used. Each topic
+keeps its figures in one table, so that a table can be replaced as a whole
+when a later run lands.
 
 Views
 -----
 
 ``make views`` reads the final database (``build/flow/final/ulrx.odb``) and
-its GDS and writes every view into ``build/flow/handoff/``. The Liberty models
+its GDS and writes every view into ``build/flow/handoff/``. In r10 it wrote
+all 25 views. The final database of r10 is the detailed route, because the
+repair stage stayed out of the chain (see "What is open"). The Liberty models
 and the clock figures come from one OpenROAD session per mode and corner,
 because a forwarded clock's latency mixes the corners when several are loaded.
 The step fails when any view is missing or empty.
@@ -79,9 +84,11 @@ data arcs keep it was not checked, so compare a model with the clock figures
 below before you derate it at the top. A model carries no timing exception,
 which matters at the ports below.
 
-- The scan ports are false paths in the functional modes. The models still
-  show arcs from scan_in and to scan_out, which you should set false at the
-  top in those modes.
+- In the functional modes the scan ports are bounded by ``set_max_delay 40``
+  with ``set_false_path -hold``, as ``sdc/high_rate.sdc`` and
+  ``sdc/low_rate.sdc`` show. The models show plain setup and hold arcs from
+  scan_in and to scan_out, which you should replace with the same bound and no
+  hold check at the top in those modes.
 - core_rst_n, smp_aresetn and apb_presetn are asynchronous. The models show
   them as setup arcs, which you should replace with a ``set_max_delay`` bound
   of 13.021 ns and no hold check, as the block's own constraints do.
@@ -97,9 +104,10 @@ Pins
 Pins stand on the edges that ``pin_sides`` in ``flow/config.tcl`` gives them,
 on met2 on the north and south edges and on met3 on the west and east edges.
 The pin placer chose the order within each edge, which does not follow the
-bit index. The LEF gives the place of every pin.
+bit index. The LEF gives the place of every pin. Since r10 every input port
+that meets logic has a buffer at its pin, and so has each scan_out.
 
-.. list-table:: Pins (r09, ``build/flow/final/ulrx.lef``)
+.. list-table:: Pins (r10, ``build/flow/handoff/ulrx.lef``)
    :header-rows: 1
 
    * - Edge
@@ -148,7 +156,7 @@ on a higher layer. It must connect to the straps at the block's west and east
 ends, where each strap ends 10.12 um inside the outline, or run its own met5
 straps on the same tracks into them.
 
-.. list-table:: Supply pins (r09, ``ulrx.lef``)
+.. list-table:: Supply pins (r10, ``ulrx.lef``, lower edge of the first strap)
    :header-rows: 1
 
    * - Net
@@ -170,33 +178,41 @@ straps on the same tracks into them.
      - 23.68
      - 27.2
 
-.. list-table:: Power and IR drop (r09 sign-off)
+.. list-table:: Power and IR drop (r10, first sign-off of the layout)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the bench workload, typical corner
-     - 141.3 mW, of which the SRAMs 91.0 mW (estimate, see below)
+     - 91.8 mW, of which the SRAMs 37.0 mW (estimate, see below)
    * - static IR drop per rail
-     - 0.048% (0.861 mV)
+     - 0.046% on VDD (0.829 mV), 0.048% on VSS (0.862 mV)
    * - feed assumed by the IR figure
      - every met5 pin shape of each rail held at the supply over its whole
        length (74 straps a rail)
 
-The IR figure therefore covers only the drop below met5. The drop along the
-straps themselves is the chip's. As a rough estimate from the kit's met5
-sheet resistance (0.0285 ohm a square), one strap measures 57.4 ohm from end
-to end. With the 78.5 mA of 141.3 mW at 1.8 V shared evenly over 74 straps
-and drawn evenly along them, a strap fed at both ends drops about 7.6 mV
-(0.42%) at its middle, and one fed at one end only about 30 mV (1.7%). This
-is arithmetic, not a run. Feed every strap of both rails at both ends.
+The sign-off report of r10 was not yet written when these figures were
+taken. The IR figures are the worst drops in the IR logs of that sign-off
+(``ir/VDD.log``, ``ir/VSS.log``). The power is the sum of the per-instance
+table that its power step wrote (``power/instances.tsv``), not the report's
+own figure, and it is far below r09's 141.3 mW, mostly in the SRAMs (r09
+91.0 mW). The cause of that drop was not traced, so compare it with the
+report's figure before you budget the supply on it.
+
+The IR figure covers only the drop below met5. The drop along the straps
+themselves is the chip's. As a rough estimate from the kit's met5 sheet
+resistance (0.0285 ohm a square), one strap measures 57.4 ohm from end to
+end. With the 51.0 mA of 91.8 mW at 1.8 V shared evenly over 74 straps and
+drawn evenly along them, a strap fed at both ends drops about 4.9 mV (0.27%)
+at its middle, and one fed at one end only about 20 mV (1.1%). This is
+arithmetic, not a run. Feed every strap of both rails at both ends.
 
 Clocks
 ------
 
 Every clock enters on the south edge. The figures below were measured by
-``make views`` on the r09 database (sessions of ``flow/handoff_timing.tcl``,
-commit 326f1e1). Each session loads one corner's cell Liberty, the SRAM
+``make views`` on the r10 database (sessions of ``flow/handoff_timing.tcl``,
+commit e607ed8, files ``clocks/<mode>_<corner>.rpt``). Each session loads one corner's cell Liberty, the SRAM
 views, the SPEF of the one nominal extraction and one mode's hand-off
 constraints, with the clock ports undriven (an ideal edge at the pin). For
 every register, latch and SRAM clock pin that a clock reaches under the mode's
@@ -205,47 +221,47 @@ rising edge, derates included. The mean is the average of the midpoints of
 early and late, which is what the port budgets count from, and the skew is the
 spread of the late arrivals.
 
-.. list-table:: Clock latency from each port (r09, ns, earliest / mean / latest, skew)
+.. list-table:: Clock latency from each port (r10, ns, earliest / mean / latest, skew)
    :header-rows: 1
 
    * - Port (mode, sinks)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - pll_clk (high_rate, 8,797)
-     - 4.032 / 4.736 / 5.300, 0.816
-     - 2.278 / 2.665 / 2.985, 0.453
-     - 1.552 / 1.813 / 2.061, 0.336
-   * - ref_clk (low_rate, 8,797)
-     - 4.016 / 4.719 / 5.281, 0.816
-     - 2.268 / 2.654 / 2.973, 0.453
-     - 1.544 / 1.805 / 2.052, 0.336
+   * - pll_clk (high_rate, 9,415)
+     - 4.322 / 4.941 / 5.432, 0.643
+     - 2.405 / 2.771 / 3.068, 0.402
+     - 1.623 / 1.881 / 2.095, 0.297
+   * - ref_clk (low_rate, 9,415)
+     - 4.309 / 4.927 / 5.418, 0.643
+     - 2.397 / 2.762 / 3.059, 0.402
+     - 1.617 / 1.875 / 2.089, 0.297
    * - the 18 SRAM clock pins among them (high_rate)
-     - 4.272 / 4.675 / 5.110, 0.361
-     - 2.418 / 2.671 / 2.916, 0.230
-     - 1.657 / 1.834 / 2.061, 0.220
-   * - smp_clk (high_rate and low_rate, 594)
-     - 2.868 / 3.966 / 4.273, 1.096
-     - 1.606 / 2.211 / 2.387, 0.606
-     - 1.090 / 1.499 / 1.619, 0.409
-   * - apb_clk (high_rate and low_rate, 947)
-     - 2.973 / 4.028 / 4.483, 1.187
-     - 1.674 / 2.255 / 2.523, 0.666
-     - 1.135 / 1.530 / 1.715, 0.454
-   * - scan_clk (scan_shift, 10,338)
-     - 2.879 / 4.436 / 5.055, 1.844
-     - 1.613 / 2.497 / 2.853, 1.046
-     - 1.095 / 1.703 / 1.981, 0.751
+     - 4.478 / 4.928 / 5.396, 0.434
+     - 2.531 / 2.767 / 3.000, 0.195
+     - 1.730 / 1.876 / 2.028, 0.111
+   * - smp_clk (high_rate and low_rate, 595)
+     - 4.584 / 4.905 / 5.284, 0.215
+     - 2.508 / 2.693 / 2.910, 0.134
+     - 1.679 / 1.811 / 1.959, 0.100
+   * - apb_clk (high_rate and low_rate, 945)
+     - 4.599 / 5.006 / 5.489, 0.402
+     - 2.522 / 2.745 / 3.020, 0.229
+     - 1.694 / 1.845 / 2.032, 0.158
+   * - scan_clk (scan_shift, 10,955)
+     - 4.278 / 4.926 / 5.683, 0.941
+     - 2.401 / 2.775 / 3.136, 0.472
+     - 1.625 / 1.886 / 2.113, 0.310
 
 The clock multiplexer's own registers hang on pll_clk (5) and ref_clk (14)
-ahead of the gates in every mode. They are reached in 0.232 to 0.345 ns at
-ss_100C_1v60, 0.132 to 0.204 ns at tt_025C_1v80 and 0.091 to 0.146 ns at
+ahead of the gates in every mode. They are reached in 0.231 to 0.340 ns at
+ss_100C_1v60, 0.131 to 0.201 ns at tt_025C_1v80 and 0.090 to 0.144 ns at
 ff_n40C_1v95, and they only exchange data with the core through
 synchronizers. The models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` cover these registers too and leave out the 5% derate
-(pll_clk at ss_100C_1v60: 0.245 and 5.047 ns).
+(pll_clk at ss_100C_1v60: 0.243 and 5.173 ns).
 
-.. list-table:: Clock pin load (r09, ``lib/ulrx_high_rate_ss_100C_1v60.lib``)
+.. list-table:: Clock pin load (r10, ``lib/ulrx_high_rate_ss_100C_1v60.lib``)
    :header-rows: 1
 
    * - Port
@@ -255,15 +271,19 @@ synchronizers. The models' ``min_clock_tree_path`` and
      - apb_clk
      - scan_clk
    * - capacitance (pF)
-     - 0.0683
-     - 0.0614
-     - 0.0178
-     - 0.0158
-     - 0.0339
+     - 0.0695
+     - 0.0749
+     - 0.0126
+     - 0.0169
+     - 0.0162
 
-The project's limits on skew (0.6 ns in the core tree, 0.5 ns in the others)
-are missed in r09, as ``README.md`` lists. Balance the chip's clock tree to the
-mean latency of each port, because every port budget counts from it.
+In r10 the sample and APB trees meet the project's skew limit of 0.5 ns. The
+core tree misses its limit of 0.6 ns (0.643 ns at ss_100C_1v60), and so does
+scan_clk across the three trees in shift (0.941 ns against 0.5 ns), as
+``README.md`` lists. The insertion delay from pll_clk and ref_clk misses the
+project's 3.5 ns by far (see "The switch simulation and the latency
+figures"). Balance the chip's clock tree to the mean latency of each port,
+because every port budget counts from it.
 
 The forwarded clock
 ~~~~~~~~~~~~~~~~~~~
@@ -275,7 +295,7 @@ block's constraints give the logic outside 50% of the core period on every LLR
 port, counted from the llr_clk pin (6.510 ns in high_rate and 13.021 ns in
 low_rate), with a minimum external delay of 0.
 
-.. list-table:: LLR interface against the llr_clk pin (r09, high_rate, ns)
+.. list-table:: LLR interface against the llr_clk pin (r10, high_rate, ns)
    :header-rows: 1
 
    * - Figure
@@ -283,21 +303,21 @@ low_rate), with a minimum external delay of 0.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - llr_clk at its pin after pll_clk at its pin, early / late
-     - 4.289 / 4.768
-     - 2.434 / 2.704
-     - 1.668 / 1.854
+     - 4.613 / 5.111
+     - 2.612 / 2.894
+     - 1.785 / 1.978
    * - LLR outputs change after the llr_clk edge, earliest / latest
-     - 0.746 / 2.247
-     - 0.336 / 1.185
-     - 0.193 / 0.783
+     - 0.462 / 2.183
+     - 0.145 / 1.087
+     - 0.061 / 0.693
    * - setup slack at the LLR outputs
-     - 4.181
-     - 5.105
-     - 5.450
+     - 4.140
+     - 5.143
+     - 5.499
    * - setup slack from llr_tready
-     - 0.773
-     - 3.334
-     - 4.261
+     - 1.829
+     - 3.862
+     - 4.695
 
 In low_rate the pin latency and output window are within 0.02 ns of the
 high_rate ones. The hold figures of the LLR ports are in "Hold margin".
@@ -312,7 +332,7 @@ hold slack of a port path is therefore the time by which the chip may move its
 side of the path against that point, an input earlier or the clock of an
 outside register later.
 
-.. list-table:: Worst hold slack at the ports (r09, ns, high_rate and low_rate alike)
+.. list-table:: Worst hold slack at the ports (r10, ns, high_rate and low_rate alike)
    :header-rows: 1
 
    * - Ports
@@ -320,40 +340,43 @@ outside register later.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - smp inputs
-     - 0.236
-     - 0.094
-     - 0.051
+     - 0.841
+     - 0.388
+     - 0.244
    * - smp_tready
-     - 2.145
-     - 1.047
-     - 0.660
+     - 1.733
+     - 0.885
+     - 0.569
    * - apb inputs
-     - 0.965
-     - 0.467
-     - 0.290
+     - 0.510
+     - 0.197
+     - 0.094
    * - apb outputs
-     - 1.184
-     - 0.572
-     - 0.361
+     - 0.902
+     - 0.473
+     - 0.302
    * - llr_tready
-     - 0.496
-     - 0.231
-     - 0.137
+     - 1.127
+     - 0.602
+     - 0.396
    * - LLR outputs
-     - 1.014
-     - 0.465
-     - 0.266
+     - 0.623
+     - 0.215
+     - 0.093
    * - every data port, scan_shift
-     - 0.204
-     - 0.051
-     - -0.004 (llr_tready)
+     - 0.242
+     - 0.105
+     - 0.052 (apb inputs)
 
-The sample inputs keep the least margin. At the fast corner they must not
-change sooner than 1.499 - 0.051 = 1.448 ns after the smp_clk edge at the
-block's pin, so the chip's sample source needs at least that much clock
-latency, clock-to-output and wire delay together. In scan_shift llr_tready
-misses hold at the fast corner, as the r09 sign-off found (-0.012 ns into
-llr_tvalid_reg).
+The APB inputs and the LLR outputs keep the least margin. At the fast corner
+the APB inputs must not change sooner than 1.845 - 0.094 = 1.751 ns after the
+apb_clk edge at the block's pin, so the chip's APB master needs at least that
+much clock latency, clock-to-output and wire delay together. The decoder's
+registers may see llr_clk at most 0.093 ns later, against the LLR data, than
+the block's llr_clk pin does. Every port meets hold in scan_shift in r10. The
+sign-off still misses hold inside the block at one scan hop in every mode
+(-0.046 ns at tt_025C_1v80, -0.061 ns at ff_n40C_1v95), which the chip cannot
+mend (see "What is open").
 
 Resets and clock switching
 --------------------------
@@ -422,7 +445,7 @@ applied to scan_in[i] before rising edge k appears on scan_out[i] after edge
 k + L - 1, where L is the chain's length. scan_mode must be static, because
 the clock scan multiplexers are not glitch-free on their select.
 
-.. list-table:: Chains (r09, ``build/flow/stitch/chains.rpt``)
+.. list-table:: Chains (r10, ``build/flow/stitch/chains.rpt``)
    :header-rows: 1
 
    * - Chain
@@ -430,27 +453,32 @@ the clock scan multiplexers are not glitch-free on their select.
      - Trees in shift order
      - Lockup latches
    * - 0
-     - 1,287
-     - core, smp, core
-     - 2
-   * - 1, 2, 5, 6
-     - 1,287
+     - 1,364
+     - smp, core
+     - 1
+   * - 1, 3, 7
+     - 1,365
      - core
      - 0
-   * - 3, 7
-     - 1,288
+   * - 2, 6
+     - 1,364
      - core
      - 0
    * - 4
-     - 1,287
-     - core, apb, core
-     - 2
+     - 1,364
+     - core, apb
+     - 1
+   * - 5
+     - 1,365
+     - apb, core
+     - 1
 
-Each lockup latch is a ``sky130_fd_sc_hd__dlxtn_1`` clocked by the tree that
-the chain leaves, and adds no cycle. The 19 flops of the clock multiplexer are
-in no chain. The r09 shift simulation of the final netlist passed on all eight
-chains (``make scan-sim``). The scan_out pins switch slowly at the slow corner
-(1.69 ns slew in r09), so give them a short wire to the first buffer.
+The eight chains hold 10,916 flops and 3 lockup latches in all. Each lockup
+latch is a ``sky130_fd_sc_hd__dlxtn_1`` clocked by the tree that the chain
+leaves, and adds no cycle. The 19 flops of the clock multiplexer are in no
+chain. The r10 shift simulation of the final netlist passed on all eight
+chains in 345 s (``make scan-sim``). Each scan_out now has a buffer at its
+pin, and no scan_out is over the 0.75 ns slew limit in the r10 sign-off.
 
 The switch simulation and the latency figures
 ---------------------------------------------
@@ -465,7 +493,7 @@ and each run prints one line with its wall time, its verdict (``BENCH PASS``)
 and its figure. The logs stay in the build folder. ``tb/README.rst`` describes
 the bench.
 
-.. list-table:: Bench runs and figures (bench at commit 6ed6081)
+.. list-table:: Bench runs and figures (r10 sign-off bench, commit e607ed8)
    :header-rows: 1
    :widths: 15 45 20 20
 
@@ -494,31 +522,41 @@ the bench.
 The switch figure holds at the multiplexer output only. Through the routed
 tree the phases change with the rise and fall delays of every stage, so the
 shortest phases at the SRAM clock pins are taken from the routed block. Run
-r09's clock report (``make clock-report-final``) gives them as a late rise
-against an early fall and the reverse. Its session extracts the routed wires
-but times without them, so the same figures measured on the SPEF by ``make
-views`` stand beside it. All are for high_rate, whose 13.021 ns period is the
-shorter.
+r10's clock report (``make clock-report-final``, ``clock_report.txt``) gives
+them as a late rise against an early fall and the reverse. Since r10 it
+writes the extracted wires to a SPEF and reads them back, so it times with
+them. r09's report timed without them, and its figures (insertion
+3.438 ns among them) were too low. The same phases measured on the hand-off
+SPEF by ``make views`` stand beside it. All are for high_rate, whose
+13.021 ns period is the shorter.
 
-.. list-table:: Shortest phases at the SRAM clock pins, high_rate (r09, ns, high / low)
+.. list-table:: Shortest phases at the SRAM clock pins, high_rate (r10, ns, high / low)
    :header-rows: 1
 
    * - Source
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - r09 clock report, without wire parasitics
-     - 6.299 / 6.062
-     - 6.422 / 6.235
-     - 6.455 / 6.320
+   * - r10 clock report, with extracted wires
+     - 5.264 / 6.495
+     - 5.836 / 6.497
+     - 6.104 / 6.458
    * - ``make views``, on the SPEF, late against early
-     - 5.561 / 6.281
-     - 5.992 / 6.352
-     - 6.196 / 6.375
+     - 5.492 / 6.365
+     - 5.973 / 6.412
+     - 6.194 / 6.405
    * - ``make views``, on the SPEF, mean of early and late
-     - 6.032 / 6.749
-     - 6.262 / 6.616
-     - 6.383 / 6.557
+     - 5.968 / 6.859
+     - 6.248 / 6.682
+     - 6.383 / 6.589
+
+The same report gives the insertion delay at ss_100C_1v60 as 6.037 ns from
+pll_clk and 6.066 ns from ref_clk (project limit 3.5 ns), core skew 0.643 ns,
+and skew 0.215 ns in smp_clk, 0.402 ns in apb_clk and 0.941 ns in scan_clk.
+Its insertion to the latest pin (``cfg[135]_reg/CLK``) is about 0.6 ns more
+than the latest arrival that ``make views`` gives for the same pin
+(5.432 ns). Both use the kit's one extraction model, and the cause of
+the difference was not traced.
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers those half-cycle paths through the SRAM
@@ -545,24 +583,40 @@ rests on an SRAM is an estimate at the slow and fast corners.
      - "Clocks", the last two tables of "The switch simulation and the latency
        figures"
    * - the slack of every path into or out of an SRAM
-     - r09 sign-off, the timing models
+     - r10 sign-off, the timing models
    * - the arcs and clock tree paths of the timing models that reach an SRAM
      - ``lib/*.lib``, which say so in their comment line
-   * - SRAM power (91.0 mW) and so the block's power and IR drop
+   * - SRAM power (37.0 mW in r10) and so the block's power and IR drop
      - "Supply"
 
 What is open
 ------------
 
-r09 is not signed off. The misses that reach the chip are listed below, and
-``README.md`` lists all of them.
+r10 is not signed off. ``README.md`` and ``signoff/pending`` list every miss
+with its figure and cause. The open items are these:
 
-- 166 nets break the antenna rule after routing, so the GDS is not yet
-  clean for tape-out.
-- 672 pins are over the 0.75 ns slew limit at the slow corner, scan_out the
-  worst, and five inputs (apb_presetn, apb_psel, core_rst_n, llr_tready,
-  scan_clk) reach logic without a port buffer.
-- The skew limits of the clock trees are missed (see "Clocks").
-- In the functional modes the paths from scan_in to the first flop of each
-  chain have no bound.
-- scan_shift misses hold by 0.012 ns at the fast corner on llr_tready.
+- The repair stage (``make eco``) balances the trees on the extracted wires,
+  mends hold, slew and load and repairs antennas, but its full route stalled
+  at about 2,970 violations. The views therefore come from the detailed
+  route, and the misses below that the stage mends remain.
+- 161 nets break the antenna rule after detailed routing (worst ratio 555.4,
+  limit 400), so the GDS is not yet clean for tape-out.
+- Hold is missed inside the block at one scan hop in every mode, by
+  0.046 ns at tt_025C_1v80 and 0.061 ns at ff_n40C_1v95.
+- The clock trees miss the project's limits. Insertion from pll_clk and
+  ref_clk is 6.037 and 6.066 ns (limit 3.5), core skew 0.643 ns (limit 0.6),
+  skew in scan_clk 0.941 ns (limit 0.5), and clock-pin slew at tt_025C_1v80
+  reaches 323.2 ps (limit 150) on 131 pins.
+- 185 pins are over the 0.75 ns slew limit at ss_100C_1v60 and 9 at
+  tt_025C_1v80, the worst on the long nets to the SRAM port-0 pins
+  (1.381 ns), and one SRAM read-data pin carries 28.18 fF (limit 27.56).
+- 8 registers of the equalizer differ between RTL and netlist in the rtl
+  check, all through fine_step[0], which has no reset.
+- The design takes 1.58 times the planned cell count (60,118 logic cells).
+- Two mutants survive, one equivalent to the design and one that only moves
+  the first status sample after a core reset by a few cycles.
+- The preamble detector gives no report for an occasion if the input stops
+  with fewer than 130 beats (65 with two antennas) left in the symbol being
+  filled, until more input arrives.
+- The demodulator keeps one accumulator buffer, and single-tone NPUSCH
+  assumes the sequence index cell_id mod 16 and no group hopping.

@@ -184,27 +184,23 @@ straps on the same tracks into them.
    * - Figure
      - Value
    * - power on the bench workload, typical corner
-     - 91.8 mW, of which the SRAMs 37.0 mW (estimate, see below)
+     - 145.8 mW, of which the SRAMs 91.0 mW (estimate, see below)
    * - static IR drop per rail
      - 0.046% on VDD (0.829 mV), 0.048% on VSS (0.862 mV)
    * - feed assumed by the IR figure
      - every met5 pin shape of each rail held at the supply over its whole
        length (74 straps a rail)
 
-The sign-off report of r10 was not yet written when these figures were
-taken. The IR figures are the worst drops in the IR logs of that sign-off
-(``ir/VDD.log``, ``ir/VSS.log``). The power is the sum of the per-instance
-table that its power step wrote (``power/instances.tsv``), not the report's
-own figure, and it is far below r09's 141.3 mW, mostly in the SRAMs (r09
-91.0 mW). The cause of that drop was not traced, so compare it with the
-report's figure before you budget the supply on it.
+The power is the sign-off's figure for the bench workload (``power_mw`` and
+``macro_power_mw`` in its report). The IR figures are the worst drops in the
+IR logs of that sign-off (``ir/VDD.log``, ``ir/VSS.log``).
 
 The IR figure covers only the drop below met5. The drop along the straps
 themselves is the chip's. As a rough estimate from the kit's met5 sheet
 resistance (0.0285 ohm a square), one strap measures 57.4 ohm from end to
-end. With the 51.0 mA of 91.8 mW at 1.8 V shared evenly over 74 straps and
-drawn evenly along them, a strap fed at both ends drops about 4.9 mV (0.27%)
-at its middle, and one fed at one end only about 20 mV (1.1%). This is
+end. With the 81.0 mA of 145.8 mW at 1.8 V shared evenly over 74 straps and
+drawn evenly along them, a strap fed at both ends drops about 7.9 mV (0.44%)
+at its middle, and one fed at one end only about 31 mV (1.7%). This is
 arithmetic, not a run. Feed every strap of both rails at both ends.
 
 Clocks
@@ -586,7 +582,7 @@ rests on an SRAM is an estimate at the slow and fast corners.
      - r10 sign-off, the timing models
    * - the arcs and clock tree paths of the timing models that reach an SRAM
      - ``lib/*.lib``, which say so in their comment line
-   * - SRAM power (37.0 mW in r10) and so the block's power and IR drop
+   * - SRAM power (91.0 mW in r10) and so the block's power and IR drop
      - "Supply"
 
 What is open

@@ -101,5 +101,16 @@ means the stage was not reached.
      - router 0; DRC 0 markers; LVS clean
      - 44.96% at the floorplan
 
+   * - `r10 <r10_closure.rst>`_
+     - e607ed8
+     - GDS and sign-off; repair stage stopped in its route
+     - +0.566 / +8.071 / +7.291 (sign-off)
+     - 0
+     - -0.061 (worst, every mode and corner)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.37% at the floorplan
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-whole run of r09 (``make signoff SIGNOFF_ARGS=--record``).
+sign-off run of r10 (``make signoff-run SIGNOFF_ARGS=--record`` on a clean
+clone of e607ed8).

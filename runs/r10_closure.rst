@@ -76,7 +76,7 @@ Stages
      - high_rate setup +1.436 ns at ss on placement estimates
    * - stitch
      - 143 s
-     - 8 chains of 1,364 to 1,366 flops, 3 lockup latches; 85 input port buffers
+     - 8 chains of 1,364 to 1,365 flops, 3 lockup latches; 85 input port buffers
    * - clock trees
      - 544 s
      - 118 groups, 27 taps, 7 branches; balance spread 2.129 -> 0.182 ns in 5 rounds, 1,126 delay cells
@@ -146,3 +146,90 @@ had just cleared; where they land, the met1 and met2 tracks run out. Placing
 them with room to spare, or routing only their nets before the full route, is
 the next attempt. The balance, hold and slew figures above therefore rest on
 the repair sessions alone and are not in the layout that sign-off judged.
+
+Sign-off
+--------
+
+``signoff run signoff/ulrx.toml`` (signoff 1.6d, 12 jobs) on the clean clone
+of e607ed8, every check, all three modes at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95: SIGNOFF OPEN: 24 checks pass; open (all on the pending list): rtl, antenna, slack, clocks, electrical. The run wrote ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures (report.json of the run)
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - setup slack, ss / tt / ff
+     - high_rate +0.566 / +3.868 / +4.750; low_rate +8.071 / +8.937 / +9.138; scan_shift +7.291 / +9.813 / +10.918 ns
+   * - hold slack, ss / tt / ff
+     - high_rate +0.070 / -0.046 / -0.061; low_rate +0.070 / -0.046 / -0.061; scan_shift +0.032 / -0.046 / -0.061 ns
+   * - clock-pin slew at tt
+     - 323.2 ps (limit 150), 131 of 10,938 pins; r09 426.5 ps on 215
+   * - port-register skew, apb_clk and scan_clk
+     - met; r09 0.880 and 1.475 ns
+   * - slew over 0.75 ns, ss / tt / ff
+     - 185 / 9 / 0 pins; r09 672 / 29 / 1
+   * - load over the limit
+     - 1 pin (u_acc1.u_macro/dout1[9], 28.18 fF, limit 27.56); r09 4
+   * - antenna
+     - 161 nets, worst ratio 555.4 (limit 400); r09 166 nets, 615.5
+   * - rtl
+     - 8 of 11,012 registers differ, all through u_demod.u_equalizer.fine_step[0]; every SRAM input proved; r09 2,210 registers and 8 SRAM inputs
+   * - static IR drop
+     - 0.048% (0.862 mV), fed at the met5 pin shapes of each rail
+   * - DRC, LVS
+     - DRC: pass (0 markers); LVS: pass
+   * - coverage, mutants
+     - 98.8% lines, 97.6% branches; 93%, 100%
+
+.. list-table:: The project's own steps (same clone)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan-check
+     - PASS, every planted fault caught
+   * - scan-sim
+     - PASS, 8 chains shifted in 345 s on the final netlist
+   * - reset-xsim
+     - PASS, a power-up without reset caught
+   * - clock-report-final
+     - 5 limits missed: insertion 6.037 / 6.066 ns from pll_clk / ref_clk
+       (3.5), core skew 0.643 ns (0.6), skew in scan_clk 0.941 ns (0.5);
+       met: skew in smp_clk 0.215 ns and apb_clk 0.402 ns (0.5)
+   * - check-floorplan
+     - PASS, core 3,222.30 x 2,015.52 um as set
+   * - views
+     - PASS, all 25 views written: GDS 133.7 MB, LEF 36.6 kB, six Liberty models of 140 kB each, three SPEF of 82.1 MB (one extraction), three SDC, netlists of 9.6 and 49.2 MB
+
+.. list-table:: Clock report by segment, routed and extracted, ss (make clock-report-final)
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - pll_clk
+     - ref_clk
+   * - port to scan multiplexer output
+     - 1.27
+     - 1.113
+     - 1.142
+   * - scan multiplexer to trunk end
+     - 1.36
+     - 2.639
+     - 2.638
+   * - trunk end to leaf pin
+     - 0.38
+     - 2.285
+     - 2.285
+   * - insertion
+     - 3.5
+     - 6.037
+     - 6.066
+
+The insertion misses by 2.5 ns because the tree is deep: four trunk levels of
+clkbuf_16 from the clock gap to the taps, the gate stage with its delay cells
+(1,126 of them, balancing gated branches of up to 750 registers against free
+groups), and two or three leaf levels. The balance itself holds: the spread
+of the balance points was 0.18 ns on placement estimates, and the core skew
+on the extracted wires is 0.643 ns. Meeting 3.5 ns needs a shallower tree
+(fewer trunk levels on met5, larger leaves), which this pass did not attempt.

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r09 (`scripts/layout_picture.py`
+The picture shows the routed design of run r10 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -18,44 +18,85 @@ of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. The first full pass (r09) took the design
-through every stage to a routed GDS with `make`, and `make signoff` ran the
-whole sign-off on it from a clean checkout. Its verdict is SIGNOFF FAIL: 21 checks
-pass, and rtl, structure, crossings, antenna, slack, clocks, electrical and
-constrained fail;
-each miss stands in `signoff/pending` with its figure, and the largest open
-classes are listed under "What is open". Figures name the run (`runs/`) and
-the commit that made them.
+The block is **not signed off**. The closure pass r10 (`runs/r10_closure.rst`)
+took the RTL of 58f56bb through every stage to a routed GDS with `make`, and
+`make signoff` ran the whole sign-off on it from a clean checkout of e607ed8.
+Its verdict is SIGNOFF OPEN: 24 checks pass; open (all on the pending list): rtl, antenna, slack, clocks, electrical. Each miss stands in `signoff/pending` with its
+figure and cause, and "What is open" below lists them. Figures name the run
+and the commit that made them.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | bench workload (sign-off bench) | 6ed6081 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | bench latency_hr | 6ed6081 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | bench latency_lr | 6ed6081 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | bench clock_switch | 6ed6081 |
-| bench runs, RTL and both netlists | all pass | 9 of 9; gatesim 18 of 18 items | r09 sign-off | 7c0f7a8 |
-| line and branch coverage | at least 90% | 98.7%, 97.6% | r09 sign-off | 7c0f7a8 |
-| mutants caught, all and control | 85%, 70% | 93% (28/30), 100% (20/20) | r09 sign-off | 7c0f7a8 |
-| logic cells | about 38,000 (ceiling 114,000) | 56,725 at PRACH_HYPOTHESES 1 | r05 | 6ed6081 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r10 sign-off bench (workload) | e607ed8 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r10 sign-off bench (latency_hr) | e607ed8 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r10 sign-off bench (latency_lr) | e607ed8 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r10 sign-off bench (clock_switch) | e607ed8 |
+| accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | d73f8fd |
+| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r10 sign-off | e607ed8 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r10 sign-off | e607ed8 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r10 sign-off | e607ed8 |
+| logic cells | about 38,000 (ceiling 114,000) | 60,118 at PRACH_HYPOTHESES 1 | r10 synthesis | e607ed8 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist at 45% utilization | 45% | core 3222.30 x 2015.52 um, die 3242.54 x 2037.28 um (6,605,962 um2), 44.96% | r05 | 6ed6081 |
-| setup after routing, worst of ss / tt / ff | no negative slack | +0.356 / +6.960 / +7.644 ns at ss, the worst corner | r09 sign-off | 7c0f7a8 |
-| hold after routing, every mode and corner | no negative slack | -0.012 ns in scan_shift at ff (llr_tready to llr_tvalid_reg, one endpoint); met elsewhere | r09 sign-off | 7c0f7a8 |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 3.438 / 3.438 ns | r09 clock report | 069fb03 |
-| core skew, routed | at most 0.6 ns | 0.882 ns (not met) | r09 clock report | 069fb03 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.856 / 0.874 / 1.277 ns (not met) | r09 clock report | 069fb03 |
-| clock-pin slew at tt | at most 150 ps | 426.5 ps, 215 of 10,321 pins over | r09 sign-off | 7c0f7a8 |
-| eight scan chains within 10% | 10% | 1,287 to 1,288 flops, 4 lockup latches | r09 | 7c0f7a8 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r09 `make signoff` | 7c0f7a8 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r09 sign-off | 7c0f7a8 |
-| antenna rule | no net over | 166 nets over (not met) | r09 sign-off | 7c0f7a8 |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the 74 met5 pin shapes of each rail | r09 sign-off | 7c0f7a8 |
-| DRC, LVS | clean | DRC: no marker (density not checked); LVS: clean, SRAMs as black boxes | r09 sign-off | 7c0f7a8 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.37% utilization at the floorplan, 48.5% with the tree and repairs (683,044 um2 of cells and the SRAMs) | r10 | e607ed8 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.566 / +3.868 / +4.750; low_rate +8.071 / +8.937 / +9.138; scan_shift +7.291 / +9.813 / +10.918 ns | r10 sign-off | e607ed8 |
+| hold, every mode and corner | no negative slack | high_rate +0.070 / -0.046 / -0.061; low_rate +0.070 / -0.046 / -0.061; scan_shift +0.032 / -0.046 / -0.061 ns | r10 sign-off | e607ed8 |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.037 / 6.066 ns (not met) | r10 clock report | e607ed8 |
+| core skew, routed | at most 0.6 ns | 0.643 ns (not met) | r10 clock report | e607ed8 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.215 / 0.402 / 0.941 ns (scan_clk not met) | r10 clock report | e607ed8 |
+| clock-pin slew at tt | at most 150 ps | 323.2 ps, 131 of 10,938 pins over (not met) | r10 sign-off | e607ed8 |
+| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r10 sign-off | e607ed8 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r10 | e607ed8 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r10 `make signoff` | e607ed8 |
+| slew and capacitance | 0.75 ns, the cells' limits | 185 pins over 0.75 ns at ss, 9 at tt, none at ff; 1 SRAM read-data pin at 28.18 fF (limit 27.56) | r10 sign-off | e607ed8 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r10 sign-off | e607ed8 |
+| antenna rule | no net over | 161 nets over (not met) | r10 sign-off | e607ed8 |
+| static IR drop per rail | at most 3% | 0.048% (0.862 mV), fed at the met5 pin shapes of each rail | r10 sign-off | e607ed8 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r10 sign-off | e607ed8 |
 
-Slack and skew figures are for high_rate, low_rate and scan_shift. The
-preamble_long run (a full-scale preamble at 128 repetitions, review finding
-R6) passes but takes about 220 s, so it runs outside the sign-off bench with
-`tb/run.sh preamble_long`.
+Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
+that rest on the typical-only SRAM views (SRAM read and write paths, power,
+IR drop) are estimates. The preamble_long run (a full-scale preamble at 128
+repetitions, review finding R6) passes but takes several minutes, so it runs
+outside the sign-off bench with `tb/run.sh preamble_long`.
+
+## Switch simulation and latency figures
+
+Three bench runs carry the figures that the chip relies on:
+
+    tb/run.sh clock_switch latency_hr latency_lr
+
+`clock_switch` switches between pll_clk and ref_clk twelve times at random
+times, stopping pll_clk only after the status reads ref_clk and restarting it
+at a random phase, and reports the shortest high or low phase of the core
+clock at the multiplexer output (as llr_clk shows it) in zero-delay simulation
+of the RTL. `latency_hr` and `latency_lr` count core cycles from the last
+sample beat of a 12-tone subframe to its last LLR beat, with the preamble path
+idle. The table above gives the figures.
+
+Through the routed tree the phases change, so the shortest phases at the SRAM
+clock pins come from the routed block (`make clock-report-final`, r10, high
+and low phase in ns, a late rise against an early fall):
+
+| Corner | High | Low |
+|---|---|---|
+| ss_100C_1v60 | 5.264 | 6.495 |
+| tt_025C_1v80 | 5.836 | 6.497 |
+| ff_n40C_1v95 | 6.104 | 6.458 |
+
+The SRAMs take their inputs at the rising edge and write and read at the
+falling edge. Static timing covers these half-cycle paths through the SRAM
+views, whose read-data arcs start at the falling edge at the macro's clock
+pin, so each read path is timed from the propagated falling edge to the next
+rising edge, and sign-off's pulse-width check holds the clock pins to the
+views' minimum pulse width.
+
+## Release
+
+Release 1.0 is the layout of r10 at commit e607ed8 (tag `v1.0`). It is not
+signed off: its `make signoff` gave SIGNOFF OPEN: 24 checks pass; open (all on the pending list): rtl, antenna, slack, clocks, electrical, and it is released from the
+best routed database so that integration can start. `doc/release_notes.rst`
+lists what is closed and what is open, and `doc/integration.rst` tells the
+chip team how to use the views.
 
 ## RTL freeze
 
@@ -141,6 +182,9 @@ missing.
   meet.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that
   cover them.
+- `doc/integration.rst`: the integration guide for the chip team (views,
+  pins, supply, clocks, resets, scan, hold margin).
+- `doc/release_notes.rst`: what release 1.0 closes and leaves open.
 - `tb/README.rst`: the test plan.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -148,60 +192,54 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Sign-off of r09 (`make signoff` on a clean checkout of 7c0f7a8, with the
-clock report of 069fb03); each miss is a row of `signoff/pending`:
+Sign-off of r10 (`make signoff` on a clean checkout); each miss is a row of
+`signoff/pending` with its figure and cause, and `runs/r10_closure.rst` gives
+the attempts behind it:
 
-- Antennas: 166 nets break the antenna rule after detailed routing, most of
-  them long met3 runs into the write-data registers beside the SRAMs. Antenna
-  repair ran only on global routes; the repair round that would fix them on
-  the routed wires did not converge (below).
-- Electrical: 672 pins over the 0.75 ns slew limit at ss (29 at tt, 1 at
-  ff), the worst the scan_out ports (1.69 ns at ss); four pins over their
-  capacitance limit, among them SRAM read-data pins that drive more than the
-  view's 27.56 fF; and five inputs (apb_presetn, apb_psel, core_rst_n,
-  llr_tready, scan_clk) that meet logic with no port buffer.
-- Clocks: clock-pin slew at tt reaches 426.5 ps (limit 150) on 215 pins behind
-  the clock gates, and port registers spread by 0.88 ns on apb_clk (limit
-  0.6) and 1.47 ns on scan_clk (1.2). The project's own limits on core skew
-  (0.882 ns, limit 0.6) and skew in the other trees (0.856 / 0.874 / 1.277 ns,
-  limit 0.5) are missed too; the insertion delay (3.438 ns) meets 3.5 ns. The
-  delay cells that balance the trees are sized on placement estimates, which
-  put the routed trunk at 3.24 ns where it extracts at 0.93 ns.
-- Hold: one endpoint misses by 0.012 ns in scan_shift at ff (llr_tready to
-  llr_tvalid_reg).
-- Constraints: the functional modes false-path the scan ports, so the paths
-  from scan_in to the first flop of each chain have no bound; they need a
-  `set_max_delay` with `set_false_path -hold` instead. The change touches the
-  shared constraints and so reruns the flow from placement; it was left for
-  the next pass.
-- RTL against the final netlist: the register-by-register comparison matches
-  too few registers (2,181 unmatched, 29 differ, 38 undecided, 8 SRAM
-  inputs). The final netlist equals the synthesized one (equiv passes) and the
-  bench passes on both netlists (gatesim). The cause is not settled: 227
-  registers of the RTL and 66 of the netlist have no partner, which points at
-  registers that flat synthesis merges and renames, but the 29 registers that
-  differ have not been traced. Synthesis that keeps register names is the
-  next step.
-- The repair round on the routed block (`make eco`) mends hold and slew but
-  its detailed route did not converge, so the final views come straight from
-  detailed routing.
-- structure (apb_penable unread) and crossings (chain ends to scan_out, the
-  clock multiplexer's enables) failed in that run for want of configuration
-  entries; the entries are in `signoff/ulrx.toml` and both checks pass on the
-  same layout (`signoff run --only crossings,structure`).
-- The design takes 1.49 times the planned cell count even at one hypothesis
-  per cycle, although its cell area (0.45 mm2) is close to the plan's.
+- Repair stage. `make eco` balances the three trees on the extracted wires
+  (spread of the balance points 0.924 to 0.158 ns), mends 260 hold endpoints
+  and the slew and load misses, and repairs antennas, but its full route
+  stalled at about 2,970 violations (met1 and met2 shorts where the new cells
+  crowd rows that detailed routing had just cleared). The final views
+  therefore come from the detailed route, and the misses below that the stage
+  mends remain: hold at one scan hop (-0.046 ns at tt, -0.061 ns at ff, up to
+  five endpoints), the clock-pin slew and the antennas. Placing the repair
+  cells with room to spare, or routing only their nets first, is the next
+  attempt.
+- Antennas: 161 nets break the rule after detailed routing (worst ratio
+  555.4 on met3 into a write-data register beside an SRAM). Repair on the
+  global routes (3,005 diodes) leaves them; the repair on the routed wires is
+  in the stalled repair stage.
+- Clocks: clock-pin slew at tt reaches 323.2 ps (limit 150) on 131 pins, on
+  long leaf wires (r09: 426.5 ps on 215 pins). The project's insertion limit is
+  missed by far: 6.04 ns against 3.5 ns with the constraints' buf_2 driving
+  the port (5.43 ns from the pin itself), measured now with the extracted
+  wires (r09's 3.438 ns was timed without them). The tree has four trunk levels, the
+  gate stage with its delay cells, and two or three leaf levels; meeting
+  3.5 ns needs a shallower tree, not a better balance. Core skew is 0.643 ns
+  (limit 0.6) and the skew across the three trees in scan_shift 0.941 ns
+  (limit 0.5); the sample and APB trees now meet 0.5 ns (0.215 and
+  0.402 ns).
+- Electrical: 185 pins over the 0.75 ns slew limit at ss (9 at tt, none at
+  ff), the worst on the long nets to the SRAM port-0 pins (1.381 ns), and one
+  SRAM read-data pin at 28.18 fF (limit 27.56). r09 had 672, 29 and 1 slew
+  misses and 4 load misses.
+- rtl: 8 registers (the equalizer's fine_angle) differ, all through
+  fine_step[0], which is 1 whenever loaded but has no reset, so synthesis ties
+  it to 1 and the check starts the RTL register free. A reset on fine_step is
+  the fix for the next netlist. Every other register and every SRAM input is
+  proved (r09: 2,181 unmatched, 29 differing registers and 8 SRAM inputs, all
+  from registers that synthesis merged or recoded).
+- The design takes 1.58 times the planned cell count at one hypothesis per
+  cycle, after the two demodulator changes (60,118 logic cells).
 - Two mutants survive. One is equivalent to the design, and the other only
   moves the first status sample after a core reset by a few cycles, inside
   what the specification allows; `tb/README.rst` lists both.
-- The demodulator removes the alternating single-tone phase term of 3GPP
-  TS 36.211 section 10.1.5 but not the continuous-phase term, so single-tone
-  data from a real terminal would not demodulate. The transmitter model
-  follows the block.
 - The preamble detector only finishes an occasion once the transform engine
   lends a bank half under its ordinary rule; if the input stops with fewer
   than 130 beats (65 with two antennas) left in the symbol being filled, no
   report comes until more input arrives.
 - The demodulator uses one accumulator buffer and keeps the equalizer weights
   in u_acc2, rather than the two accumulator buffers that the first estimate
-  planned.
+  planned. Single-tone NPUSCH assumes the sequence index cell_id mod 16 and no
+  group hopping.

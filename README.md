@@ -197,7 +197,7 @@ Sign-off of r10 (`make signoff` on a clean checkout); each miss is a row of
 the attempts behind it:
 
 - Repair stage. `make eco` balances the three trees on the extracted wires
-  (spread of the balance points 0.924 to 0.158 ns), mends 260 hold endpoints
+  (spread of the balance points 0.924 to 0.158 ns), repairs the 276 hold endpoints it finds (260 buffers)
   and the slew and load misses, and repairs antennas, but its full route
   stalled at about 2,970 violations (met1 and met2 shorts where the new cells
   crowd rows that detailed routing had just cleared). The final views

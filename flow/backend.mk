@@ -52,14 +52,12 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
-# Final database, views and GDS
-# The repair stage and its route (make eco_drt, flow/eco.mk) are not in the chain: in r12 the route after the repair
-# changed the clock routes, and hold at ff fell from -0.010 to -0.129 ns (runs/r12_closure.rst).
-$(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+# Final database, views and GDS, from the repair stage (make eco, flow/eco.mk), which routes only what it changed
+$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

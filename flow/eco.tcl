@@ -1,17 +1,17 @@
 # ulrx repair round on the routed block
 #
-# Extract the routed block, repair it on those parasitics, and take its wires off for the global and detailed
-# route that follow (flow/eco.mk, flow/backend.mk).
+# Extract the routed block, repair it on those parasitics and route only what the repair changed, around the wires
+# that stay (flow/eco.mk). Each session reads the database of the one before.
 
 source flow/setup.tcl
 
 set step $::env(ECO_STEP)
 
-# Margins in percent, and in ns for hold, over the parasitics of the sign-off corners' extraction rules. The block
-# is routed again after the repair, so the margins also cover the change of routes.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_hold_margin 0.04
+# Margins in percent, and in ns for hold, over the parasitics of the sign-off corners' extraction rules. Only the
+# changed nets are routed again, so the margins cover the new nets' wires, not a new route of the whole block.
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_hold_margin 0.02
 
 # Register clock pins slower than this at the slow corner are over 150 ps at the typical one (r10: none above
 # 0.139 ns at tt below this limit)
@@ -20,15 +20,14 @@ set eco_clock_slew 0.22
 # Longest wire between repeaters on the nets that the resizer leaves over the slew limit
 set eco_repeater_distance 500
 
-# Fill and decap cells out, so that new cells find room next to their nets; the detailed route places them again
-proc remove_fill {} {
-  remove_fillers
-  foreach inst [[block] getInsts] {
-    if {[string match *__decap_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
+# Buffer put at an SRAM input pin whose net breaks the antenna rule, and how far outside the macro it is asked to
+# stand. Its output diffusion protects the short stub into the pin, and its gate (0.74 um2 against the pin's 0.06)
+# takes the long wire, together with the diodes that the net has already.
+set eco_antenna_buffer sky130_fd_sc_hd__buf_8
+set eco_antenna_offset 4.0
+
+# Detailed-route iterations of each route; a route that leaves violations stops the stage
+set eco_route_iterations 30
 
 proc cell_masters {} {
   set masters [dict create]
@@ -38,8 +37,68 @@ proc cell_masters {} {
   return $masters
 }
 
+# Name, master, location and orientation of every cell, so that the route session can tell what changed
+proc write_cells {file} {
+  set handle [open $file w]
+  foreach inst [[block] getInsts] {
+    puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  close $handle
+}
+
+proc changed_insts {file} {
+  set before [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 5} {
+      dict set before [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $handle
+  set changed {}
+  foreach inst [[block] getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list $master {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Decap and filler cells out, so that new cells find room next to their nets: between the decap cells of the first
+# route the gaps are a site or two wide, and not one new cell could be legalized there (DPL-0036). Both come back
+# ahead of the route, so that the router sees them.
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+                 sky130_fd_sc_hd__decap_3}
+
+proc is_fill {inst} {
+  global decap_cells fill_cells
+  return [expr {[lsearch -exact [concat $decap_cells $fill_cells] [[$inst getMaster] getName]] >= 0}]
+}
+
+proc remove_fill_cells {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[is_fill $inst]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  puts "ECO: $count decap and filler cells removed"
+}
+
+proc refill {} {
+  global decap_cells fill_cells
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+}
+
 # Legalize the new and resized cells, each with a free site on either side for pin access, while every other cell
-# stays LOCKED, so that the tree and the paths that met their limits keep their places.
+# stays LOCKED, so that the tree, the routed wires and the paths that met their limits keep their places.
 proc place_changes {masters} {
   set locked {}
   set changed {}
@@ -66,9 +125,7 @@ proc place_changes {masters} {
 }
 
 # Let the resizer insert buffers and resize buffers, but resize no other cell. A resized cell takes every net on it
-# into the route, and in the write-data crossing below the clock gap one resized flop or gate brought back
-# scan-enable and select nets of 15 to 58 pins that met every limit (most of the 6,435 violations of the route's
-# first iteration).
+# into the route.
 proc freeze_cells {} {
   set_dont_use [get_lib_cells */*]
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__dlygate*}]
@@ -115,6 +172,50 @@ proc repair_net {net} {
   rsz::repair_net_cmd $net [sta::distance_ui_sta $eco_repeater_distance] $eco_slew_margin $eco_cap_margin
 }
 
+# SRAM input pins that break the antenna rule on the routed wires, from check_antennas' report
+proc antenna_macro_pins {report} {
+  set pins [dict create]
+  set handle [open $report]
+  set pin {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+      set pin [string map {\\ {}} $name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne {}} {
+      set inst [[block] findInst [lindex [split $pin /] 0]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $pins]
+}
+
+# A buffer just outside the macro edge that holds the pin
+proc buffer_macro_pin {name index} {
+  global eco_antenna_buffer eco_antenna_offset
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set dbu [[block] getDbUnitsPerMicron]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  set offset [expr {round($eco_antenna_offset * $dbu)}]
+  # The nearest macro edge
+  set distances [list [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}] \
+    [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}]]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  switch $nearest {
+    0 { set y [expr {[$macro_box yMin] - $offset}] }
+    1 { set y [expr {[$macro_box yMax] + $offset}] }
+    2 { set x [expr {[$macro_box xMin] - $offset}] }
+    3 { set x [expr {[$macro_box xMax] + $offset}] }
+  }
+  insert_buffer -buffer_cell $eco_antenna_buffer -load_pins [get_pins $name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_antenna_$index -net_name eco_antenna_${index}_net
+}
+
 proc read_parasitics {} {
   read_spef $::env(SPEF_IN)
   set ::clock_tree_built 1
@@ -131,6 +232,53 @@ proc report_repair {tag} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+proc router_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Take the wires off every signal net of the given cells and let the global router route those nets again around
+# the wires that stay. Moving a cell onto its own place marks its nets for the incremental route.
+proc reroute_cells {insts tag} {
+  global stage_dir
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set site [[lindex [[block] getRows] 0] getSite]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+    $inst setLocation $x $y
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_$tag.rpt
+  puts "ECO: $tag: [llength $insts] cells, [dict size $nets] nets routed again"
+}
+
+proc detailed_route_checked {tag} {
+  global stage_dir eco_route_iterations
+  set_thread_count 12
+  detailed_route -output_drc $stage_dir/drc_$tag.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  set violations [router_violations $stage_dir/drc_$tag.rpt]
+  if {$violations > 0} {
+    write_db $stage_dir/failed_$tag.odb
+    utl::error FLW 23 "detailed route $tag left $violations violations"
+  }
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
 set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
@@ -143,30 +291,17 @@ switch $step {
     extract_parasitics -ext_model_file $::env(ECO_RULES)
     write_spef $::env(SPEF_OUT)
   }
-  balance {
-    # Slow corner with maximum RC, in scan_shift: clock pins on long leaf wires get buffers of their own, and then
-    # the gate stage of all three trees is balanced on the extracted wires, counted from scan_clk so that the trees
-    # also line up for the tester. The tree stage balanced on placement estimates.
-    read_parasitics
-    remove_fill
-    set masters [cell_masters]
-    source flow/balance.tcl
-    repair_clock_slew $eco_clock_slew sky130_fd_sc_hd__clkbuf_8
-    set balance_root scan_clk
-    balance_clock {}
-    place_changes $masters
-    write_db $stage_dir/repaired.odb
-  }
   electrical {
-    # Slow corner with maximum RC, read before the constraints so that the port budgets see the extracted tree.
-    # Nets that the balance session added have no parasitics.
+    # Slow corner with maximum RC. The list of cells comes first, for the route session.
+    write_cells $::env(CELLS_OUT)
     read_parasitics
     report_repair $::env(ECO_MODE)-before
+    remove_fill_cells
     set masters [cell_masters]
-
-    # Slew, with a margin, and load with the case analysis lifted, since a net held constant in one mode switches in
-    # another
     freeze_cells
+
+    # Slew and load, with a margin and the case analysis lifted, since a net held constant in one mode switches in
+    # another. This comes first, while every net still has its extracted wires: a net that a buffer cuts loses them.
     unset_case_analysis [all_inputs]
     set limit [sta::max_slew_check_limit]
     set_max_transition [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
@@ -175,18 +310,32 @@ switch $step {
     foreach net $nets {
       repair_net $net
     }
-    read_constraints $::env(ECO_MODE)
-    set_propagated_clock [all_clocks]
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+    if {$::env(ECO_ANTENNA)} {
+      # SRAM input pins whose nets break the antenna rule get a buffer at the pin. Diodes cannot mend them: the worst
+      # ratio on met4 was 24,951 in r12, and the rule allows at most 11,600 with diffusion.
+      check_antennas -report_file $stage_dir/antenna_before.rpt
+      set pins [antenna_macro_pins $stage_dir/antenna_before.rpt]
+      puts "ECO: [llength $pins] SRAM pins over the antenna rule"
+      set index 0
+      foreach pin $pins {
+        buffer_macro_pin $pin $index
+        incr index
+      }
+    }
+
+    if {$::env(ECO_CLOCK)} {
+      # Register clock pins on long leaf wires get a buffer of their own
+      source flow/balance.tcl
+      repair_clock_slew $eco_clock_slew sky130_fd_sc_hd__clkbuf_8
+    }
     release_cells
 
     place_changes $masters
-    report_repair $::env(ECO_MODE)
     write_db $stage_dir/repaired.odb
   }
   hold {
-    # One mode at one corner a session, since the forwarded llr_clk mixes the corners' latencies. The setup paths
-    # that the hold buffers slow are repaired at the slow corner by the global route that follows.
+    # One mode at one corner a session, since the forwarded llr_clk mixes the corners' latencies
     set tag $::env(ECO_MODE)-$::env(ECO_CORNER)
     read_parasitics
     report_repair $tag-before
@@ -198,19 +347,34 @@ switch $step {
     report_repair $tag
     write_db $stage_dir/repaired.odb
   }
-  release {
-    # Take every wire off, so that the global and detailed route that follow route the repaired block as a whole.
-    # Routing only the changed nets around the wires that stay did not converge (r09 to r11): the new cells land in
-    # rows whose met1 and met2 tracks the first route had used up.
+  route {
+    # Route the nets of every new, resized or moved cell around the wires that stay
+    set tag $::env(ECO_TAG)
     check_placement -verbose
-    set count 0
-    foreach net [[block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
+    refill
+    reroute_cells [changed_insts $::env(CELLS_IN)] $tag
+    detailed_route_checked $tag
+    check_antennas -report_file $stage_dir/antenna_$tag.rpt
+    write_db $::env(DB_OUT)
+  }
+  antenna {
+    # Diodes for the nets that still break the antenna rule, and a route of the nets that they join. A session of
+    # its own, since after a detailed route in the same session each removed filler cell costs the router's
+    # callbacks a pass over the supply nets' pins (r13: no end in 15 minutes).
+    set tag $::env(ECO_TAG)
+    set antennas [check_antennas -report_file $stage_dir/antenna_${tag}_before.rpt]
+    puts "ECO: $tag: $antennas nets over the antenna rule"
+    if {$antennas > 0} {
+      remove_fill_cells
+      write_cells $stage_dir/${tag}_cells.txt
+      repair_antennas -iterations 1 -ratio_margin 10
+      check_placement -verbose
+      refill
+      reroute_cells [changed_insts $stage_dir/${tag}_cells.txt] $tag
+      detailed_route_checked $tag
+      check_antennas -report_file $stage_dir/antenna_$tag.rpt
     }
-    puts "ECO: wires of $count nets removed"
-    write_db $stage_dir/$design_top.odb
+    check_supplies
+    write_db $::env(DB_OUT)
   }
 }

@@ -11,10 +11,11 @@ $(FLOW)/eco/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
 	  $(ECO_RULES).max.calibre $(ECO_RULES).min.calibre,)
 
 # One round: extract the block with the slow and the fast corner's rules side by side; at the slow corner repair
-# slew and load, and where asked buffer the SRAM pins that break the antenna rule (ECO_ANTENNA) and the slow clock
-# pins (ECO_CLOCK); where asked repair hold in each mode at the fast corner (ECO_HOLD); then route the changed nets
-# around the wires that stay, and mend the antenna rule with diodes in up to two rounds. Arguments: round, input
-# database, ECO_ANTENNA, ECO_CLOCK, ECO_HOLD, output database.
+# slew and load (clock nets over the slew limit get the trunk's rule and a new route), and where asked buffer the
+# SRAM pins that break the antenna rule (ECO_ANTENNA) and the slow clock pins (ECO_CLOCK); where asked repair hold
+# in each mode at the fast corner (ECO_HOLD); then route the changed nets around the wires that stay, and mend the
+# antenna rule with diodes in up to two rounds. Arguments: round, input database, ECO_ANTENNA, ECO_CLOCK, ECO_HOLD,
+# output database.
 define eco_round
   echo "== $(1): extract max and min"; \
   for rules in max min; do \
@@ -25,7 +26,8 @@ define eco_round
   for rules in max min; do wait -n || { cat $(FLOW)/eco/$(1)_extract_*.log; exit 1; }; done; \
   echo "== $(1): electrical"; \
   ECO_STEP=electrical ECO_MODE=high_rate ECO_ANTENNA=$(3) ECO_CLOCK=$(4) SPEF_IN=$(FLOW)/eco/$(1)_max.spef \
-    CELLS_OUT=$(FLOW)/eco/$(1)_cells.txt INPUT_DB=$(2) $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
+    CELLS_OUT=$(FLOW)/eco/$(1)_cells.txt NETS_OUT=$(FLOW)/eco/$(1)_nets.txt INPUT_DB=$(2) \
+    $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
   if [ $(5) = 1 ]; then \
     for mode in $(MODES); do \
       echo "== $(1): hold $$mode, fast"; \
@@ -34,7 +36,8 @@ define eco_round
     done; \
   fi; \
   echo "== $(1): route"; \
-  ECO_STEP=route ECO_TAG=$(1) CELLS_IN=$(FLOW)/eco/$(1)_cells.txt INPUT_DB=$(FLOW)/eco/repaired.odb \
+  ECO_STEP=route ECO_TAG=$(1) CELLS_IN=$(FLOW)/eco/$(1)_cells.txt NETS_IN=$(FLOW)/eco/$(1)_nets.txt \
+    INPUT_DB=$(FLOW)/eco/repaired.odb \
     DB_OUT=$(FLOW)/eco/routed.odb $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
   for round in 1 2; do \
     echo "== $(1): antenna round $$round"; \

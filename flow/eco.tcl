@@ -154,6 +154,27 @@ proc electrical_violators {} {
   return [dict values $nets]
 }
 
+# Clock nets with a pin over the slew limit that do not have the trunk's rule yet. A buffer on them would move the
+# arrival of the balance points that they feed, so they are routed again on met3 to met5 with the trunk's rule
+# (wider and further apart) instead.
+proc slow_clock_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set nets [dict create]
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins $name]
+      if {[sta::is_clock $pin]} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[[[block] findNet $net] getNonDefaultRule] eq "NULL"} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # Give a net a buffer of its own at its driver's pin, and repeaters where its wire is long. The resizer alone would
 # resize the driver, which reroutes the driver's other nets too, and it estimates wires from placement, which misses
 # the detour round the south macros to their port-0 pins.
@@ -241,9 +262,12 @@ proc router_violations {report} {
 
 # Take the wires off every signal net of the given cells and let the global router route those nets again around
 # the wires that stay. Moving a cell onto its own place marks its nets for the incremental route.
-proc reroute_cells {insts tag} {
+proc reroute_cells {insts tag {extra_nets {}}} {
   global stage_dir
   set nets [dict create]
+  foreach net $extra_nets {
+    dict set nets [$net getName] $net
+  }
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -263,6 +287,12 @@ proc reroute_cells {insts tag} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + [$site getWidth]}] $y
     $inst setLocation $x $y
+  }
+  # A net on unchanged cells is marked by taking one of its pins off and on again
+  foreach net $extra_nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
   }
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_$tag.rpt
   puts "ECO: $tag: [llength $insts] cells, [dict size $nets] nets routed again"
@@ -307,9 +337,20 @@ switch $step {
     set_max_transition [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
     set nets [electrical_violators]
     puts "ECO: [llength $nets] nets over the slew or load limit"
+    set clock_nets [slow_clock_nets]
+    puts "ECO: [llength $clock_nets] clock nets over the slew limit: $clock_nets"
     foreach net $nets {
       repair_net $net
     }
+    set rule [[block] findNonDefaultRule clock_trunk]
+    set handle [open $::env(NETS_OUT) w]
+    foreach name $clock_nets {
+      set net [[block] findNet $name]
+      $net setNonDefaultRule $rule
+      $net setSigType CLOCK
+      puts $handle [list $name]
+    }
+    close $handle
 
     if {$::env(ECO_ANTENNA)} {
       # SRAM input pins whose nets break the antenna rule get a buffer at the pin. Diodes cannot mend them: the worst
@@ -352,7 +393,10 @@ switch $step {
     set tag $::env(ECO_TAG)
     check_placement -verbose
     refill
-    reroute_cells [changed_insts $::env(CELLS_IN)] $tag
+    set handle [open $::env(NETS_IN)]
+    set extra_nets [lmap name [split [string trim [read $handle]] \n] {[block] findNet [lindex $name 0]}]
+    close $handle
+    reroute_cells [changed_insts $::env(CELLS_IN)] $tag [lsearch -all -inline -not -exact $extra_nets NULL]
     detailed_route_checked $tag
     check_antennas -report_file $stage_dir/antenna_$tag.rpt
     write_db $::env(DB_OUT)

@@ -29,10 +29,7 @@ with a hash of its inputs, as for the earlier stages.
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna_0.rpt``, ``antenna.rpt``
    * - ``make eco``
      - ``flow/eco.tcl``
-     - ``build/flow/eco/ulrx.odb``, ``max.spef``, ``min.spef``, ``hold_*.rpt``, ``electrical_*.rpt``
-   * - ``make eco_grt``, ``make eco_drt``
-     - ``flow/route.tcl`` (global and detailed step)
-     - ``build/flow/eco_{grt,drt}/ulrx.odb``, as for ``grt`` and ``drt``
+     - ``build/flow/eco/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -184,67 +181,85 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
-Repair round on the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair rounds on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` (``flow/eco.mk``) repairs the routed block on parasitics extracted
-from its wires, and ``make eco_grt`` and ``make eco_drt`` route the repaired
-block again as a whole with ``flow/route.tcl``, the script of the first route.
-These stages are not in the chain to the final views: ``make finish`` reads
-``build/flow/drt/ulrx.odb``. In r12 the second route moved the clock routes,
-so that the balance and hold repairs, sized on the first route's clock
-arrivals, no longer fitted, and hold at ff fell from -0.0105 to -0.129 ns
-(``runs/r12_closure.rst``). The eco stage reads
-``build/flow/drt/ulrx.odb`` and runs these OpenROAD sessions, each of which
-after the balance session reads the database of the one before:
+``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
+parasitics extracted from its wires and routes only what the repair changed,
+around the wires that stay; ``make finish`` reads its database
+(``build/flow/eco/ulrx.odb``). It runs two rounds. The first reads
+``build/flow/drt/ulrx.odb`` and buffers the SRAM pins that break the antenna
+rule and the slow clock pins; the second reads the first one's routed database
+and repairs hold, since the first round's clock buffers move the clock
+arrivals. Each round runs these OpenROAD sessions, each of which reads the
+database of the one before:
 
-1. ``ECO_STEP=extract``, twice side by side: OpenRCX with the kit's maximum and minimum
-   rules (``libs.tech/openlane/rules.openrcx.sky130A.{max,min}.calibre``) into
-   ``max.spef`` and ``min.spef``, each in a session of its own, since
-   extraction changes the wires that it reads.
-2. ``ECO_STEP=balance`` (scan_shift, ss, ``max.spef``) removes the fill and
-   decap cells, gives each leaf net whose register clock pins are slower than
-   0.22 ns a clkbuf_8 of its own among those pins (``repair_clock_slew``), and
-   balances the gate stage of all three trees with ``flow/balance.tcl``,
-   counted from the scan_clk port.
-3. ``ECO_STEP=electrical`` (high_rate, ss, ``max.spef``) gives every net over
-   the slew limit less 10%, or over its load limit, a buf_8 at its driver and
-   repeaters every 500 um (``rsz::repair_net_cmd``), with the case analysis
-   lifted, then runs ``repair_timing -setup``. Only buffers are inserted or
-   resized, since a resized gate takes all its nets into the route.
-4. ``ECO_STEP=hold``, once for each mode at ff with ``min.spef``:
-   ``repair_timing -hold`` with a margin of 0.04 ns. One corner a session,
-   since the forwarded llr_clk mixes the corners' latencies when several are
-   loaded. Setup paths that hold buffers slow are left to the setup repair of
-   the global route that follows.
-5. ``ECO_STEP=release`` checks the placement and removes the wires of every
-   net but the supplies.
+1. ``ECO_STEP=extract``, twice side by side: OpenRCX with the kit's maximum and
+   minimum rules (``libs.tech/openlane/rules.openrcx.sky130A.{max,min}.calibre``)
+   into ``<round>_max.spef`` and ``<round>_min.spef``, each in a session of its
+   own, since extraction changes the wires that it reads.
+2. ``ECO_STEP=electrical`` (high_rate, ss, maximum RC) writes the list of cells
+   for the route session, removes the decap and filler cells (between the
+   first route's decap cells the gaps are a site or two wide, and no new cell
+   could be legalized there, ``DPL-0036``), and then, with the case analysis
+   lifted and the slew limit less 5%:
+
+   - gives every data net over the slew or load limit a buf_8 at its driver
+     and repeaters every 500 um (``rsz::repair_net_cmd``);
+   - gives every clock net over the slew limit that has no non-default rule
+     the trunk's rule (``clock_trunk``) and lists it for a new route on met3
+     to met5, since a buffer there would move the balance points below it;
+   - in the first round, puts a buf_8 just outside the macro edge at every
+     SRAM input pin that breaks the antenna rule on the routed wires
+     (``check_antennas``). Diodes cannot mend these: the worst partial ratio
+     was 24,951 on met4 in r12, and the rule allows at most about 11,600
+     with diffusion. The buffer's output diffusion protects the short stub
+     into the pin, and its input gate (0.74 um2 against the pin's 0.06) takes
+     the long wire, with the diodes that the net already has;
+   - in the first round, gives each leaf net whose register clock pins are
+     slower than 0.22 ns a clkbuf_8 of its own among those pins
+     (``repair_clock_slew`` in ``flow/balance.tcl``).
+
+   Only buffers are inserted or resized, since a resized gate takes all its
+   nets into the route.
+3. ``ECO_STEP=hold``, in the second round only, once for each mode at ff with
+   the minimum-RC parasitics: ``repair_timing -hold`` with a margin of
+   0.02 ns. One corner a session, since the forwarded llr_clk mixes the
+   corners' latencies when several are loaded.
+4. ``ECO_STEP=route`` checks the placement, fills the rows again with decap and
+   filler cells, takes the wires off every signal net of a new, resized or
+   moved cell and off the listed clock nets, routes those nets again with an
+   incremental global route (a cell moved onto its own place, or a pin taken
+   off its net and put back, marks the nets for it), and runs the detailed
+   router on 12 threads, which keeps every other wire. A route that leaves a
+   violation stops the stage.
+5. ``ECO_STEP=antenna``, twice: diodes on the nets still over the antenna rule
+   (``repair_antennas -ratio_margin 10``, with the decap and filler cells out
+   and back), and the same incremental route of the nets they join. Each round
+   is a session of its own: after a detailed route in the same session, each
+   removed filler cell costs the router's database callbacks a pass over the
+   supply nets' pins, and removing them had not ended after 15 minutes.
 
 Each repair session legalizes only its new and resized cells, with a free site
-on either side, while every other cell is locked. A net that an earlier session
-changed keeps its old parasitics and a new net has none, so the repair sees new
-buffers as slightly faster than they are.
+on either side, while every other cell is locked. A net that a session cut
+loses its extracted parasitics and a new net has none, so the repair sees new
+buffers as slightly faster than they are; the second round's extraction reads
+the first round's wires.
 
-The repaired block is then routed as the first one was: ``eco_grt`` runs the
-global step of ``flow/route.tcl`` (global route, repair rounds on global-route
-parasitics, antenna repair) and ``eco_drt`` its detailed step (fill, detailed
-route on 12 threads). Routing only the
-changed nets around the wires that stayed did not converge in r09, r10 or r11:
-the router's first iterations route only nets without wires, and the new cells
-land in rows whose met1 and met2 tracks the first route had used up
-(``runs/r10_closure.rst``, ``runs/r11_closure.rst``). The full route from the
-guides of r10 ran on an incremental global route that had been let through
-with overflow (``-allow_congestion``); here the global route starts afresh and
-stops on overflow.
+Routing only the changed nets around the wires that stayed did not converge in
+r09 to r11 (about 500 to 600 nets, 150 to 250 cells, with the fill in place and
+hold buffers in the write-data crossing). In r13 the first round's 270 cells
+and 448 nets on r12's route routed clean after 8 iterations (440 violations
+after the first), in about 12 minutes (``runs/r13_closure.rst``). Routing the
+whole block again after the repair (r12) converged but moved the clock routes,
+and hold at ff fell from -0.0105 to -0.129 ns.
 
-The detailed step of ``flow/route.tcl`` can repair antennas on the routed
-wires after the route, for up to ``ANTENNA_ROUNDS`` rounds: it removes the
-fill cells, puts diodes on the nets over the rule (``repair_antennas
--ratio_margin 10``), fills the rows again with fill cells only, since decap
-cells placed into routed rows can break spacing, and routes again; a route
-that leaves a violation stops the stage. No stage sets ``ANTENNA_ROUNDS`` now:
-in the r12 trial of ``eco_drt`` the first round's 144 diodes could not be
-legalized (``DPL-0036``) and the stage stopped.
+The detailed step of ``flow/route.tcl`` still holds antenna rounds on the
+routed wires behind ``ANTENNA_ROUNDS``, which no stage sets (in r12 their
+diodes could not be legalized between the decap cells). Its comment still
+says that the repair stage takes the first route's wires off, which is no
+longer so. Both are left as they are because any edit of that script
+changes the input hash of the global and detailed routes and reruns them.
 
 .. list-table:: Reports in ``build/flow/eco``
    :header-rows: 1
@@ -253,8 +268,10 @@ legalized (``DPL-0036``) and the stage stopped.
      - Contents
    * - ``hold_<mode>-fast-before.rpt``, ``hold_<mode>-fast.rpt``
      - worst hold endpoints before and after each hold session
-   * - ``electrical_high_rate-before.rpt``, ``electrical_high_rate.rpt``
-     - slew and capacitance violators before and after the electrical session
+   * - ``electrical_high_rate-before.rpt``
+     - slew and capacitance violators before each electrical session
+   * - ``antenna_<round>*.rpt``, ``drc_<round>*.rpt``
+     - antenna check after each route, and the router's violations
    * - ``eco.log``
      - every session's log; the lines starting ``ECO:`` sum up each session
 

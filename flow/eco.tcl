@@ -260,6 +260,29 @@ proc router_violations {report} {
   return $count
 }
 
+# A net that had no wire when the session began (made by an earlier repair session) is not held by the incremental
+# global route, so marking its cells does not route it: in the first r13 run 303 such nets stayed unrouted with a
+# clean detailed route. Taking the net down and making it again with the same pins makes the router hold it and
+# mark it.
+proc renew_net {net} {
+  set name [$net getName]
+  set sig [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType $sig
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
 # Take the wires off every signal net of the given cells and let the global router route those nets again around
 # the wires that stay. Moving a cell onto its own place marks its nets for the incremental route.
 proc reroute_cells {insts tag {extra_nets {}}} {
@@ -277,9 +300,13 @@ proc reroute_cells {insts tag {extra_nets {}}} {
     }
   }
   global_route -start_incremental
+  set renewed 0
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    } elseif {[llength [$net getBTerms]] == 0} {
+      renew_net $net
+      incr renewed
     }
   }
   set site [[lindex [[block] getRows] 0] getSite]
@@ -295,7 +322,24 @@ proc reroute_cells {insts tag {extra_nets {}}} {
     $iterm connect $net
   }
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_$tag.rpt
-  puts "ECO: $tag: [llength $insts] cells, [dict size $nets] nets routed again"
+  puts "ECO: $tag: [llength $insts] cells, [dict size $nets] nets routed again, $renewed of them new"
+}
+
+# Signal nets with two pins or more and no wire after a detailed route
+proc check_routed {tag} {
+  set unrouted {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 24 "$tag: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  }
+  puts "ECO: $tag: every signal net has a wire"
 }
 
 proc detailed_route_checked {tag} {
@@ -307,6 +351,7 @@ proc detailed_route_checked {tag} {
     write_db $stage_dir/failed_$tag.odb
     utl::error FLW 23 "detailed route $tag left $violations violations"
   }
+  check_routed $tag
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
@@ -314,6 +359,9 @@ set_dont_use [lmap pattern $dont_use_cells {get_lib_cells */$pattern}]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 switch $step {
+  check {
+    check_routed check
+  }
   extract {
     # Parasitics of one corner's rules, in a session of its own: extraction changes the wires that it reads (the
     # router's patches go), and a route in the same session then stops on them (DRT-1010)

@@ -593,8 +593,10 @@ with its figure and cause. The open items are these:
 
 - The repair stage (``make eco``) is not in the chain to the final views: in
   r12 the block routed again after the repair had worse hold (-0.129 ns at
-  ff) and clock skew. The views come from the first detailed route, and the
-  misses below that the stage mends remain.
+  ff) and clock skew, and in r13 the stage, reworked to route only what it
+  changed, left 303 nets without a wire in its first run. The views come
+  from the first detailed route, and the misses below that the stage mends
+  remain.
 - 142 nets break the antenna rule after detailed routing, 43 of them into
   SRAM pins (worst partial ratio 24,951, limit 400), so the GDS is not yet
   clean for tape-out.

@@ -487,7 +487,10 @@ The closure pass r12 (``runs/r12_closure.rst``) ran it again on a clean
 checkout of 5c160aa, on the same RTL, with the same steps and gaps. It also
 tried the repair stage in the chain, with the whole block routed again after
 the repair; that layout had worse hold and clock skew, so the stage stays out
-of the chain.
+of the chain. r13 (``runs/r13_closure.rst``) reworked the stage to route only
+what it changed; its first layout left 303 nets without a wire, which the
+sign-off of record found, so the stage is still out of the chain and r12's
+layout and sign-off stand.
 
 What was run for release 1.0: the sign-off bench on the RTL and both
 netlists, coverage and mutants, and the whole sign-off on the routed layout of

@@ -131,6 +131,16 @@ means the stage was not reached.
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.33% at the floorplan
 
+   * - `r13 <r13_closure.rst>`_
+     - e31f0b9
+     - repair stage on r12's route, routing only what it changed; out of the chain again (303 nets left unrouted)
+     - +0.692 / +7.067 / +7.384 (quick sign-off, without the unrouted nets' wires)
+     - 0
+     - +0.021 (same)
+     - 0
+     - router 0; routing: 303 nets open; LVS: 303 opens; DRC: stopped
+     - 45.33% at the floorplan
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
 sign-off run of r12 (``make signoff-run SIGNOFF_ARGS=--record`` on a clean
 clone of 5c160aa).

@@ -186,8 +186,10 @@ Repair rounds on the routed block
 
 ``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
 parasitics extracted from its wires and routes only what the repair changed,
-around the wires that stay; ``make finish`` reads its database
-(``build/flow/eco/ulrx.odb``). It runs two rounds. The first reads
+around the wires that stay. It is not in the chain to the final views yet:
+``make finish`` reads ``build/flow/drt/ulrx.odb`` until a sign-off of record
+of the stage's layout passes (its first run, in r13, left 303 nets unrouted;
+see step 4). It runs two rounds. The first reads
 ``build/flow/drt/ulrx.odb`` and buffers the SRAM pins that break the antenna
 rule and the slow clock pins; the second reads the first one's routed database
 and repairs hold, since the first round's clock buffers move the clock
@@ -231,8 +233,18 @@ database of the one before:
    moved cell and off the listed clock nets, routes those nets again with an
    incremental global route (a cell moved onto its own place, or a pin taken
    off its net and put back, marks the nets for it), and runs the detailed
-   router on 12 threads, which keeps every other wire. A route that leaves a
-   violation stops the stage.
+   router on 12 threads, which keeps every other wire. A net that had no
+   wire when the session began, because an earlier repair session made it,
+   is not held by the incremental global route, so marking its cells does not
+   route it: in the first r13 run 303 such nets stayed without a wire behind
+   a detailed route that reported no violation, and only the sign-off's
+   routing, LVS and parasitics checks showed it. Such a net is now taken down
+   and made again with the same pins after ``global_route
+   -start_incremental``, which makes the router hold and mark it. A route
+   that leaves a violation, or a signal net of two pins or more without a
+   wire (``check_routed``, ``FLW-0024``), stops the stage. ``ECO_STEP=check``
+   runs that check alone on a database: on the first r13 run's database it
+   fails with the same 303 nets, on the first detailed route it passes.
 5. ``ECO_STEP=antenna``, twice: diodes on the nets still over the antenna rule
    (``repair_antennas -ratio_margin 10``, with the decap and filler cells out
    and back), and the same incremental route of the nets they join. Each round
@@ -249,8 +261,9 @@ the first round's wires.
 Routing only the changed nets around the wires that stayed did not converge in
 r09 to r11 (about 500 to 600 nets, 150 to 250 cells, with the fill in place and
 hold buffers in the write-data crossing). In r13 the first round's 270 cells
-and 448 nets on r12's route routed clean after 8 iterations (440 violations
-after the first), in about 12 minutes (``runs/r13_closure.rst``). Routing the
+and 449 nets on r12's route reached no violation after 9 iterations (446
+after the first), but that route had left out the nets that the repair had
+made (``runs/r13_closure.rst``). Routing the
 whole block again after the repair (r12) converged but moved the clock routes,
 and hold at ff fell from -0.0105 to -0.129 ns.
 

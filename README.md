@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r11 (`scripts/layout_picture.py`
+The picture shows the routed design of run r12 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -138,7 +138,7 @@ Other targets:
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global and detailed routing with fill |
-| `make eco`, `make eco_grt`, `make eco_drt` | the repair stage on the routed block (slow clock pins, clock balance, slew, load and setup at ss, hold per mode at ff, on extracted parasitics), then a global and detailed route of the whole repaired block; not in the chain to the final views, since in r12 the second route moved the clock routes and hold got worse (`doc/units/backend.rst`, `runs/r12_closure.rst`) |
+| `make eco` | the repair stage on the routed block, in two rounds on extracted parasitics: slew and load at ss, buffers at the SRAM pins that break the antenna rule and at slow clock pins, hold per mode at ff, each round routing only the nets that it changed and then putting diodes on the nets still over the antenna rule; not in the chain to the final views yet (`doc/units/backend.rst`, `runs/r13_closure.rst`) |
 | `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the first detailed route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
@@ -202,18 +202,21 @@ a row of `signoff/pending` with its figure and cause, and
 `runs/r12_closure.rst`, `runs/r11_closure.rst` and `runs/r10_closure.rst`
 give the attempts behind it:
 
-- Repair stage. `make eco` repairs the slow clock pins, the clock balance,
-  slew, load, setup and hold on the extracted wires of the routed block. It
-  is not in the chain to the final views. Four attempts have not given a
-  better layout: routing only the changed nets did not converge (r09, r10,
-  trials after r11), and in r12 the whole repaired block was routed again
-  (`make eco_grt`, `make eco_drt`), which converged but moved the clock
-  routes, so that the balance and hold repairs no longer fitted: hold at ff
-  went from -0.0105 to -0.129 ns (104 endpoints), core skew from 0.957 to
-  1.024 ns, while the slew misses at ss fell from 287 to 144 pins and the
-  load misses to none. Its antenna rounds on the routed wires stopped on
-  diodes that could not be legalized (DPL-0036). So the misses below that
-  it would mend remain in the layout.
+- Repair stage. `make eco` now repairs the routed block on its extracted
+  wires and routes only what it changed, keeping every other wire, the clock
+  routes among them (r13, `runs/r13_closure.rst`). Its first run on r12's
+  route (4,258 s) routed clean and, in a quick sign-off of antenna, slack,
+  clocks and electrical, left only 18 pins over the slew limit at ss on one
+  clock tap net: antenna, hold at ff, clock-pin slew and the load misses
+  passed. The record sign-off of that layout then found 303 nets without a
+  wire (routing, LVS and parasitics failed): nets that a repair session had
+  made were not held by the incremental global route of the route session,
+  and the detailed route, which reported no violation, never routed them.
+  The route session now makes such nets again so that the router holds them,
+  and every route ends with a check that fails on a signal net without a
+  wire. Until a sign-off of record of the stage's layout passes, the stage
+  stays out of the chain and the final views are r12's first detailed route,
+  with the misses below.
 - Antennas: 142 nets break the rule after detailed routing, 43 of them into
   SRAM pins (worst partial ratio 24,951 on met4 into an SRAM address pin,
   limit 400, beyond what diodes can mend: the rule allows at most 11,600

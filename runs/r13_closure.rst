@@ -170,4 +170,51 @@ ends with a check that every signal net of two pins or more has a wire
 (``FLW-0024``). The check fails on the first run's database with the same
 303 nets and passes on r12's first detailed route.
 
-@@RERUN@@
+Second run: the new nets routed
+--------------------------------
+
+``make eco`` again with the fix (commit 588f55d), started at once; the first
+round's electrical session found and did the same as in the first run (120
+nets, 1 clock net, 41 SRAM pins, 17 leaf nets, 270 new cells). Its route
+session took 449 nets off and made 270 of them again, and the detailed route
+then had these violations after its first iterations:
+
+.. list-table:: Round 1 route of the second run (``build/flow/eco/eco.log``)
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - met1 shorts
+     - met2 shorts
+     - met1 / met2 spacing
+   * - 0
+     - 11,885
+     -
+     -
+     -
+   * - 1
+     - 9,445
+     - 4,151
+     - 3,192
+     - 521 / 815
+   * - 2
+     - 8,679
+     - 3,872
+     - 2,973
+     - 527 / 734
+
+Each iteration took about 8 minutes. This is the picture of r09 to r11: once
+the new cells' nets are really routed, they short the wires that stay, on
+met1 and met2 where the new cells stand, and the count falls by about 8% an
+iteration. The run was stopped at the end of the session, before the route
+could converge or fail, so the stage's layout has no clean route yet, and the
+first run's clean route and quick sign-off above hold only without those
+nets.
+
+What this leaves for the next attempt: the new cells must stand where no kept
+wire crosses their pins (a legalization that avoids the kept met1 and met2
+shapes), or the kept wires must be held as fixed shapes while only the new
+nets are routed (the nets made special in a scratch session, and the new
+wiring spliced back), or the whole block is routed again with the clock nets'
+wires held, so that the tree keeps its timing (r12 routed the whole block in
+69 minutes of router time, but moved the clock routes).

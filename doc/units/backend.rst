@@ -263,7 +263,10 @@ r09 to r11 (about 500 to 600 nets, 150 to 250 cells, with the fill in place and
 hold buffers in the write-data crossing). In r13 the first round's 270 cells
 and 449 nets on r12's route reached no violation after 9 iterations (446
 after the first), but that route had left out the nets that the repair had
-made (``runs/r13_closure.rst``). Routing the
+made. With those nets routed (second r13 run) the route had 11,885
+violations after the first iteration and 8,679 after the third, mostly met1
+and met2 shorts with the kept wires, and was stopped
+(``runs/r13_closure.rst``). Routing the
 whole block again after the repair (r12) converged but moved the clock routes,
 and hold at ff fell from -0.0105 to -0.129 ns.
 

@@ -214,9 +214,13 @@ give the attempts behind it:
   and the detailed route, which reported no violation, never routed them.
   The route session now makes such nets again so that the router holds them,
   and every route ends with a check that fails on a signal net without a
-  wire. Until a sign-off of record of the stage's layout passes, the stage
-  stays out of the chain and the final views are r12's first detailed route,
-  with the misses below.
+  wire. In a second run with that fix the route of the first round's 449
+  nets had 11,885 violations after the first iteration and 8,679 after the
+  third (shorts with the kept wires on met1 and met2, where the new cells
+  stand), as in r09 to r11, and was stopped at the end of the session. So
+  the stage stays out of the chain and the final views are r12's first
+  detailed route, with the misses below; `runs/r13_closure.rst` names the
+  next attempts.
 - Antennas: 142 nets break the rule after detailed routing, 43 of them into
   SRAM pins (worst partial ratio 24,951 on met4 into an SRAM address pin,
   limit 400, beyond what diodes can mend: the rule allows at most 11,600

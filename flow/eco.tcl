@@ -452,7 +452,7 @@ switch $step {
   antenna {
     # Diodes for the nets that still break the antenna rule, and a route of the nets that they join. A session of
     # its own, since after a detailed route in the same session each removed filler cell costs the router's
-    # callbacks a pass over the supply nets' pins (r13: no end in 15 minutes).
+    # callbacks a pass over the supply nets' pins (r13: no end after 14 minutes).
     set tag $::env(ECO_TAG)
     set antennas [check_antennas -report_file $stage_dir/antenna_${tag}_before.rpt]
     puts "ECO: $tag: $antennas nets over the antenna rule"

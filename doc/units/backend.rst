@@ -210,7 +210,9 @@ database of the one before:
      and repeaters every 500 um (``rsz::repair_net_cmd``);
    - gives every clock net over the slew limit that has no non-default rule
      the trunk's rule (``clock_trunk``) and lists it for a new route on met3
-     to met5, since a buffer there would move the balance points below it;
+     to met5, since a buffer there would move the balance points below it
+     (in r13 this did not speed the one such net, ``clk_tap_5_net``: 0.85 to
+     0.84 ns, since its wire's capacitance sets the edge);
    - in the first round, puts a buf_8 just outside the macro edge at every
      SRAM input pin that breaks the antenna rule on the routed wires
      (``check_antennas``). Diodes cannot mend these: the worst partial ratio
@@ -250,7 +252,7 @@ database of the one before:
    and back), and the same incremental route of the nets they join. Each round
    is a session of its own: after a detailed route in the same session, each
    removed filler cell costs the router's database callbacks a pass over the
-   supply nets' pins, and removing them had not ended after 15 minutes.
+   supply nets' pins, and removing them had not ended after 14 minutes.
 
 Each repair session legalizes only its new and resized cells, with a free site
 on either side, while every other cell is locked. A net that a session cut

@@ -11,11 +11,11 @@ $(FLOW)/eco/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
 	  $(ECO_RULES).max.calibre $(ECO_RULES).min.calibre,)
 
 # One round: extract the block with the slow and the fast corner's rules side by side; at the slow corner repair
-# slew and load (clock nets over the slew limit get the trunk's rule and a new route), and where asked buffer the
-# SRAM pins that break the antenna rule (ECO_ANTENNA) and the slow clock pins (ECO_CLOCK); where asked repair hold
-# in each mode at the fast corner (ECO_HOLD); then route the changed nets around the wires that stay, and mend the
-# antenna rule with diodes in up to two rounds. Arguments: round, input database, ECO_ANTENNA, ECO_CLOCK, ECO_HOLD,
-# output database.
+# slew and load (clock nets over the slew limit get their loads split over buffers), and where asked buffer the SRAM
+# pins that break the antenna rule (ECO_ANTENNA) and the slow clock pins (ECO_CLOCK); where asked repair hold in each
+# mode at the fast corner (ECO_HOLD); then route the changed nets, and with ECO_ROUTE_ALL every data net, around the
+# wires that stay, and mend the antenna rule with diodes in up to two rounds. Arguments: round, input database,
+# ECO_ANTENNA, ECO_CLOCK, ECO_HOLD, ECO_ROUTE_ALL, output database.
 define eco_round
   echo "== $(1): extract max and min"; \
   for rules in max min; do \
@@ -23,10 +23,17 @@ define eco_round
       SPEF_OUT=$(FLOW)/eco/$(1)_$$rules.spef INPUT_DB=$(2) $(OPENROAD_RUN) flow/eco.tcl \
       > $(FLOW)/eco/$(1)_extract_$$rules.log 2>&1 & \
   done; \
-  for rules in max min; do wait -n || { cat $(FLOW)/eco/$(1)_extract_*.log; exit 1; }; done; \
+  for mode in $(MODES); do \
+    ECO_STEP=clock_nets ECO_MODE=$$mode CLOCK_NETS_OUT=$(FLOW)/eco/$(1)_clock_nets_$$mode.txt INPUT_DB=$(2) \
+      $(OPENROAD_RUN) flow/eco.tcl > $(FLOW)/eco/$(1)_clock_nets_$$mode.log 2>&1 & \
+  done; \
+  for job in max min $(MODES); do \
+    wait -n || { cat $(FLOW)/eco/$(1)_extract_*.log $(FLOW)/eco/$(1)_clock_nets_*.log; exit 1; }; \
+  done; \
+  grep -h '^ECO:' $(FLOW)/eco/$(1)_clock_nets_*.log; \
   echo "== $(1): electrical"; \
   ECO_STEP=electrical ECO_MODE=high_rate ECO_ANTENNA=$(3) ECO_CLOCK=$(4) SPEF_IN=$(FLOW)/eco/$(1)_max.spef \
-    CELLS_OUT=$(FLOW)/eco/$(1)_cells.txt NETS_OUT=$(FLOW)/eco/$(1)_nets.txt INPUT_DB=$(2) \
+    CELLS_OUT=$(FLOW)/eco/$(1)_cells.txt INPUT_DB=$(2) \
     $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
   if [ $(5) = 1 ]; then \
     for mode in $(MODES); do \
@@ -36,8 +43,8 @@ define eco_round
     done; \
   fi; \
   echo "== $(1): route"; \
-  ECO_STEP=route ECO_TAG=$(1) CELLS_IN=$(FLOW)/eco/$(1)_cells.txt NETS_IN=$(FLOW)/eco/$(1)_nets.txt \
-    INPUT_DB=$(FLOW)/eco/repaired.odb \
+  ECO_STEP=route ECO_TAG=$(1) CELLS_IN=$(FLOW)/eco/$(1)_cells.txt ECO_ROUTE_ALL=$(6) \
+    CLOCK_NETS_IN="$(MODES:%=$(FLOW)/eco/$(1)_clock_nets_%.txt)" INPUT_DB=$(FLOW)/eco/repaired.odb \
     DB_OUT=$(FLOW)/eco/routed.odb $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
   for round in 1 2; do \
     echo "== $(1): antenna round $$round"; \
@@ -45,16 +52,15 @@ define eco_round
       $(OPENROAD_RUN) flow/eco.tcl || exit 1; \
     mv $(FLOW)/eco/antenna.odb $(FLOW)/eco/routed.odb; \
   done; \
-  mv $(FLOW)/eco/routed.odb $(6); \
+  mv $(FLOW)/eco/routed.odb $(7); \
   rm -f $(FLOW)/eco/repaired.odb $(FLOW)/eco/$(1)_*.spef
 endef
 
-# The first round buffers SRAM antenna pins and slow clock pins, and leaves hold to the second, which reads the
-# first one's routes (the clock buffers move the clock arrivals).
+# One round on the first route: electrical, SRAM antenna pins, slow clock pins and hold on its extracted wires, then
+# every data net routed again around the clock routes. The hold sessions come after the clock buffers, on the first
+# route's wires; the clock buffers' own nets have no extracted wires yet, which the hold margin covers.
 ECO_RUN = ( export STAGE_DIR=$(FLOW)/eco; \
-  $(call eco_round,round1,$(FLOW)/drt/ulrx.odb,1,1,0,$(FLOW)/eco/round1.odb); \
-  $(call eco_round,round2,$(FLOW)/eco/round1.odb,0,0,1,$(FLOW)/eco/ulrx.odb); \
-  rm -f $(FLOW)/eco/round1.odb )
+  $(call eco_round,round1,$(FLOW)/drt/ulrx.odb,1,1,1,1,$(FLOW)/eco/ulrx.odb) )
 
 $(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
 	$(call run_stage,eco,$(ECO_RUN))

@@ -1,17 +1,19 @@
 # ulrx repair round on the routed block
 #
-# Extract the routed block, repair it on those parasitics and route only what the repair changed, around the wires
-# that stay (flow/eco.mk). Each session reads the database of the one before.
+# Extract the routed block, repair it on those parasitics and route what the repair changed: in the first round every
+# data net again around the clock routes, which stay, in later rounds only the changed nets around every wire that
+# stays (flow/eco.mk). Each session reads the database of the one before.
 
 source flow/setup.tcl
 
 set step $::env(ECO_STEP)
 
-# Margins in percent, and in ns for hold, over the parasitics of the sign-off corners' extraction rules. Only the
-# changed nets are routed again, so the margins cover the new nets' wires, not a new route of the whole block.
+# Margins in percent, and in ns for hold, over the parasitics of the sign-off corners' extraction rules. They cover
+# the new nets, which have no extracted wires when the repair sizes them, and the new route of the data nets. The
+# clock routes stay, so the hold margin covers data wires only (r13: 0.02 ns with the data wires kept).
 set eco_slew_margin 5
 set eco_cap_margin 5
-set eco_hold_margin 0.02
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
 
 # Register clock pins slower than this at the slow corner are over 150 ps at the typical one (r10: none above
 # 0.139 ns at tt below this limit)
@@ -27,7 +29,7 @@ set eco_antenna_buffer sky130_fd_sc_hd__buf_8
 set eco_antenna_offset 4.0
 
 # Detailed-route iterations of each route; a route that leaves violations stops the stage
-set eco_route_iterations 30
+set eco_route_iterations 40
 
 proc cell_masters {} {
   set masters [dict create]
@@ -144,8 +146,9 @@ proc electrical_violators {} {
   set nets [dict create]
   foreach line [split [utl::teeStringEnd] \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins $name]
-      if {![sta::is_clock $pin]} {
+      # A port over the limit shows again at the pin of its port buffer
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && ![sta::is_clock $pin]} {
         set net [get_nets -of_objects $pin]
         dict set nets [get_full_name $net] $net
       }
@@ -154,25 +157,94 @@ proc electrical_violators {} {
   return [dict values $nets]
 }
 
-# Clock nets with a pin over the slew limit that do not have the trunk's rule yet. A buffer on them would move the
-# arrival of the balance points that they feed, so they are routed again on met3 to met5 with the trunk's rule
-# (wider and further apart) instead.
+# Clock nets with a pin over the slew limit. In r13 the trunk's rule and a new route on met3 to met5 did not speed
+# the one such net (clk_tap_5_net, 0.85 to 0.84 ns at ss): the capacitance of its 1.47 x 1.00 mm of wire sets the
+# edge, so its loads are split over buffers instead (split_clock_net).
 proc slow_clock_nets {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set nets [dict create]
   foreach line [split [utl::teeStringEnd] \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins $name]
-      if {[sta::is_clock $pin]} {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        if {[[[block] findNet $net] getNonDefaultRule] eq "NULL"} {
-          dict set nets $net 1
-        }
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
       }
     }
   }
   return [dict keys $nets]
+}
+
+# Split the loads of a slow clock net into groups by place (k-means on the pin locations) and give each group a
+# buffer at its centre, so that the driver sees a few short branches. Every load gets the same one buffer more, so
+# the balance between the loads of the net stays; the hold sessions that follow see the shift against the rest of
+# the tree. Diodes stay on the driver's net.
+set eco_clock_split_groups 3
+set eco_clock_split_buffer sky130_fd_sc_hd__clkbuf_16
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc split_clock_net {name index} {
+  global eco_clock_split_groups eco_clock_split_buffer
+  set net [get_nets $name]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {![string match sky130_fd_sc_hd__diode* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+      lappend loads $pin
+    }
+  }
+  set count [expr {min($eco_clock_split_groups, [llength $loads])}]
+  set points [lmap pin $loads {pin_location $pin}]
+  # Seeds: the loads spread furthest along the longer side of the net's box
+  set order [lsort -integer -indices [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set at [lindex $order [expr {($k * ([llength $order] - 1)) / max(1, $count - 1)}]]
+    lappend centres [lindex $points $at]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach pin $loads point $points {
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list [list $pin $point]]]
+    }
+    set centres [lmap group $groups centre $centres {
+      if {[llength $group] == 0} { set centre } else {
+        set sx 0.0
+        set sy 0.0
+        foreach member $group {
+          set sx [expr {$sx + [lindex $member 1 0]}]
+          set sy [expr {$sy + [lindex $member 1 1]}]
+        }
+        list [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+      }
+    }]
+  }
+  set dbu [[block] getDbUnitsPerMicron]
+  set k 0
+  foreach group $groups centre $centres {
+    if {[llength $group] == 0} {
+      continue
+    }
+    set buffer eco_clock_split_${index}_$k
+    insert_buffer -buffer_cell $eco_clock_split_buffer -load_pins [lmap member $group {lindex $member 0}] \
+      -location [list [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr k
+  }
+  puts "ECO: clock net $name: [llength $loads] loads split over $k buffers"
 }
 
 # Give a net a buffer of its own at its driver's pin, and repeaters where its wire is long. The resizer alone would
@@ -285,12 +357,9 @@ proc renew_net {net} {
 
 # Take the wires off every signal net of the given cells and let the global router route those nets again around
 # the wires that stay. Moving a cell onto its own place marks its nets for the incremental route.
-proc reroute_cells {insts tag {extra_nets {}}} {
+proc reroute_cells {insts tag} {
   global stage_dir
   set nets [dict create]
-  foreach net $extra_nets {
-    dict set nets [$net getName] $net
-  }
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -315,14 +384,72 @@ proc reroute_cells {insts tag {extra_nets {}}} {
     $inst setLocation [expr {$x + [$site getWidth]}] $y
     $inst setLocation $x $y
   }
-  # A net on unchanged cells is marked by taking one of its pins off and on again
-  foreach net $extra_nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_$tag.rpt
   puts "ECO: $tag: [llength $insts] cells, [dict size $nets] nets routed again, $renewed of them new"
+}
+
+# Names of the nets that carry a clock in the mode read, to the file given
+proc write_clock_nets {file} {
+  set names {}
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[sta::is_clock $pin]} {
+        lappend names [get_full_name $net]
+        break
+      }
+    }
+  }
+  set handle [open $file w]
+  foreach name $names {
+    puts $handle [list $name]
+  }
+  close $handle
+  puts "ECO: [llength $names] clock nets in mode $::env(ECO_MODE)"
+}
+
+# Take the wires off every signal net but the clock nets (in any mode), so that the detailed router routes the data
+# nets of the whole block again on their global routes and the clock routes stay as they are. Routing only the
+# changed nets around every kept wire did not converge (r09 to r11, second r13 run); routing the whole block again
+# converged (r12) but moved the clock routes, which the repairs had been sized for.
+proc take_data_wires_off {tag files} {
+  set clock [dict create]
+  foreach file $files {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {[llength $line] == 1} {
+        dict set clock [lindex $line 0] 1
+      }
+    }
+    close $handle
+  }
+  if {[dict size $clock] == 0} {
+    utl::error FLW 25 "$tag: no clock nets listed in $files"
+  }
+  set taken 0
+  set kept 0
+  set unguided {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $clock [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        incr kept
+      }
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unguided [$net getName]
+    }
+  }
+  puts "ECO: $tag: wires taken off $taken data nets, $kept clock nets keep theirs"
+  if {[llength $unguided] > 0} {
+    utl::error FLW 26 "$tag: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
+  }
 }
 
 # Signal nets with two pins or more and no wire after a detailed route
@@ -390,15 +517,11 @@ switch $step {
     foreach net $nets {
       repair_net $net
     }
-    set rule [[block] findNonDefaultRule clock_trunk]
-    set handle [open $::env(NETS_OUT) w]
+    set index 0
     foreach name $clock_nets {
-      set net [[block] findNet $name]
-      $net setNonDefaultRule $rule
-      $net setSigType CLOCK
-      puts $handle [list $name]
+      split_clock_net $name $index
+      incr index
     }
-    close $handle
 
     if {$::env(ECO_ANTENNA)} {
       # SRAM input pins whose nets break the antenna rule get a buffer at the pin. Diodes cannot mend them: the worst
@@ -436,15 +559,22 @@ switch $step {
     report_repair $tag
     write_db $stage_dir/repaired.odb
   }
+  clock_nets {
+    set ::clock_tree_built 1
+    read_constraints $::env(ECO_MODE)
+    set_propagated_clock [all_clocks]
+    write_clock_nets $::env(CLOCK_NETS_OUT)
+  }
   route {
-    # Route the nets of every new, resized or moved cell around the wires that stay
+    # Route the nets of every new, resized or moved cell around the wires that stay; with ECO_ROUTE_ALL, take the
+    # wires off every data net too and route them all again
     set tag $::env(ECO_TAG)
     check_placement -verbose
     refill
-    set handle [open $::env(NETS_IN)]
-    set extra_nets [lmap name [split [string trim [read $handle]] \n] {[block] findNet [lindex $name 0]}]
-    close $handle
-    reroute_cells [changed_insts $::env(CELLS_IN)] $tag [lsearch -all -inline -not -exact $extra_nets NULL]
+    reroute_cells [changed_insts $::env(CELLS_IN)] $tag
+    if {$::env(ECO_ROUTE_ALL)} {
+      take_data_wires_off $tag $::env(CLOCK_NETS_IN)
+    }
     detailed_route_checked $tag
     check_antennas -report_file $stage_dir/antenna_$tag.rpt
     write_db $::env(DB_OUT)

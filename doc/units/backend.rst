@@ -181,25 +181,22 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
-Repair rounds on the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair round on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
-parasitics extracted from its wires and routes only what the repair changed,
-around the wires that stay. It is not in the chain to the final views yet:
-``make finish`` reads ``build/flow/drt/ulrx.odb`` until a sign-off of record
-of the stage's layout passes (its first run, in r13, left 303 nets unrouted;
-see step 4). It runs two rounds. The first reads
-``build/flow/drt/ulrx.odb`` and buffers the SRAM pins that break the antenna
-rule and the slow clock pins; the second reads the first one's routed database
-and repairs hold, since the first round's clock buffers move the clock
-arrivals. Each round runs these OpenROAD sessions, each of which reads the
+parasitics extracted from its wires, keeps the clock routes, and routes every
+data net again. Whether ``make finish`` reads its database or the first
+detailed route is said in ``flow/backend.mk`` and in the README. It runs one
+round on ``build/flow/drt/ulrx.odb``, whose OpenROAD sessions each read the
 database of the one before:
 
 1. ``ECO_STEP=extract``, twice side by side: OpenRCX with the kit's maximum and
    minimum rules (``libs.tech/openlane/rules.openrcx.sky130A.{max,min}.calibre``)
-   into ``<round>_max.spef`` and ``<round>_min.spef``, each in a session of its
-   own, since extraction changes the wires that it reads.
+   into ``round1_max.spef`` and ``round1_min.spef``, each in a session of its
+   own, since extraction changes the wires that it reads. Beside them,
+   ``ECO_STEP=clock_nets`` once for each mode lists the nets that carry a
+   clock in that mode (a pin of the net is a clock pin in OpenSTA).
 2. ``ECO_STEP=electrical`` (high_rate, ss, maximum RC) writes the list of cells
    for the route session, removes the decap and filler cells (between the
    first route's decap cells the gaps are a site or two wide, and no new cell
@@ -208,76 +205,69 @@ database of the one before:
 
    - gives every data net over the slew or load limit a buf_8 at its driver
      and repeaters every 500 um (``rsz::repair_net_cmd``);
-   - gives every clock net over the slew limit that has no non-default rule
-     the trunk's rule (``clock_trunk``) and lists it for a new route on met3
-     to met5, since a buffer there would move the balance points below it
-     (in r13 this did not speed the one such net, ``clk_tap_5_net``: 0.85 to
-     0.84 ns, since its wire's capacitance sets the edge);
-   - in the first round, puts a buf_8 just outside the macro edge at every
-     SRAM input pin that breaks the antenna rule on the routed wires
-     (``check_antennas``). Diodes cannot mend these: the worst partial ratio
-     was 24,951 on met4 in r12, and the rule allows at most about 11,600
-     with diffusion. The buffer's output diffusion protects the short stub
-     into the pin, and its input gate (0.74 um2 against the pin's 0.06) takes
-     the long wire, with the diodes that the net already has;
-   - in the first round, gives each leaf net whose register clock pins are
-     slower than 0.22 ns a clkbuf_8 of its own among those pins
-     (``repair_clock_slew`` in ``flow/balance.tcl``).
+   - splits the loads of every clock net over the slew limit into three
+     groups by place (k-means on the pin locations) and gives each group a
+     clkbuf_16 at its centre, diodes staying on the driver's net. In r13 the
+     trunk's rule and a route on met3 to met5 did not speed the one such net
+     (``clk_tap_5_net``, 0.85 to 0.84 ns), since the capacitance of its
+     1.47 x 1.00 mm of wire sets the edge. Each load gets the same one buffer
+     more, so the balance among them stays;
+   - puts a buf_8 just outside the macro edge at every SRAM input pin that
+     breaks the antenna rule on the routed wires (``check_antennas``). Diodes
+     cannot mend these: the worst partial ratio was 24,951 on met4 in r12, and
+     the rule allows at most about 11,600 with diffusion. The buffer's output
+     diffusion protects the short stub into the pin, and its input gate
+     (0.74 um2 against the pin's 0.06) takes the long wire, with the diodes
+     that the net already has;
+   - gives each leaf net whose register clock pins are slower than 0.22 ns a
+     clkbuf_8 of its own among those pins (``repair_clock_slew`` in
+     ``flow/balance.tcl``).
 
    Only buffers are inserted or resized, since a resized gate takes all its
    nets into the route.
-3. ``ECO_STEP=hold``, in the second round only, once for each mode at ff with
-   the minimum-RC parasitics: ``repair_timing -hold`` with a margin of
-   0.02 ns. One corner a session, since the forwarded llr_clk mixes the
-   corners' latencies when several are loaded.
+3. ``ECO_STEP=hold``, once for each mode at ff with the minimum-RC parasitics
+   of the first route: ``repair_timing -hold`` with a margin of 0.04 ns
+   (``ECO_HOLD_MARGIN``). One corner a session, since the forwarded llr_clk
+   mixes the corners' latencies when several are loaded. The nets that the
+   electrical session made have no extracted wires yet, and the data nets are
+   routed again after it; the margin covers both.
 4. ``ECO_STEP=route`` checks the placement, fills the rows again with decap and
-   filler cells, takes the wires off every signal net of a new, resized or
-   moved cell and off the listed clock nets, routes those nets again with an
-   incremental global route (a cell moved onto its own place, or a pin taken
-   off its net and put back, marks the nets for it), and runs the detailed
-   router on 12 threads, which keeps every other wire. A net that had no
-   wire when the session began, because an earlier repair session made it,
-   is not held by the incremental global route, so marking its cells does not
-   route it: in the first r13 run 303 such nets stayed without a wire behind
-   a detailed route that reported no violation, and only the sign-off's
-   routing, LVS and parasitics checks showed it. Such a net is now taken down
-   and made again with the same pins after ``global_route
-   -start_incremental``, which makes the router hold and mark it. A route
-   that leaves a violation, or a signal net of two pins or more without a
-   wire (``check_routed``, ``FLW-0024``), stops the stage. ``ECO_STEP=check``
-   runs that check alone on a database: on the first r13 run's database it
-   fails with the same 303 nets, on the first detailed route it passes.
+   filler cells, and routes the nets of every new, resized or moved cell with
+   an incremental global route (a cell moved onto its own place marks its
+   nets). A net that had no wire when the session began, because a repair
+   session made it, is not held by the incremental global route, so marking
+   its cells does not route it (303 such nets stayed without a wire in the
+   first r13 run); such a net is taken down and made again with the same pins
+   after ``global_route -start_incremental``. Then it takes the wires off every
+   signal net that carries no clock in any mode (``ECO_ROUTE_ALL``) and runs
+   the detailed router on 12 threads, up to 40 iterations: the data nets are
+   routed again on their global routes, and the clock routes, for which the
+   repairs were sized, stay. A route that leaves a violation, a data net
+   without a global route (``FLW-0026``), or a signal net of two pins or more
+   without a wire (``check_routed``, ``FLW-0024``) stops the stage.
+   ``ECO_STEP=check`` runs the last check alone on a database: on the first
+   r13 run's database it failed with the same 303 nets, on the first detailed
+   route it passed.
 5. ``ECO_STEP=antenna``, twice: diodes on the nets still over the antenna rule
    (``repair_antennas -ratio_margin 10``, with the decap and filler cells out
-   and back), and the same incremental route of the nets they join. Each round
-   is a session of its own: after a detailed route in the same session, each
+   and back), and an incremental route of the nets they join. Each round is a
+   session of its own: after a detailed route in the same session, each
    removed filler cell costs the router's database callbacks a pass over the
    supply nets' pins, and removing them had not ended after 14 minutes.
 
 Each repair session legalizes only its new and resized cells, with a free site
-on either side, while every other cell is locked. A net that a session cut
-loses its extracted parasitics and a new net has none, so the repair sees new
-buffers as slightly faster than they are; the second round's extraction reads
-the first round's wires.
+on either side, while every other cell is locked.
 
-Routing only the changed nets around the wires that stayed did not converge in
-r09 to r11 (about 500 to 600 nets, 150 to 250 cells, with the fill in place and
-hold buffers in the write-data crossing). In r13 the first round's 270 cells
-and 449 nets on r12's route reached no violation after 9 iterations (446
-after the first), but that route had left out the nets that the repair had
-made. With those nets routed (second r13 run) the route had 11,885
+Why the data nets are routed again. Routing only the changed nets around the
+wires that stayed did not converge in r09 to r11 (about 500 to 600 nets, 150
+to 250 cells) nor in the second r13 run (270 cells and 449 nets: 11,885
 violations after the first iteration and 8,679 after the third, mostly met1
-and met2 shorts with the kept wires, and was stopped
-(``runs/r13_closure.rst``). Routing the
+and met2 shorts with the kept wires where the new cells stand). Routing the
 whole block again after the repair (r12) converged but moved the clock routes,
-and hold at ff fell from -0.0105 to -0.129 ns.
-
-The detailed step of ``flow/route.tcl`` still holds antenna rounds on the
-routed wires behind ``ANTENNA_ROUNDS``, which no stage sets (in r12 their
-diodes could not be legalized between the decap cells). Its comment still
-says that the repair stage takes the first route's wires off, which is no
-longer so. Both are left as they are because any edit of that script
-changes the input hash of the global and detailed routes and reruns them.
+and the 1,204 delay cells and 448 hold buffers of that repair no longer
+matched the tree (hold at ff fell from -0.0105 to -0.129 ns). The stage now
+keeps the clock routes and balances nothing, so the repairs stay sized for the
+tree that is built.
 
 .. list-table:: Reports in ``build/flow/eco``
    :header-rows: 1

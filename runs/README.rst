@@ -140,6 +140,15 @@ means the stage was not reached.
      - 0
      - router 0; routing: 303 nets open; LVS: 303 opens; DRC: stopped
      - 45.33% at the floorplan
+   * - `r14 <r14_closure.rst>`_
+     - 92e63ef
+     - repair stage routing every data net around the kept clock wires; stopped, not converging
+     - +0.379 (high_rate, repair session on the first route's extraction)
+     - \-
+     - +0.040 (repair sessions, ff)
+     - 0
+     - first route: 12 router violations; repair route: 2,103 at best after 25 iterations
+     - \-
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
 sign-off run of r12 (``make signoff-run SIGNOFF_ARGS=--record`` on a clean

@@ -220,7 +220,12 @@ give the attempts behind it:
   stand), as in r09 to r11, and was stopped at the end of the session. So
   the stage stays out of the chain and the final views are r12's first
   detailed route, with the misses below; `runs/r13_closure.rst` names the
-  next attempts.
+  next attempts. In r14 the stage routed every data net again around the
+  kept clock wires; that route did not converge either (2,103 violations at
+  best after 25 iterations) and was stopped (`runs/r14_closure.rst`). On
+  r14's machine the first detailed route itself ends with 12 violations in
+  the south channel between u_fft_bank1 and u_acc0, and the stitch picked
+  other chain ends, which the scan_out crossing entry now lists.
 - Antennas: 142 nets break the rule after detailed routing, 43 of them into
   SRAM pins (worst partial ratio 24,951 on met4 into an SRAM address pin,
   limit 400, beyond what diodes can mend: the rule allows at most 11,600

@@ -1,16 +1,17 @@
-# ulrx repair round on the routed block
+# ulrx repair rounds on the routed block
 #
-# Extract the routed block, repair it on those parasitics and route what the repair changed: in the first round every
-# data net again around the clock routes, which stay, in later rounds only the changed nets around every wire that
-# stays (flow/eco.mk). Each session reads the database of the one before.
+# Extract the routed block, repair it on those parasitics and route what the repair changed: in the first round
+# every net again on its global route, in the second only the changed nets around every wire that stays, followed
+# by antenna rounds (flow/eco.mk). Each session reads the database of the one before.
 
 source flow/setup.tcl
 
 set step $::env(ECO_STEP)
 
 # Margins in percent, and in ns for hold, over the parasitics of the sign-off corners' extraction rules. They cover
-# the new nets, which have no extracted wires when the repair sizes them, and the new route of the data nets. The
-# clock routes stay, so the hold margin covers data wires only (r13: 0.02 ns with the data wires kept).
+# the new nets, which have no extracted wires when the repair sizes them, and the new route of the nets. The first
+# round's whole new route moves the clock routes too, which the second round's hold repair, on that route's wires and
+# with only its changed nets routed again, is there for (r13: 0.02 ns lost with the data wires kept).
 set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
@@ -28,8 +29,8 @@ set eco_repeater_distance 500
 set eco_antenna_buffer sky130_fd_sc_hd__buf_8
 set eco_antenna_offset 4.0
 
-# Detailed-route iterations of each route; a route that leaves violations stops the stage
-set eco_route_iterations 40
+# Detailed-route iterations of each route (the router's default); a route that leaves violations stops the stage
+set eco_route_iterations 64
 
 proc cell_masters {} {
   set masters [dict create]
@@ -407,11 +408,12 @@ proc write_clock_nets {file} {
   puts "ECO: [llength $names] clock nets in mode $::env(ECO_MODE)"
 }
 
-# Take the wires off every signal net but the clock nets (in any mode), so that the detailed router routes the data
-# nets of the whole block again on their global routes and the clock routes stay as they are. Routing only the
-# changed nets around every kept wire did not converge (r09 to r11, second r13 run); routing the whole block again
-# converged (r12) but moved the clock routes, which the repairs had been sized for.
-proc take_data_wires_off {tag files} {
+# Take the wires off every signal net, or (ECO_ROUTE data) off every signal net but the clock nets (in any mode), so
+# that the detailed router routes those nets of the whole block again on their global routes. Routing only the
+# changed nets around every kept wire did not converge (r09 to r11, second r13 run), nor did the data nets around the
+# kept clock wires (r14: 2,103 violations at best after 25 iterations); routing the whole block again converged
+# (r12). The global routes stay, so the clock nets follow the guides of their first route.
+proc take_wires_off {tag files keep_clock} {
   set clock [dict create]
   foreach file $files {
     set handle [open $file]
@@ -432,7 +434,7 @@ proc take_data_wires_off {tag files} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[dict exists $clock [$net getName]]} {
+    if {$keep_clock && [dict exists $clock [$net getName]]} {
       if {[$net getWire] ne "NULL"} {
         incr kept
       }
@@ -446,7 +448,7 @@ proc take_data_wires_off {tag files} {
       lappend unguided [$net getName]
     }
   }
-  puts "ECO: $tag: wires taken off $taken data nets, $kept clock nets keep theirs"
+  puts "ECO: $tag: wires taken off $taken nets, $kept clock nets keep theirs"
   if {[llength $unguided] > 0} {
     utl::error FLW 26 "$tag: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
   }
@@ -469,12 +471,16 @@ proc check_routed {tag} {
   puts "ECO: $tag: every signal net has a wire"
 }
 
+# A route that leaves violations stops the stage, unless ECO_ROUTE_LEFT allows a few: the first round's whole new
+# route may leave them to the second round's route, which must end clean.
 proc detailed_route_checked {tag} {
   global stage_dir eco_route_iterations
+  set allowed [expr {[info exists ::env(ECO_ROUTE_LEFT)] ? $::env(ECO_ROUTE_LEFT) : 0}]
   set_thread_count 12
   detailed_route -output_drc $stage_dir/drc_$tag.rpt -droute_end_iter $eco_route_iterations -verbose 1
   set violations [router_violations $stage_dir/drc_$tag.rpt]
-  if {$violations > 0} {
+  puts "ECO: $tag: detailed route left $violations violations ($allowed allowed)"
+  if {$violations > $allowed} {
     write_db $stage_dir/failed_$tag.odb
     utl::error FLW 23 "detailed route $tag left $violations violations"
   }
@@ -566,14 +572,17 @@ switch $step {
     write_clock_nets $::env(CLOCK_NETS_OUT)
   }
   route {
-    # Route the nets of every new, resized or moved cell around the wires that stay; with ECO_ROUTE_ALL, take the
-    # wires off every data net too and route them all again
+    # Route the nets of every new, resized or moved cell around the wires that stay (ECO_ROUTE changed); take the
+    # wires off every data net too and route them all again (data), or off every net (every)
     set tag $::env(ECO_TAG)
     check_placement -verbose
     refill
     reroute_cells [changed_insts $::env(CELLS_IN)] $tag
-    if {$::env(ECO_ROUTE_ALL)} {
-      take_data_wires_off $tag $::env(CLOCK_NETS_IN)
+    switch $::env(ECO_ROUTE) {
+      changed {}
+      data { take_wires_off $tag $::env(CLOCK_NETS_IN) 1 }
+      every { take_wires_off $tag $::env(CLOCK_NETS_IN) 0 }
+      default { utl::error FLW 27 "ECO_ROUTE is changed, data or every, not $::env(ECO_ROUTE)" }
     }
     detailed_route_checked $tag
     check_antennas -report_file $stage_dir/antenna_$tag.rpt

@@ -90,8 +90,10 @@ switch $step {
     check_supplies
 
     # Pin the thread count, because the router's result depends on it
+    # Up to the router's default of 64 iterations: with 25, the first route on the 15-core machine ended with 12
+    # violations in the channel between u_fft_bank1 and u_acc0 (r14)
     set_thread_count 12
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 25 -verbose 1
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
     write_db $stage_dir/routed_first.odb
 
     # Diodes on the routed wires for the nets that still break the antenna rule, and a route of what they touched,

@@ -79,7 +79,7 @@ reason = "Cross-coupled gate enables of the clock multiplexer: each half's early
 
 [[crossing]]
 scheme = "other"
-from = ["cfg[276]_reg", "llr_rd_data[62]_reg", "sym_rd_data[10]_reg", "u_demod.u_equalizer.m3_ctrl[0]_reg", "u_fft.s0_raw[18]_reg", "u_prach.hold_index[3]_reg", "u_prach.u_search.g_lane[0].u_lane.large_part[5]_reg", "u_regs.shadow[529]_reg"]
+from = ["cfg[331]_reg", "llr_rd_data[29]_reg", "u_demod.u_equalizer.fine_distance[3]_reg", "u_fft.out_data[0][7]_reg", "u_input.mul_b[1][9]_reg", "u_prach.hold_data[7]_reg", "u_prach.u_search.decide_cand[2]_reg", "u_regs.access_data[17]_reg"]
 to = ["scan_out"]
 modes = ["high_rate", "low_rate"]
 reason = "The last flop of each scan chain drives its scan_out port. In the functional modes that flop runs on the core clock and the tester does not read scan_out; it reads it only in scan_shift, where scan_clk clocks the flop. The stitch stage picks these flops by placement, so this list follows build/flow/stitch/chains.txt."

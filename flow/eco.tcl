@@ -413,7 +413,7 @@ proc write_clock_nets {file} {
 # changed nets around every kept wire did not converge (r09 to r11, second r13 run), nor did the data nets around the
 # kept clock wires (r14: 2,103 violations at best after 25 iterations); routing the whole block again converged
 # (r12). The global routes stay, so the clock nets follow the guides of their first route.
-proc take_wires_off {tag files keep_clock} {
+proc take_wires_off {tag files keep_clock {check_guides 1}} {
   set clock [dict create]
   foreach file $files {
     set handle [open $file]
@@ -449,9 +449,18 @@ proc take_wires_off {tag files keep_clock} {
     }
   }
   puts "ECO: $tag: wires taken off $taken nets, $kept clock nets keep theirs"
-  if {[llength $unguided] > 0} {
+  if {$check_guides && [llength $unguided] > 0} {
     utl::error FLW 26 "$tag: [llength $unguided] nets have no global route: [lrange $unguided 0 9]"
   }
+}
+
+# A global route of every net, with the layer adjustments of the first route's global step (flow/route.tcl)
+proc global_route_block {tag} {
+  global stage_dir
+  foreach {layer adjustment} {met1 0.4 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion_$tag.rpt -verbose
 }
 
 # Signal nets with two pins or more and no wire after a detailed route
@@ -575,13 +584,30 @@ switch $step {
     # Route the nets of every new, resized or moved cell around the wires that stay (ECO_ROUTE changed); take the
     # wires off every data net too and route them all again (data), or off every net (every)
     set tag $::env(ECO_TAG)
-    check_placement -verbose
-    refill
-    reroute_cells [changed_insts $::env(CELLS_IN)] $tag
     switch $::env(ECO_ROUTE) {
-      changed {}
-      data { take_wires_off $tag $::env(CLOCK_NETS_IN) 1 }
-      every { take_wires_off $tag $::env(CLOCK_NETS_IN) 0 }
+      changed {
+        check_placement -verbose
+        refill
+        reroute_cells [changed_insts $::env(CELLS_IN)] $tag
+      }
+      data {
+        check_placement -verbose
+        refill
+        reroute_cells [changed_insts $::env(CELLS_IN)] $tag
+        take_wires_off $tag $::env(CLOCK_NETS_IN) 1
+      }
+      every {
+        # A new global route of the whole block with antenna repair on its guides, as in the first route, in place
+        # of an incremental one: in r15 the incremental route of the changed nets stopped with GRT-0183 (heap
+        # underflow in the maze router) on the repeated net of an SRAM data pin. The rows are filled after the
+        # diodes are placed.
+        take_wires_off $tag $::env(CLOCK_NETS_IN) 0 0
+        global_route_block $tag
+        repair_antennas -iterations 5 -ratio_margin 30
+        check_placement -verbose
+        refill
+        take_wires_off $tag $::env(CLOCK_NETS_IN) 0
+      }
       default { utl::error FLW 27 "ECO_ROUTE is changed, data or every, not $::env(ECO_ROUTE)" }
     }
     detailed_route_checked $tag

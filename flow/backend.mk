@@ -52,13 +52,13 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
-# Final database, views and GDS, on the repair stage's route (make eco, flow/eco.mk: two repair rounds on the
-# extracted wires of the first route and of its own whole new route)
-$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+# Final database, views and GDS
+# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the first detailed route.
+$(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

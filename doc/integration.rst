@@ -19,8 +19,8 @@ Views
 -----
 
 ``make views`` reads the final database (``build/flow/final/ulrx.odb``) and
-its GDS and writes every view into ``build/flow/handoff/``. In r12 it wrote
-all 25 views. The final database of r12 is the first detailed route, because
+its GDS and writes every view into ``build/flow/handoff/``. In r15 it wrote
+all 25 views. The final database of r15 is the first detailed route, because
 the repair stage stayed out of the chain (see "What is open"). The Liberty models
 and the clock figures come from one OpenROAD session per mode and corner,
 because a forwarded clock's latency mixes the corners when several are loaded.
@@ -588,28 +588,30 @@ rests on an SRAM is an estimate at the slow and fast corners.
 What is open
 ------------
 
-r12 is not signed off. ``README.md`` and ``signoff/pending`` list every miss
-with its figure and cause. The open items are these:
+r15 is not signed off (``runs/r15_closure.rst``, SIGNOFF OPEN with antenna,
+clocks and electrical open). ``README.md`` and ``signoff/pending`` list every
+miss with its figure and cause. The open items are these:
 
-- The repair stage (``make eco``) is not in the chain to the final views: in
-  r12 the block routed again after the repair had worse hold (-0.129 ns at
-  ff) and clock skew, and in r13 the stage, reworked to route only what it
-  changed, left 303 nets without a wire in its first run. The views come
-  from the first detailed route, and the misses below that the stage mends
-  remain.
-- 142 nets break the antenna rule after detailed routing, 43 of them into
-  SRAM pins (worst partial ratio 24,951, limit 400), so the GDS is not yet
-  clean for tape-out.
-- Hold is missed inside the block at one scan hop in every mode, by
-  0.0105 ns at ff_n40C_1v95 (3 endpoints).
+- The repair stage (``make eco1``, ``make eco``) is not in the chain to the
+  final views: in r15 its first round routed the whole block again clean but
+  left worse setup (-2.056 ns) and hold, and its second round's route did not
+  converge. The views come from the first detailed route, and the misses
+  below that the stage would mend remain.
+- 149 nets break the antenna rule after detailed routing, 41 of them into
+  SRAM pins (worst partial ratio 26,218), so the GDS is not yet clean for
+  tape-out.
+- Hold inside the block passes in every mode and corner in r15 (+0.005 ns
+  at ff_n40C_1v95); setup at ss_100C_1v60 in high_rate passes with
+  +0.088 ns.
 - The clock trees miss the project's limits. Insertion from pll_clk and
-  ref_clk is 6.635 and 6.533 ns (limit 3.5), core skew 0.957 ns (limit 0.6),
-  skew in apb_clk 1.052 ns and in scan_clk 1.716 ns (limit 0.5), and
-  clock-pin slew at tt_025C_1v80 reaches 448.1 ps (limit 150) on 107 pins.
-- 287 pins are over the 0.75 ns slew limit at ss_100C_1v60 and 4 at
-  tt_025C_1v80, the worst on the long nets to the SRAM port-0 pins
-  (1.406 ns), and two SRAM read-data pins carry up to 29.55 fF (limit 27.56).
-- The design takes 1.57 times the planned cell count (59,726 logic cells).
+  ref_clk is 6.398 and 6.427 ns (limit 3.5), core skew 0.780 ns (limit 0.6),
+  skew in smp_clk 0.507 ns, in apb_clk 0.834 ns and in scan_clk 1.355 ns
+  (limit 0.5), and clock-pin slew at tt_025C_1v80 reaches 355.2 ps (limit
+  150) on 224 pins.
+- 373 pins are over the 0.75 ns slew limit at ss_100C_1v60 and 47 at
+  tt_025C_1v80, the worst at antenna diodes far from their drivers
+  (1.686 ns); no pin is over its capacitance limit.
+- The design takes 1.57 times the planned cell count (59,875 logic cells).
 - Two mutants survive, one equivalent to the design and one that only moves
   the first status sample after a core reset by a few cycles.
 - The preamble detector gives no report for an occasion if the input stops

@@ -489,8 +489,12 @@ tried the repair stage in the chain, with the whole block routed again after
 the repair; that layout had worse hold and clock skew, so the stage stays out
 of the chain. r13 (``runs/r13_closure.rst``) reworked the stage to route only
 what it changed; its first layout left 303 nets without a wire, which the
-sign-off of record found, so the stage is still out of the chain and r12's
-layout and sign-off stand.
+sign-off of record found, so the stage is still out of the chain. In r15
+(``runs/r15_closure.rst``) the stage ran in two rounds, a whole new route and
+then a route of the changed nets; the first left the block worse and the
+second did not converge, so the stage stays out of the chain, and the sign-off
+of record is r15's on its first detailed route (a clean checkout of 5ca5256):
+SIGNOFF OPEN, with antenna, clocks and electrical open and slack passing.
 
 What was run for release 1.0: the sign-off bench on the RTL and both
 netlists, coverage and mutants, and the whole sign-off on the routed layout of

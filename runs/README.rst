@@ -150,6 +150,17 @@ means the stage was not reached.
      - first route: 12 router violations; repair route: 2,103 at best after 25 iterations
      - \-
 
+   * - `r15 <r15_closure.rst>`_
+     - 5ca5256
+     - repair stage in two rounds (whole new route, then changed nets); round 1 clean but worse, round 2 not
+       converging; out of the chain; record on the first route
+     - +0.088 / +7.143 / +7.440 (sign-off)
+     - 0
+     - +0.005 (worst, every mode, ff)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.37% at the floorplan
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r12 (``make signoff-run SIGNOFF_ARGS=--record`` on a clean
-clone of 5c160aa).
+sign-off run of r15 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of 5ca5256).

@@ -27,9 +27,9 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make drt``
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna_0.rpt``, ``antenna.rpt``
-   * - ``make eco``
-     - ``flow/eco.tcl``
-     - ``build/flow/eco/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
+   * - ``make eco1``, ``make eco``
+     - ``flow/eco.tcl``, ``flow/eco.mk``
+     - ``build/flow/{eco1,eco}/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -181,20 +181,29 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
-Repair round on the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair rounds on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
-parasitics extracted from its wires, keeps the clock routes, and routes every
-data net again. Whether ``make finish`` reads its database or the first
-detailed route is said in ``flow/backend.mk`` and in the README. It runs one
-round on ``build/flow/drt/ulrx.odb``, whose OpenROAD sessions each read the
-database of the one before:
+parasitics extracted from its wires, in two stages, each with its own folder
+and cache entry. It is not in the chain: ``make finish`` reads the first
+detailed route (``flow/backend.mk``), since in r15 round 1 routed clean but
+left the block worse than it found it and round 2's route did not converge
+(``runs/r15_closure.rst``):
+
+- ``eco1`` on the first detailed route (``build/flow/drt/ulrx.odb``): the
+  repairs below, then every wire taken off and the whole block routed again
+  (``ECO_ROUTE=every``);
+- ``eco`` on ``eco1``'s route: the same repairs on that route's extracted
+  wires, whose clock routes have moved, then a route of the changed nets only
+  (``ECO_ROUTE=changed``) and two antenna rounds.
+
+Each round's OpenROAD sessions read the database of the one before:
 
 1. ``ECO_STEP=extract``, twice side by side: OpenRCX with the kit's maximum and
    minimum rules (``libs.tech/openlane/rules.openrcx.sky130A.{max,min}.calibre``)
-   into ``round1_max.spef`` and ``round1_min.spef``, each in a session of its
-   own, since extraction changes the wires that it reads. Beside them,
+   into ``max.spef`` and ``min.spef``, each in a session of its own, since
+   extraction changes the wires that it reads. Beside them,
    ``ECO_STEP=clock_nets`` once for each mode lists the nets that carry a
    clock in that mode (a pin of the net is a clock pin in OpenSTA).
 2. ``ECO_STEP=electrical`` (high_rate, ss, maximum RC) writes the list of cells
@@ -225,51 +234,75 @@ database of the one before:
 
    Only buffers are inserted or resized, since a resized gate takes all its
    nets into the route.
-3. ``ECO_STEP=hold``, once for each mode at ff with the minimum-RC parasitics
-   of the first route: ``repair_timing -hold`` with a margin of 0.04 ns
-   (``ECO_HOLD_MARGIN``). One corner a session, since the forwarded llr_clk
-   mixes the corners' latencies when several are loaded. The nets that the
-   electrical session made have no extracted wires yet, and the data nets are
-   routed again after it; the margin covers both.
-4. ``ECO_STEP=route`` checks the placement, fills the rows again with decap and
-   filler cells, and routes the nets of every new, resized or moved cell with
-   an incremental global route (a cell moved onto its own place marks its
-   nets). A net that had no wire when the session began, because a repair
-   session made it, is not held by the incremental global route, so marking
-   its cells does not route it (303 such nets stayed without a wire in the
-   first r13 run); such a net is taken down and made again with the same pins
-   after ``global_route -start_incremental``. Then it takes the wires off every
-   signal net that carries no clock in any mode (``ECO_ROUTE_ALL``) and runs
-   the detailed router on 12 threads, up to 40 iterations: the data nets are
-   routed again on their global routes, and the clock routes, for which the
-   repairs were sized, stay. A route that leaves a violation, a data net
-   without a global route (``FLW-0026``), or a signal net of two pins or more
-   without a wire (``check_routed``, ``FLW-0024``) stops the stage.
-   ``ECO_STEP=check`` runs the last check alone on a database: on the first
-   r13 run's database it failed with the same 303 nets, on the first detailed
-   route it passed.
-5. ``ECO_STEP=antenna``, twice: diodes on the nets still over the antenna rule
-   (``repair_antennas -ratio_margin 10``, with the decap and filler cells out
-   and back), and an incremental route of the nets they join. Each round is a
-   session of its own: after a detailed route in the same session, each
-   removed filler cell costs the router's database callbacks a pass over the
-   supply nets' pins, and removing them had not ended after 14 minutes.
+3. ``ECO_STEP=hold``, once for each mode at ff with the minimum-RC parasitics:
+   ``repair_timing -hold`` with a margin of 0.04 ns (``ECO_HOLD_MARGIN``). One
+   corner a session, since the forwarded llr_clk mixes the corners' latencies
+   when several are loaded. The nets that the electrical session made have no
+   extracted wires yet; the margin covers them.
+4. ``ECO_STEP=route``.
+
+   - ``ECO_ROUTE=every`` (round 1) takes the wires off every signal net, makes
+     a new global route of the whole block with the first route's layer
+     adjustments, repairs antennas on its guides in five iterations
+     (``repair_antennas -ratio_margin 30``, as the global step of
+     ``flow/route.tcl`` does), checks the placement, fills the rows with decap
+     and filler cells, and runs the detailed router on 12 threads, up to 64
+     iterations; it may leave up to 50 violations (``ECO_ROUTE_LEFT``) to
+     round 2's route. An incremental global route of the changed nets stopped
+     there with ``GRT-0183`` (heap underflow in the maze router) in r15.
+   - ``ECO_ROUTE=changed`` (round 2) checks the placement, fills the rows,
+     and routes the nets of every new, resized or moved cell with an
+     incremental global route (a cell moved onto its own place marks its
+     nets), around every wire that stays. A net that had no wire when the
+     session began, because a repair session made it, is not held by the
+     incremental global route, so marking its cells does not route it (303
+     such nets stayed without a wire in the first r13 run); such a net is
+     taken down and made again with the same pins after
+     ``global_route -start_incremental``. That route must end clean.
+   - ``ECO_ROUTE=data`` (r14, not used) keeps the wires of every clock net and
+     routes every data net again.
+
+   A route that leaves more violations than allowed, a net without a global
+   route (``FLW-0026``), or a signal net of two pins or more without a wire
+   (``check_routed``, ``FLW-0024``) stops the stage. ``ECO_STEP=check`` runs
+   the last check alone on a database.
+5. ``ECO_STEP=antenna``, twice in round 2: diodes on the nets still over the
+   antenna rule (``repair_antennas -ratio_margin 10``, with the decap and
+   filler cells out and back), and an incremental route of the nets they
+   join. Each round is a session of its own: after a detailed route in the
+   same session, each removed filler cell costs the router's database
+   callbacks a pass over the supply nets' pins, and removing them had not
+   ended after 14 minutes. A round whose route leaves violations
+   (``FLW-0023``) is dropped, the round before stands, and the rounds end
+   there; ``eco.log`` says so in an ``ECO:`` line.
 
 Each repair session legalizes only its new and resized cells, with a free site
 on either side, while every other cell is locked.
 
-Why the data nets are routed again. Routing only the changed nets around the
-wires that stayed did not converge in r09 to r11 (about 500 to 600 nets, 150
-to 250 cells) nor in the second r13 run (270 cells and 449 nets: 11,885
-violations after the first iteration and 8,679 after the third, mostly met1
-and met2 shorts with the kept wires where the new cells stand). Routing the
-whole block again after the repair (r12) converged but moved the clock routes,
-and the 1,204 delay cells and 448 hold buffers of that repair no longer
-matched the tree (hold at ff fell from -0.0105 to -0.129 ns). The stage now
-keeps the clock routes and balances nothing, so the repairs stay sized for the
-tree that is built.
+Why round 1 routes the whole block again. Routing only the changed nets
+around the wires that stayed did not converge in r09 to r11 (about 500 to 600
+nets, 150 to 250 cells) nor in the second r13 run (270 cells and 449 nets:
+11,885 violations after the first iteration and 8,679 after the third, mostly
+met1 and met2 shorts with the kept wires where the new cells stand), and
+routing every data net around the kept clock wires did not converge in r14
+(2,103 violations at best after 25 iterations). Routing the whole block again
+converged in r12's trial and in r15. It moves the clock routes, so hold is
+repaired again in round 2 on round 1's wires (in r12's trial, which also
+balanced the tree again with 1,204 delay cells, hold at ff fell from -0.0105
+to -0.129 ns after the whole new route; in r15 to -0.245 ns).
 
-.. list-table:: Reports in ``build/flow/eco``
+What r15 showed. Round 1 routed clean, but on its extracted wires setup in
+high_rate at ss fell from +0.087 to -2.056 ns and the slew misses rose from
+374 to 793 pins: a repeater that ``rsz::repair_net_cmd`` had sized as a
+clkbuf_1 on placement estimates drove 0.188 pF of routed wire (3.44 ns of
+slew), and hold at ff moved to -0.245 ns. Round 2's route of its 369 cells
+and 668 nets around the kept wires started at 16,353 violations and was at
+13,704 after the second iteration, as in r13, and was stopped. Next: repeaters
+of buf_4 and larger only, legalization that keeps new cells off the kept
+met1 and met2 shapes (or the splice of new wiring from a scratch session), and
+a hold margin that covers the whole new route's clock shift.
+
+.. list-table:: Reports in ``build/flow/eco1`` and ``build/flow/eco``
    :header-rows: 1
 
    * - File

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r12 (`scripts/layout_picture.py`
+The picture shows the routed design of run r15 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -18,42 +18,43 @@ of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. The closure pass r12 (`runs/r12_closure.rst`)
-took the RTL of fd7de33 through every stage to a routed GDS with `make`, and
-`make signoff` ran the whole sign-off on it from a clean checkout of 5c160aa.
-Its verdict is SIGNOFF OPEN: 25 checks pass; open (all on the
-pending list): antenna, slack, clocks, electrical. Each miss stands in
-`signoff/pending` with its figure and cause, and "What is open" below lists
-them. Figures name the run and the commit that made them.
+The block is **not signed off**. Run r15 (`runs/r15_closure.rst`) took the
+RTL of fd7de33 through every stage to a routed GDS with `make` on the machine
+that holds the stage cache, and `make signoff` ran the whole sign-off on it
+from a clean checkout of 5ca5256. Its verdict is SIGNOFF OPEN: 26 checks
+pass; open (all on the pending list): antenna, clocks, electrical. Each miss
+stands in `signoff/pending` with its figure and cause, and "What is open"
+below lists them. Figures name the run and the commit that made them; r12
+was the record before, on another machine.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r12 sign-off bench (workload) | 5c160aa |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r12 sign-off bench (latency_hr) | 5c160aa |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r12 sign-off bench (latency_lr) | 5c160aa |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r12 sign-off bench (clock_switch) | 5c160aa |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r15 sign-off bench (workload) | 5ca5256 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r15 sign-off bench (latency_hr) | 5ca5256 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r15 sign-off bench (latency_lr) | 5ca5256 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r15 sign-off bench (clock_switch) | 5ca5256 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r12 sign-off | 5c160aa |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r12 sign-off | 5c160aa |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r12 sign-off | 5c160aa |
-| logic cells | about 38,000 (ceiling 114,000) | 59,726 at PRACH_HYPOTHESES 1 | r12 sign-off | 5c160aa |
+| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r15 sign-off | 5ca5256 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r15 sign-off | 5ca5256 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r15 sign-off | 5ca5256 |
+| logic cells | about 38,000 (ceiling 114,000) | 59,875 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r15 sign-off | 5ca5256 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.33% utilization at the floorplan, 49.75% with the tree and repairs (698,704 um2 of cells and the SRAMs) | r12 | 5c160aa |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r12 sign-off | 5c160aa |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.233 / +4.294 / +4.931; low_rate +7.066 / +8.916 / +9.125; scan_shift +7.355 / +9.887 / +10.980 ns | r12 sign-off | 5c160aa |
-| hold, every mode and corner | no negative slack | every mode +0.073 / +0.042 / -0.0105 ns (one scan hop at ff, 3 endpoints) | r12 sign-off | 5c160aa |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.635 / 6.533 ns (not met) | r12 clock report | 5c160aa |
-| core skew, routed | at most 0.6 ns | 0.957 / 0.957 ns (not met) | r12 clock report | 5c160aa |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.367 / 1.052 / 1.716 ns (apb_clk and scan_clk not met) | r12 clock report | 5c160aa |
-| clock-pin slew at tt | at most 150 ps | 448.1 ps, 107 of 10,938 pins over (not met) | r12 sign-off | 5c160aa |
-| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r12 sign-off | 5c160aa |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r12 | 5c160aa |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r12 `make signoff` | 5c160aa |
-| slew and capacitance | 0.75 ns, the cells' limits | 287 pins over 0.75 ns at ss, 4 at tt, none at ff; 2 SRAM read-data pins over their load limit at ss (29.55 fF, limit 27.56), 1 at tt | r12 sign-off | 5c160aa |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r12 sign-off | 5c160aa |
-| antenna rule | no net over | 142 nets over, 43 of them into SRAM pins (not met) | r12 sign-off | 5c160aa |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r12 sign-off | 5c160aa |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r12 sign-off | 5c160aa |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.37% utilization at the floorplan, 49.77% with the tree, repairs and taps (699,817 um2 of cells, 65,449 of taps and the SRAMs) | r15 | 5ca5256 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r15 sign-off | 5ca5256 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.088 / +4.042 / +4.802; low_rate +7.143 / +8.884 / +9.093; scan_shift +7.440 / +9.892 / +10.972 ns | r15 sign-off | 5ca5256 |
+| hold, every mode and corner | no negative slack | every mode +0.069 / +0.040 / +0.005 ns | r15 sign-off | 5ca5256 |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.398 / 6.427 ns (not met) | r15 clock report | 5ca5256 |
+| core skew, routed | at most 0.6 ns | 0.780 / 0.780 ns (not met) | r15 clock report | 5ca5256 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.507 / 0.834 / 1.355 ns (not met) | r15 clock report | 5ca5256 |
+| clock-pin slew at tt | at most 150 ps | 355.2 ps, 224 of 10,938 pins over (not met) | r15 sign-off | 5ca5256 |
+| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r15 sign-off | 5ca5256 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r15 | 5ca5256 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r15 `make signoff` | 5ca5256 |
+| slew and capacitance | 0.75 ns, the cells' limits | 373 pins over 0.75 ns at ss (worst 1.686 ns, at two antenna diodes), 47 at tt, none at ff; capacitance: none over | r15 sign-off | 5ca5256 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r15 sign-off | 5ca5256 |
+| antenna rule | no net over | 149 nets over, 41 of them into SRAM pins (not met) | r15 sign-off | 5ca5256 |
+| static IR drop per rail | at most 3% | 0.048% (0.862 mV), fed at the met5 pin shapes of each rail | r15 sign-off | 5ca5256 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r15 sign-off | 5ca5256 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -76,14 +77,14 @@ sample beat of a 12-tone subframe to its last LLR beat, with the preamble path
 idle. The table above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
-clock pins come from the routed block (`make clock-report-final`, r10, high
+clock pins come from the routed block (`make clock-report-final`, r15, high
 and low phase in ns, a late rise against an early fall):
 
 | Corner | High | Low |
 |---|---|---|
-| ss_100C_1v60 | 5.264 | 6.495 |
-| tt_025C_1v80 | 5.836 | 6.497 |
-| ff_n40C_1v95 | 6.104 | 6.458 |
+| ss_100C_1v60 | 5.242 | 6.415 |
+| tt_025C_1v80 | 5.806 | 6.469 |
+| ff_n40C_1v95 | 6.074 | 6.451 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -138,7 +139,7 @@ Other targets:
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global and detailed routing with fill |
-| `make eco` | the repair stage on the routed block, in two rounds on extracted parasitics: slew and load at ss, buffers at the SRAM pins that break the antenna rule and at slow clock pins, hold per mode at ff, each round routing only the nets that it changed and then putting diodes on the nets still over the antenna rule; not in the chain to the final views yet (`doc/units/backend.rst`, `runs/r13_closure.rst`) |
+| `make eco1`, `make eco` | the repair stage on the routed block, in two rounds on extracted parasitics: slew and load at ss, buffers at the SRAM pins that break the antenna rule and at slow clock pins, hold per mode at ff; round 1 then routes the whole block again, round 2 only the nets that it changed, followed by two rounds of diodes; not in the chain to the final views (`doc/units/backend.rst`, `runs/r15_closure.rst`) |
 | `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the first detailed route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
@@ -197,69 +198,53 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Sign-off of r12 (`make signoff` on a clean checkout of 5c160aa); each miss is
+Sign-off of r15 (`make signoff` on a clean checkout of 5ca5256); each miss is
 a row of `signoff/pending` with its figure and cause, and
-`runs/r12_closure.rst`, `runs/r11_closure.rst` and `runs/r10_closure.rst`
-give the attempts behind it:
+`runs/r15_closure.rst` to `runs/r10_closure.rst` give the attempts behind
+it:
 
-- Repair stage. `make eco` now repairs the routed block on its extracted
-  wires and routes only what it changed, keeping every other wire, the clock
-  routes among them (r13, `runs/r13_closure.rst`). Its first run on r12's
-  route (4,258 s) routed clean and, in a quick sign-off of antenna, slack,
-  clocks and electrical, left only 18 pins over the slew limit at ss on one
-  clock tap net: antenna, hold at ff, clock-pin slew and the load misses
-  passed. The record sign-off of that layout then found 303 nets without a
-  wire (routing, LVS and parasitics failed): nets that a repair session had
-  made were not held by the incremental global route of the route session,
-  and the detailed route, which reported no violation, never routed them.
-  The route session now makes such nets again so that the router holds them,
-  and every route ends with a check that fails on a signal net without a
-  wire. In a second run with that fix the route of the first round's 449
-  nets had 11,885 violations after the first iteration and 8,679 after the
-  third (shorts with the kept wires on met1 and met2, where the new cells
-  stand), as in r09 to r11, and was stopped at the end of the session. So
-  the stage stays out of the chain and the final views are r12's first
-  detailed route, with the misses below; `runs/r13_closure.rst` names the
-  next attempts. In r14 the stage routed every data net again around the
-  kept clock wires; that route did not converge either (2,103 violations at
-  best after 25 iterations) and was stopped (`runs/r14_closure.rst`). On
-  r14's machine the first detailed route itself ends with 12 violations in
-  the south channel between u_fft_bank1 and u_acc0, and the stitch picked
-  other chain ends, which the scan_out crossing entry now lists.
-- Antennas: 142 nets break the rule after detailed routing, 43 of them into
-  SRAM pins (worst partial ratio 24,951 on met4 into an SRAM address pin,
-  limit 400, beyond what diodes can mend: the rule allows at most 11,600
-  with diffusion area); the rest are long met2 and met3 runs into
-  write-data registers beside the SRAMs. r11 had 425 and r10 161; r12
-  repairs once more after the last global-route round, so the diodes sit on
-  the routes that stay.
-- Hold: -0.0105 ns at ff in every mode, at one scan hop (3 endpoints), after
-  the shift-mode hold repair with a 0.1 ns margin (1,007 buffers); tt and
-  ss pass.
-- Clocks: clock-pin slew at tt reaches 448.1 ps (limit 150) on 107 pins, on
+- Repair stage (`make eco1`, `make eco`), out of the chain. Routing only the
+  changed nets around the kept wires did not converge in r09 to r13, nor the
+  data nets around the kept clock wires in r14. In r15 round 1 took the wires
+  off every net and routed the whole block again: it routed clean (0
+  violations after 29 iterations), but its repairs left the block worse than
+  the first route (setup -2.056 ns at ss in high_rate, from a clkbuf_1
+  repeater sized on placement estimates that drives 0.188 pF of routed
+  wire; 793 slew misses), and the new clock routes moved hold at ff to
+  -0.245 ns. Round 2's route of its 668 changed nets around every other wire
+  started at 16,353 violations and was stopped. The final views read the
+  first detailed route, which on this machine kind routes clean at up to 64
+  iterations (12 violations were left at 25 in r14).
+- Antennas: 149 nets break the rule after detailed routing, 41 of them into
+  SRAM pins (worst partial ratio 26,218 on met4 into an SRAM data pin,
+  beyond what diodes can mend); the rest are long met2 and met3 runs into
+  write-data registers beside the SRAMs. Diode rounds on the routed wires
+  run only in the repair stage.
+- Clocks: clock-pin slew at tt reaches 355.2 ps (limit 150) on 224 pins, on
   leaves that reach registers placed far apart. The project's insertion
-  limit is missed by far: 6.64 ns against 3.5 ns with the constraints' buf_2
-  driving the port; the trunk from the scan multiplexer to its end takes
-  3.53 ns on this layout (about 2.9 ns in r11, from the same script, on
-  another placement). The trunk's nets are stars of up to 1.6 mm that load
-  each clkbuf_16 with 0.2 to 0.4 pF, and below the trunk sit the balance
-  cells, the gate stage and two leaf levels; four attempts (r09 balance,
-  r10 balance rebuilt, r11 trunk repeater, r12 balance on extracted wires in
-  the repair stage) left it between 5.9 and 8.0 ns extracted. Meeting 3.5 ns
-  needs a buffered trunk with light nets and fewer levels below it. Core
-  skew is 0.957 ns (limit 0.6), skew in apb_clk 1.052 ns and across the
-  three trees in scan_shift 1.716 ns (limit 0.5), since the trees are
-  balanced on placement estimates; smp_clk meets 0.5 ns (0.367 ns).
-- Electrical: 287 pins over the 0.75 ns slew limit at ss (4 at tt, none at
-  ff), the worst on the long nets to the SRAM port-0 pins (1.406 ns), and two
-  SRAM read-data pins at up to 29.55 fF (limit 27.56) at ss, one at tt.
-- Global placement gave another placement on this machine than on r11's
-  from the same inputs, so a layout is reproduced exactly only on one
-  machine; the stitch's chain ends, which the scan_out crossing entry lists,
-  follow the placement.
+  limit is missed by far: 6.40 ns against 3.5 ns with the constraints' buf_2
+  driving the port (1.01 ns to the scan multiplexer, 2.84 ns in the trunk,
+  2.55 ns from the trunk end to the leaf). Four attempts (r09 balance, r10
+  balance rebuilt, r11 trunk repeater, r12 balance on extracted wires) left
+  it between 5.9 and 8.0 ns extracted; r14's analysis puts the floor of this
+  tree at about 4.9 ns without any delay cell, so 3.5 ns needs a tree of
+  fewer levels. Core skew is 0.780 ns (limit 0.6), skew in smp_clk 0.507,
+  apb_clk 0.834 and across the three trees in scan_shift 1.355 ns (limit
+  0.5), since the trees are balanced on placement estimates.
+- Electrical: 373 pins over the 0.75 ns slew limit at ss (47 at tt, none at
+  ff), the worst at antenna diodes that stand far from their drivers
+  (1.686 ns); no pin over its capacitance limit.
+- Setup at ss in high_rate passes with +0.088 ns, less than r12's +0.233 ns
+  on the other machine's placement.
+- Global placement gives another placement on each machine from the same
+  inputs (r11, r12, r14 and r15 all differ), so a layout is reproduced
+  exactly only on the machine that made it; the stitch's chain ends, which
+  the scan_out crossing entry of `signoff/ulrx.toml` lists, follow the
+  placement and must be read again from `build/flow/stitch/chains.txt`
+  after a new placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,726 logic cells in r12).
-- The sign-off bench's runs took 71 s in r12, and signoff notes that a bench
+  cycle, after the demodulator changes (59,875 logic cells in r15).
+- The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
 - The duplicate-code scan still pairs the core and domain planning loops in
   `flow/cts.tcl` and the sink walks of `flow/balance.tcl` and

@@ -5,6 +5,7 @@
 # by antenna rounds (flow/eco.mk). Each session reads the database of the one before.
 
 source flow/setup.tcl
+source flow/sram_pins.tcl
 
 set step $::env(ECO_STEP)
 
@@ -288,26 +289,8 @@ proc antenna_macro_pins {report} {
 # A buffer just outside the macro edge that holds the pin
 proc buffer_macro_pin {name index} {
   global eco_antenna_buffer eco_antenna_offset
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set pin_box [$iterm getBBox]
-  set macro_box [[$iterm getInst] getBBox]
-  set dbu [[block] getDbUnitsPerMicron]
-  set x [$pin_box xCenter]
-  set y [$pin_box yCenter]
-  set offset [expr {round($eco_antenna_offset * $dbu)}]
-  # The nearest macro edge
-  set distances [list [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}] \
-    [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}]]
-  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-  switch $nearest {
-    0 { set y [expr {[$macro_box yMin] - $offset}] }
-    1 { set y [expr {[$macro_box yMax] + $offset}] }
-    2 { set x [expr {[$macro_box xMin] - $offset}] }
-    3 { set x [expr {[$macro_box xMax] + $offset}] }
-  }
-  insert_buffer -buffer_cell $eco_antenna_buffer -load_pins [get_pins $name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_antenna_$index -net_name eco_antenna_${index}_net
+  buffer_sram_pin [sta::sta_to_db_pin [get_pins $name]] $eco_antenna_buffer $eco_antenna_offset eco_antenna_$index \
+    eco_antenna_${index}_net
 }
 
 proc read_parasitics {} {

@@ -12,8 +12,34 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 switch $step {
   global {
+    # A buffer beside each SRAM input pin that logic drives (flow/sram_pins.tcl), before the first global route, so
+    # that the route and the antenna repair below see the long wires end at the buffers' gates. In r15 the repair
+    # stacked up to 102 diodes on nets into SRAM pins that no diode can mend, and those nets then broke the slew limit
+    # (the worst electrical misses) and 41 of them the antenna rule.
+    source flow/sram_pins.tcl
+    set sram_buffer sky130_fd_sc_hd__buf_6
+    set sram_buffer_offset 4.0
+    set buffered 0
+    foreach inst [macro_insts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} {
+          continue
+        }
+        buffer_sram_pin $iterm $sram_buffer $sram_buffer_offset sram_in_$buffered sram_in_${buffered}_net
+        incr buffered
+      }
+    }
+    puts "SRAM input pins buffered: $buffered"
+    detailed_placement -max_displacement {1000 400}
+
     # Keep only the trunk, which carries the non-default rule, on met4 and met5. The router puts every clock net
     # that drives no register there, and the short nets of the delay cells and leaf roots would crowd those layers.
+    # (The global router keeps a clock net that reaches a register clock pin on the signal layers whatever its type.)
     foreach net [[block] getNets] {
       if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
         $net setSigType SIGNAL
@@ -50,10 +76,14 @@ switch $step {
       }
     }
 
-    # Repair slew and load with the case analysis lifted, since a net held constant in one mode switches in another
+    # Repair slew and load with the case analysis lifted, since a net held constant in one mode switches in another.
+    # The margins are wider than placement's (config.tcl): with 10% on both, 373 pins of r15's first route were over
+    # the slew limit at ss once extracted.
+    set route_slew_margin 25
+    set route_cap_margin 15
     set repair_electrical {
       unset_case_analysis [all_inputs]
-      repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+      repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
       read_constraints high_rate
       set_propagated_clock [all_clocks]
     }
@@ -63,15 +93,77 @@ switch $step {
     repair_round design $repair_electrical
     repair_round timing $repair_setup
 
+    # A long wire into one small gate (a register's D or SCD pin, 0.159 um2) takes diodes by the dozen, since each
+    # diode raises the allowed ratio only a little, and so many diodes slow the net's edge past the slew limit (79
+    # diodes on one such net in the first trial of this step). Where the antenna repair has put diode_stack_limit
+    # diodes or more on a net with one other load, the diodes go and a buffer beside that load takes the long wire on
+    # its own larger gate (buf_8: 0.743 um2).
+    set diode_stack_limit 6
+    proc buffer_diode_stacks {} {
+      global diode_stack_limit stage_dir congestion_flags
+      # Inside an incremental route, so that the router takes up the nets that lose diodes or gain a buffer
+      global_route -start_incremental
+      set count 0
+      set removed 0
+      foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set diodes {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[string match *__diode* [[$inst getMaster] getName]]} {
+            lappend diodes $inst
+          } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $diodes] < $diode_stack_limit || [llength $loads] != 1 || [[[lindex $loads 0] getInst] isBlock]} {
+          continue
+        }
+        set load [lindex $loads 0]
+        set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[sta::is_clock $load_pin]} {
+          continue
+        }
+        foreach diode $diodes {
+          odb::dbInst_destroy $diode
+        }
+        lassign [$load getAvgXY] found x y
+        set dbu [[block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name antenna_buffer_$::antenna_buffers -net_name antenna_buffer_${::antenna_buffers}_net
+        incr ::antenna_buffers
+        incr count
+        incr removed [llength $diodes]
+      }
+      puts "Diode stacks: $removed diodes on $count nets replaced by a buffer at the load"
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $stage_dir/congestion_diode_stacks.rpt {*}$congestion_flags
+    }
+    set ::antenna_buffers 0
+
     # Repair antennas while the guides are fresh, then the slew, load and setup paths that the diodes and the
-    # rerouted nets changed
-    repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion_flags
+    # rerouted nets changed. The ratio margin is wider than the 30% of r15, whose first route broke the rule without
+    # diodes on met3 runs into write-data registers at ratios of 490 to 650 (limit 400) that the guides had
+    # estimated below 280.
+    set antenna_margin 50
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin {*}$congestion_flags
+    buffer_diode_stacks
     repair_round antennas "$repair_electrical\n$repair_setup"
 
     # Repair antennas once more on the guides that stay. Where the round above has routed every net again (its
     # incremental route overflowed), the diodes of the first repair sit on routes that are gone: in r11 the detailed
     # route then broke the rule on 425 nets, against 161 in r10, whose round stayed incremental.
-    repair_antennas -iterations 5 -ratio_margin 30 {*}$congestion_flags
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin {*}$congestion_flags
+    buffer_diode_stacks
+
+    # Slew and load of the nets that the last diodes joined, which no repair had seen, and diodes for what that
+    # repair's buffers cut
+    repair_round diodes $repair_electrical
+    repair_antennas -iterations 2 -ratio_margin $antenna_margin {*}$congestion_flags
 
     # Keep the unchecked database for a look when the check below fails
     write_db $stage_dir/unchecked.odb

@@ -8,12 +8,13 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts hold grt drt finish clock-report clock-report-final
+.PHONY: cts hold grt drt ant finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
 grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
+ant: $(FLOW)/ant/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -52,13 +53,20 @@ $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
+# Antenna round on the routed wires: diodes for the nets still over the rule, and a second route of the whole block
+$(FLOW)/ant/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/antenna.tcl,)
+
+$(FLOW)/ant/ulrx.odb: $(FLOW)/ant/inputs.hash
+	$(call run_stage,ant,STAGE_DIR=$(FLOW)/ant INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/antenna.tcl)
+
 # Final database, views and GDS
-# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the first detailed route.
-$(FLOW)/final/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the antenna round's route.
+$(FLOW)/final/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/ant/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/ant/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

@@ -27,6 +27,9 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make drt``
      - ``flow/route.tcl`` (detailed step)
      - ``build/flow/drt/ulrx.odb``, ``drc.rpt``, ``antenna_0.rpt``, ``antenna.rpt``
+   * - ``make ant``
+     - ``flow/antenna.tcl``
+     - ``build/flow/ant/ulrx.odb``, ``antenna_before.rpt``, ``antenna.rpt``, ``drc.rpt``
    * - ``make eco1``, ``make eco``
      - ``flow/eco.tcl``, ``flow/eco.mk``
      - ``build/flow/{eco1,eco}/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
@@ -140,21 +143,33 @@ Routing
      - met1 0.4, met2 0.25, met3 0.1, met4 and met5 0.05
    * - overflow repair
      - 30 extra global-route iterations a round
+   * - SRAM input pins
+     - a buf_6 beside each of the 460 SRAM input pins that logic drives, asked 4 um outside the nearest macro edge
+       and legalized, before the first global route (``flow/sram_pins.tcl``, since r16)
    * - repair on global-route parasitics
-     - ``repair_design`` (slew and load margins 10%, case analysis lifted), then ``repair_timing -setup``,
-       each followed by legalization and an incremental global route; both once more after the antenna repair
+     - ``repair_design`` (slew margin 25%, load margin 15%, case analysis lifted; 10% both up to r15), then
+       ``repair_timing -setup``, each followed by legalization and an incremental global route; both once more
+       after the antenna repair, and slew and load once more after the last diodes (since r16)
    * - antenna repair
-     - ``repair_antennas -iterations 5 -ratio_margin 30`` after global routing, before and after the last
-       repair round
+     - ``repair_antennas -iterations 5 -ratio_margin 50`` (30 up to r15) after global routing, before and after
+       the last full repair round, and ``-iterations 2`` after the final slew round; after each of the first two,
+       every net with six diodes or more and one other load loses its diodes and gets a buf_8 at that load
+       (since r16)
    * - fill
      - decap_12 to decap_3, then fill_8 to fill_1, before detailed routing
    * - detailed routing
-     - 25 iterations at most, 12 threads
+     - 64 iterations at most (25 up to r14), 12 threads
 
-The global router takes every net of a clock as a clock net, the 2,800 leaf
-nets included. With clock nets held to met4 and met5 (r08), every horizontal
-leaf segment had to use met5, which has two tracks per 6.9 um cell, and met5
-overflowed by 2,343; from met3 up the leaves use met3 as well.
+The global router gives the clock layers only to clock nets that reach no
+register clock pin (``GlobalRouter::getNetLayerRange`` holds a net with a
+register clock pin to the signal layers, whatever its type), so the leaf nets
+route on met1 and up like signals. The global step also types every clock net
+without the trunk's rule as a signal, so that the short nets of the delay
+cells and leaf roots stay off met4 and met5 (with clock nets held to met4 and
+met5 in r08, met5 overflowed by 2,343). A leaf net that spans far or detours
+round the SRAM pin rows therefore runs long on met1 and met2, which is the
+cause of the clock-pin slew misses (r15: 858 um of met1 and met2 for 14
+registers within 40 x 57 um on ``clknet_2_1_0_clk_group_87_net``).
 
 Global routing stops on overflow. For diagnosis you can run it with
 ``ALLOW_CONGESTION=1``, which lets the router finish and write
@@ -162,6 +177,42 @@ Global routing stops on overflow. For diagnosis you can run it with
 pins (din0, addr0, wmask0, csb0, web0, clk0) lie on the macro edge that faces
 the core edge, so every net to them has to go round the macro through a channel
 or a gap and along the strip.
+
+Antenna round on the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global step repairs antennas on its guides, and the detailed router's
+wires differ from them, so nets still break the rule after the first detailed
+route (149 in r15, 90 in r16). ``make ant`` (``flow/antenna.tcl``, since r16)
+reads the first detailed route:
+
+1. Every decap and filler cell out, so that the diodes find sites beside the
+   gates (the r12 trial of such a round, with the decap cells in, stopped with
+   DPL-0036), then ``check_antennas`` on the routed wires
+   (``antenna_before.rpt``).
+2. For each gate over the rule, as many diode_2 cells as the kit's rule needs
+   for its worst ratio with a 10% margin (the sky130 side-area rule allows 400
+   without diffusion and from 2,609 at 0.0225 um2 linearly to 11,600 at
+   22.5 um2; a diode_2 has 0.4347 um2), placed beside the gate and legalized
+   while every other cell stays LOCKED. A gate that needs more than the rule
+   allows (an SRAM pin on a tie net) gets none and is listed.
+   ``repair_antennas``, which does the same, stopped with a segmentation fault
+   in ``RepairAntennas::setDiodeLoc`` on r16's route, twice.
+3. Guides on li1, met1 and met2 over the global-route cells from each diode
+   to the nearest other load of its net, the rows filled again, every signal
+   wire taken off, and the whole block routed again on its guides (up to 64
+   iterations on 12 threads). A route that stops with DRT-1231 (a pin without
+   access point) has the wires of every net of that pin's cell taken off and
+   runs again, up to six times; a route that leaves violations, or a signal
+   net without a wire, stops the stage.
+4. ``check_antennas`` again (``antenna.rpt``).
+
+Routing only the nets that take diodes did not converge in the r16 trials on
+r16's first route: on their own guides around the kept wires, 374 violations
+from iteration 4 on, when the router stopped; on a new global route of those
+nets, 2,420 after iteration 0 and 759 after iteration 11. A net that keeps its
+wire does not get its new diode pin routed (a trial ended with 0 violations and
+every diode unconnected).
 
 Hold in scan_shift
 ~~~~~~~~~~~~~~~~~~

@@ -19,9 +19,10 @@ Views
 -----
 
 ``make views`` reads the final database (``build/flow/final/ulrx.odb``) and
-its GDS and writes every view into ``build/flow/handoff/``. In r15 it wrote
-all 25 views. The final database of r15 is the first detailed route, because
-the repair stage stayed out of the chain (see "What is open"). The Liberty models
+its GDS and writes every view into ``build/flow/handoff/``. In r16 it wrote
+all 25 views. The final database of r16 is the antenna round's route (a
+second route of the whole block with diodes for the first route's antenna
+misses); the repair stage stays out of the chain (see "What is open"). The Liberty models
 and the clock figures come from one OpenROAD session per mode and corner,
 because a forwarded clock's latency mixes the corners when several are loaded.
 The step fails when any view is missing or empty.
@@ -588,30 +589,28 @@ rests on an SRAM is an estimate at the slow and fast corners.
 What is open
 ------------
 
-r15 is not signed off (``runs/r15_closure.rst``, SIGNOFF OPEN with antenna,
+r16 is not signed off (``runs/r16_closure.rst``, SIGNOFF OPEN with antenna,
 clocks and electrical open). ``README.md`` and ``signoff/pending`` list every
 miss with its figure and cause. The open items are these:
 
-- The repair stage (``make eco1``, ``make eco``) is not in the chain to the
-  final views: in r15 its first round routed the whole block again clean but
-  left worse setup (-2.056 ns) and hold, and its second round's route did not
-  converge. The views come from the first detailed route, and the misses
-  below that the stage would mend remain.
-- 149 nets break the antenna rule after detailed routing, 41 of them into
-  SRAM pins (worst partial ratio 26,218), so the GDS is not yet clean for
-  tape-out.
-- Hold inside the block passes in every mode and corner in r15 (+0.005 ns
+- 31 nets break the antenna rule after the antenna round, two of them into
+  SRAM pins on tie nets (worst partial ratio 19,632), so the GDS is not yet
+  clean for tape-out.
+- Hold inside the block passes in every mode and corner in r16 (+0.015 ns
   at ff_n40C_1v95); setup at ss_100C_1v60 in high_rate passes with
-  +0.088 ns.
+  +0.190 ns.
 - The clock trees miss the project's limits. Insertion from pll_clk and
-  ref_clk is 6.398 and 6.427 ns (limit 3.5), core skew 0.780 ns (limit 0.6),
-  skew in smp_clk 0.507 ns, in apb_clk 0.834 ns and in scan_clk 1.355 ns
-  (limit 0.5), and clock-pin slew at tt_025C_1v80 reaches 355.2 ps (limit
-  150) on 224 pins.
-- 373 pins are over the 0.75 ns slew limit at ss_100C_1v60 and 47 at
-  tt_025C_1v80, the worst at antenna diodes far from their drivers
-  (1.686 ns); no pin is over its capacitance limit.
-- The design takes 1.57 times the planned cell count (59,875 logic cells).
+  ref_clk is 6.427 and 6.349 ns (limit 3.5), core skew 0.745 ns (limit 0.6),
+  skew in smp_clk 0.5004 ns, in apb_clk 0.948 ns and in scan_clk 1.368 ns
+  (limit 0.5), and clock-pin slew at tt_025C_1v80 reaches 347.2 ps (limit
+  150) on 230 pins.
+- 14 pins are over the 0.75 ns slew limit at ss_100C_1v60 (worst
+  1.034 ns), none at tt_025C_1v80 or ff_n40C_1v95; no pin is over its
+  capacitance limit.
+- The repair stage on extracted wires (``make eco1``, ``make eco``) is not
+  in the chain: in r15 its first round left the block worse and its second
+  round's route did not converge.
+- The design takes 1.57 times the planned cell count (59,875 logic cells in r16).
 - Two mutants survive, one equivalent to the design and one that only moves
   the first status sample after a core reset by a few cycles.
 - The preamble detector gives no report for an occasion if the input stops

@@ -492,9 +492,13 @@ what it changed; its first layout left 303 nets without a wire, which the
 sign-off of record found, so the stage is still out of the chain. In r15
 (``runs/r15_closure.rst``) the stage ran in two rounds, a whole new route and
 then a route of the changed nets; the first left the block worse and the
-second did not converge, so the stage stays out of the chain, and the sign-off
-of record is r15's on its first detailed route (a clean checkout of 5ca5256):
-SIGNOFF OPEN, with antenna, clocks and electrical open and slack passing.
+second did not converge, so the stage stays out of the chain. r16
+(``runs/r16_closure.rst``) put buffers at the SRAM input pins and at diode
+stacks into the global step and an antenna round with a second route of the
+whole block between the detailed route and the final views; the sign-off of
+record is r16's (a clean checkout of d3e1cd5): SIGNOFF OPEN, with antenna
+(31 nets), clocks (clock-pin slew) and electrical (14 slew pins at ss) open
+and slack passing.
 
 What was run for release 1.0: the sign-off bench on the RTL and both
 netlists, coverage and mutants, and the whole sign-off on the routed layout of

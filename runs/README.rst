@@ -161,6 +161,17 @@ means the stage was not reached.
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.37% at the floorplan
 
+   * - `r16 <r16_closure.rst>`_
+     - d3e1cd5
+     - buffers at the SRAM input pins and at diode stacks before the first route, wider repair margins; an
+       antenna round on the routed wires with a second route of the whole block, in the chain; record on it
+     - +0.190 / +7.137 / +7.386 (sign-off)
+     - 0
+     - +0.015 (worst, every mode, ff)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.37% at the floorplan
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r15 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
-of 5ca5256).
+sign-off run of r16 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of d3e1cd5).

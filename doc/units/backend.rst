@@ -237,8 +237,9 @@ Repair rounds on the routed block
 
 ``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
 parasitics extracted from its wires, in two stages, each with its own folder
-and cache entry. It is not in the chain: ``make finish`` reads the first
-detailed route (``flow/backend.mk``), since in r15 round 1 routed clean but
+and cache entry. It is not in the chain: ``make finish`` reads the antenna
+round's route (``flow/backend.mk``, since r16; the first detailed route
+before), since in r15 round 1 routed clean but
 left the block worse than it found it and round 2's route did not converge
 (``runs/r15_closure.rst``):
 

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r15 (`scripts/layout_picture.py`
+The picture shows the routed design of run r16 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -18,43 +18,44 @@ of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. Run r15 (`runs/r15_closure.rst`) took the
+The block is **not signed off**. Run r16 (`runs/r16_closure.rst`) took the
 RTL of fd7de33 through every stage to a routed GDS with `make` on the machine
-that holds the stage cache, and `make signoff` ran the whole sign-off on it
-from a clean checkout of 5ca5256. Its verdict is SIGNOFF OPEN: 26 checks
-pass; open (all on the pending list): antenna, clocks, electrical. Each miss
-stands in `signoff/pending` with its figure and cause, and "What is open"
-below lists them. Figures name the run and the commit that made them; r12
-was the record before, on another machine.
+that holds the stage cache (r15's placement, a new global step, the first
+detailed route and an antenna round with a second route), and `make signoff`
+ran the whole sign-off on it from a clean checkout of d3e1cd5. Its verdict is
+SIGNOFF OPEN: 26 checks pass; open (all on the pending list): antenna, clocks,
+electrical. Each miss stands in `signoff/pending` with its figure and cause,
+and "What is open" below lists them. Figures name the run and the commit that
+made them; r15 was the record before, on the same machine and placement.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r15 sign-off bench (workload) | 5ca5256 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r15 sign-off bench (latency_hr) | 5ca5256 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r15 sign-off bench (latency_lr) | 5ca5256 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r15 sign-off bench (clock_switch) | 5ca5256 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r16 sign-off bench (workload) | d3e1cd5 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r16 sign-off bench (latency_hr) | d3e1cd5 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r16 sign-off bench (latency_lr) | d3e1cd5 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r16 sign-off bench (clock_switch) | d3e1cd5 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r15 sign-off | 5ca5256 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r15 sign-off | 5ca5256 |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r15 sign-off | 5ca5256 |
-| logic cells | about 38,000 (ceiling 114,000) | 59,875 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r15 sign-off | 5ca5256 |
+| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r16 sign-off | d3e1cd5 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r16 sign-off | d3e1cd5 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r16 sign-off | d3e1cd5 |
+| logic cells | about 38,000 (ceiling 114,000) | 59,875 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r16 sign-off | d3e1cd5 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.37% utilization at the floorplan, 49.77% with the tree, repairs and taps (699,817 um2 of cells, 65,449 of taps and the SRAMs) | r15 | 5ca5256 |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r15 sign-off | 5ca5256 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.088 / +4.042 / +4.802; low_rate +7.143 / +8.884 / +9.093; scan_shift +7.440 / +9.892 / +10.972 ns | r15 sign-off | 5ca5256 |
-| hold, every mode and corner | no negative slack | every mode +0.069 / +0.040 / +0.005 ns | r15 sign-off | 5ca5256 |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.398 / 6.427 ns (not met) | r15 clock report | 5ca5256 |
-| core skew, routed | at most 0.6 ns | 0.780 / 0.780 ns (not met) | r15 clock report | 5ca5256 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.507 / 0.834 / 1.355 ns (not met) | r15 clock report | 5ca5256 |
-| clock-pin slew at tt | at most 150 ps | 355.2 ps, 224 of 10,938 pins over (not met) | r15 sign-off | 5ca5256 |
-| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r15 sign-off | 5ca5256 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r15 | 5ca5256 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r15 `make signoff` | 5ca5256 |
-| slew and capacitance | 0.75 ns, the cells' limits | 373 pins over 0.75 ns at ss (worst 1.686 ns, at two antenna diodes), 47 at tt, none at ff; capacitance: none over | r15 sign-off | 5ca5256 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r15 sign-off | 5ca5256 |
-| antenna rule | no net over | 149 nets over, 41 of them into SRAM pins (not met) | r15 sign-off | 5ca5256 |
-| static IR drop per rail | at most 3% | 0.048% (0.862 mV), fed at the met5 pin shapes of each rail | r15 sign-off | 5ca5256 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r15 sign-off | 5ca5256 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.37% utilization at the floorplan, 49.86% with the tree, repairs, buffers, diodes and taps (705,537 um2 of cells and taps, and the SRAMs) | r16 sign-off | d3e1cd5 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r16 sign-off | d3e1cd5 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.190 / +3.735 / +4.613; low_rate +7.137 / +8.879 / +9.090; scan_shift +7.386 / +9.864 / +10.957 ns | r16 sign-off | d3e1cd5 |
+| hold, every mode and corner | no negative slack | every mode +0.222 / +0.068 / +0.015 ns | r16 sign-off | d3e1cd5 |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.427 / 6.349 ns (not met) | r16 clock report | d3e1cd5 |
+| core skew, routed | at most 0.6 ns | 0.745 / 0.746 ns (not met) | r16 clock report | d3e1cd5 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.5004 / 0.948 / 1.368 ns (not met) | r16 clock report | d3e1cd5 |
+| clock-pin slew at tt | at most 150 ps | 347.2 ps, 230 of 10,938 pins over (not met) | r16 sign-off | d3e1cd5 |
+| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r16 sign-off | d3e1cd5 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r16 `make signoff` (scan-check) | d3e1cd5 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r16 `make signoff` | d3e1cd5 |
+| slew and capacitance | 0.75 ns, the cells' limits | 14 pins over 0.75 ns at ss (worst 1.034 ns), none at tt or ff; capacitance: none over | r16 sign-off | d3e1cd5 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r16 sign-off | d3e1cd5 |
+| antenna rule | no net over | 31 nets over, 2 of them into SRAM pins on tie nets (not met) | r16 sign-off | d3e1cd5 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r16 sign-off | d3e1cd5 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r16 sign-off | d3e1cd5 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -77,14 +78,14 @@ sample beat of a 12-tone subframe to its last LLR beat, with the preamble path
 idle. The table above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
-clock pins come from the routed block (`make clock-report-final`, r15, high
+clock pins come from the routed block (`make clock-report-final`, r16, high
 and low phase in ns, a late rise against an early fall):
 
 | Corner | High | Low |
 |---|---|---|
-| ss_100C_1v60 | 5.242 | 6.415 |
-| tt_025C_1v80 | 5.806 | 6.469 |
-| ff_n40C_1v95 | 6.074 | 6.451 |
+| ss_100C_1v60 | 5.268 | 6.420 |
+| tt_025C_1v80 | 5.819 | 6.473 |
+| ff_n40C_1v95 | 6.080 | 6.452 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -138,9 +139,10 @@ Other targets:
 |---|---|
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
-| `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global and detailed routing with fill |
+| `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global routing (with buffers at the SRAM input pins and antenna repair on the guides) and detailed routing with fill |
+| `make ant` | the antenna round on the routed wires: diodes sized by the kit's rule on the first route's wires, then the whole block routed again on the same guides (`flow/antenna.tcl`) |
 | `make eco1`, `make eco` | the repair stage on the routed block, in two rounds on extracted parasitics: slew and load at ss, buffers at the SRAM pins that break the antenna rule and at slow clock pins, hold per mode at ff; round 1 then routes the whole block again, round 2 only the nets that it changed, followed by two rounds of diodes; not in the chain to the final views (`doc/units/backend.rst`, `runs/r15_closure.rst`) |
-| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the first detailed route |
+| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the antenna round's route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
@@ -198,44 +200,50 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Sign-off of r15 (`make signoff` on a clean checkout of 5ca5256); each miss is
+Sign-off of r16 (`make signoff` on a clean checkout of d3e1cd5); each miss is
 a row of `signoff/pending` with its figure and cause, and
-`runs/r15_closure.rst` to `runs/r10_closure.rst` give the attempts behind
+`runs/r16_closure.rst` to `runs/r10_closure.rst` give the attempts behind
 it:
 
+- Antennas: 31 nets break the rule after the antenna round (90 after the
+  first detailed route, 149 in r15). Two are SRAM pins on nets from a tie
+  cell (worst partial ratio 19,632 on met3 into `u_acc2.u_macro/addr1[5]`),
+  which no diode mends and which need the tie cell at the pin; 27 broke the
+  rule anew on the round's second route of the whole block, whose diodes
+  were sized on the first route's wires; two took diodes and stay over. A
+  route of only the nets that take diodes, around the kept wires, did not
+  converge in the r16 trials (374 and 759 violations left), and the router
+  does not connect a new pin on a net that keeps its wire, so the round
+  routes the whole block again on the first global route's guides.
+- Electrical: 14 pins over the 0.75 ns slew limit at ss (373 in r15), none
+  at tt or ff: one net from a sdfxtp_1 with two diodes (1.034 ns) and the
+  inputs of five SRAM input buffers. No pin is over its capacitance limit.
+  There is no repair on extracted wires in the chain.
+- Clocks: clock-pin slew at tt reaches 347.2 ps (limit 150) on 230 pins, on
+  leaf nets on met1 and met2 that span far (up to 1,193 um of pin spread)
+  or detour round the SRAM pin rows. The global router keeps a net with a
+  register clock pin off the clock layers whatever its type, so such leaves
+  need splitting in the clock-tree stage. The project's insertion limit is
+  missed by far: 6.43 ns against 3.5 ns with the constraints' buf_2 driving
+  the port (1.02 ns to the scan multiplexer, 2.85 ns in the trunk, 2.55 ns
+  from the trunk end to the leaf). Four attempts (r09 balance, r10 balance
+  rebuilt, r11 trunk repeater, r12 balance on extracted wires) left it
+  between 5.9 and 8.0 ns extracted; r14's analysis puts the floor of this
+  tree at about 4.9 ns without any delay cell, so 3.5 ns needs a tree of
+  fewer levels. Core skew is 0.745 ns (limit 0.6), skew in smp_clk
+  0.5004 ns, apb_clk 0.948 ns and across the three trees in scan_shift
+  1.368 ns (limit 0.5), since the trees are balanced on placement estimates.
 - Repair stage (`make eco1`, `make eco`), out of the chain. Routing only the
   changed nets around the kept wires did not converge in r09 to r13, nor the
-  data nets around the kept clock wires in r14. In r15 round 1 took the wires
-  off every net and routed the whole block again: it routed clean (0
-  violations after 29 iterations), but its repairs left the block worse than
-  the first route (setup -2.056 ns at ss in high_rate, from a clkbuf_1
-  repeater sized on placement estimates that drives 0.188 pF of routed
-  wire; 793 slew misses), and the new clock routes moved hold at ff to
-  -0.245 ns. Round 2's route of its 668 changed nets around every other wire
-  started at 16,353 violations and was stopped. The final views read the
-  first detailed route, which on this machine kind routes clean at up to 64
-  iterations (12 violations were left at 25 in r14).
-- Antennas: 149 nets break the rule after detailed routing, 41 of them into
-  SRAM pins (worst partial ratio 26,218 on met4 into an SRAM data pin,
-  beyond what diodes can mend); the rest are long met2 and met3 runs into
-  write-data registers beside the SRAMs. Diode rounds on the routed wires
-  run only in the repair stage.
-- Clocks: clock-pin slew at tt reaches 355.2 ps (limit 150) on 224 pins, on
-  leaves that reach registers placed far apart. The project's insertion
-  limit is missed by far: 6.40 ns against 3.5 ns with the constraints' buf_2
-  driving the port (1.01 ns to the scan multiplexer, 2.84 ns in the trunk,
-  2.55 ns from the trunk end to the leaf). Four attempts (r09 balance, r10
-  balance rebuilt, r11 trunk repeater, r12 balance on extracted wires) left
-  it between 5.9 and 8.0 ns extracted; r14's analysis puts the floor of this
-  tree at about 4.9 ns without any delay cell, so 3.5 ns needs a tree of
-  fewer levels. Core skew is 0.780 ns (limit 0.6), skew in smp_clk 0.507,
-  apb_clk 0.834 and across the three trees in scan_shift 1.355 ns (limit
-  0.5), since the trees are balanced on placement estimates.
-- Electrical: 373 pins over the 0.75 ns slew limit at ss (47 at tt, none at
-  ff), the worst at antenna diodes that stand far from their drivers
-  (1.686 ns); no pin over its capacitance limit.
-- Setup at ss in high_rate passes with +0.088 ns, less than r12's +0.233 ns
-  on the other machine's placement.
+  data nets around the kept clock wires in r14. In r15 round 1 routed the
+  whole block again clean, but its repairs left the block worse than the
+  first route (setup -2.056 ns at ss, from a clkbuf_1 repeater on 0.188 pF
+  of routed wire; 793 slew misses; hold -0.245 ns at ff), and round 2's
+  route of its changed nets did not converge. Without it, r16's global-step
+  buffers and antenna round took the slew misses at ss from 373 to 14 pins
+  and the antenna nets from 149 to 31; the clock-pin slew is what it would
+  still have to mend.
+- Setup at ss in high_rate passes with +0.190 ns, hold at ff with +0.015 ns.
 - Global placement gives another placement on each machine from the same
   inputs (r11, r12, r14 and r15 all differ), so a layout is reproduced
   exactly only on the machine that made it; the stitch's chain ends, which
@@ -243,7 +251,7 @@ it:
   placement and must be read again from `build/flow/stitch/chains.txt`
   after a new placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,875 logic cells in r15).
+  cycle, after the demodulator changes (59,875 logic cells in r16).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
 - The duplicate-code scan still pairs the core and domain planning loops in

@@ -5,6 +5,7 @@
 # differ from them: r15's first route left 149 nets over the rule, r16's 90.
 
 source flow/setup.tcl
+source flow/routed.tcl
 
 set ::clock_tree_built 1
 read_constraints high_rate
@@ -168,7 +169,7 @@ if {$before > 0} {
   # the first detailed route followed to a clean result. Routing only the nets that take diodes, around the kept
   # wires, did not converge in the r16 trials: on their guides, 374 violations from iteration 4 on; on a new global
   # route of those nets, 2,420 after iteration 0 and 759 after 11. The router does not reach a new pin on a net that
-  # keeps its wire (a trial ended with 0 violations and every diode unconnected).
+  # keeps its wire (a trial ended with 0 violations and 122 of its 148 diodes touched by no wire of their nets).
   set taken 0
   foreach net [[block] getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -186,9 +187,9 @@ global_connect
 check_supplies
 
 if {$before > 0} {
-  # An incremental route can stop with DRT-1231 on a pin whose cell the round did not touch (r16 trial on r15's
-  # route: the RESET_B pin of u_input.pusch_wr[2]_reg). The wires of every net of that cell then come off and the
-  # route runs again, which is what mended it in the trial.
+  # A route can stop with DRT-1231 on a pin whose cell the round did not touch (r16 trials that routed only the
+  # changed nets: the RESET_B pins of u_input.pusch_wr[2]_reg on r15's route and u_demod.u_llr.x1[7]_reg on r16's).
+  # The wires of every net of that cell then come off and the route runs again, which let those trials go on.
   set_thread_count 12
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -225,21 +226,8 @@ if {$before > 0} {
   }
 }
 
-# Every signal net with two pins or more has a wire: a net without a global route is left unrouted by the detailed
-# router without a violation
-set unrouted {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  write_db $stage_dir/failed.odb
-  utl::error FLW 34 "antenna round: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
-}
+# Every signal net with two pins or more has a wire (flow/routed.tcl)
+check_routed "Antenna round"
 
 set after [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "Antenna round: $after nets over the rule after the round"

@@ -55,7 +55,7 @@ $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 
 # Antenna round on the routed wires: diodes for the nets still over the rule, and a second route of the whole block
 $(FLOW)/ant/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/antenna.tcl,)
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/antenna.tcl flow/routed.tcl,)
 
 $(FLOW)/ant/ulrx.odb: $(FLOW)/ant/inputs.hash
 	$(call run_stage,ant,STAGE_DIR=$(FLOW)/ant INPUT_DB=$(FLOW)/drt/ulrx.odb $(OPENROAD_RUN) flow/antenna.tcl)

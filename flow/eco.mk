@@ -59,7 +59,7 @@ define eco_round
   rm -f $(1)/repaired.odb $(1)/*.spef
 endef
 
-ECO_INPUTS = $(BACKEND_TCL) flow/eco.tcl flow/sram_pins.tcl flow/balance.tcl $(FAST_LIB) $(ECO_RULES).max.calibre \
+ECO_INPUTS = $(BACKEND_TCL) flow/eco.tcl flow/sram_pins.tcl flow/routed.tcl flow/balance.tcl $(FAST_LIB) $(ECO_RULES).max.calibre \
   $(ECO_RULES).min.calibre
 
 # Round 1 on the first route: electrical, SRAM antenna pins, slow clock pins and hold on its extracted wires, then

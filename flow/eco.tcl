@@ -6,6 +6,7 @@
 
 source flow/setup.tcl
 source flow/sram_pins.tcl
+source flow/routed.tcl
 
 set step $::env(ECO_STEP)
 
@@ -446,23 +447,6 @@ proc global_route_block {tag} {
   global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion_$tag.rpt -verbose
 }
 
-# Signal nets with two pins or more and no wire after a detailed route
-proc check_routed {tag} {
-  set unrouted {}
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend unrouted [$net getName]
-    }
-  }
-  if {[llength $unrouted] > 0} {
-    utl::error FLW 24 "$tag: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
-  }
-  puts "ECO: $tag: every signal net has a wire"
-}
-
 # A route that leaves violations stops the stage, unless ECO_ROUTE_LEFT allows a few: the first round's whole new
 # route may leave them to the second round's route, which must end clean.
 proc detailed_route_checked {tag} {
@@ -476,7 +460,7 @@ proc detailed_route_checked {tag} {
     write_db $stage_dir/failed_$tag.odb
     utl::error FLW 23 "detailed route $tag left $violations violations"
   }
-  check_routed $tag
+  check_routed "ECO: $tag"
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
@@ -485,7 +469,7 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 switch $step {
   check {
-    check_routed check
+    check_routed "ECO: check"
   }
   extract {
     # Parasitics of one corner's rules, in a session of its own: extraction changes the wires that it reads (the

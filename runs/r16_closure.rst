@@ -295,11 +295,13 @@ check-floorplan PASS (310 checks, every planted fault caught), views PASS
 (25 views). clock-report-final misses its 7 limits, so ``make signoff``
 ended with ``signoff: open: clock-report-final``.
 
-A later commit changes only two comments of ``flow/antenna.tcl``, which
-changes the stage's input hash. ``make ant`` ran again on main for that hash
-(2,365 s) and wrote a database byte for byte equal to the recorded one
-(sha256 2281f65c9112c915...), so the final stage, whose hash reads that
-database's content, comes back from the cache unchanged.
+Two later changes touch the antenna round's inputs without changing what
+it does: two comments of ``flow/antenna.tcl``, and the routed-net check moved
+into ``flow/routed.tcl``, which the repair stage shares. Each changes the
+stage's input hash, so ``make ant`` ran again on main after each (2,365 s and
+2,255 s). Both reruns wrote a database byte for byte equal to the recorded
+one (sha256 2281f65c9112c915...), so the final stage, whose hash reads that
+database's content, comes back from the cache under the record's hash.
 
 What is open
 ------------

@@ -1,0 +1,22 @@
+# ulrx: every signal net routed
+#
+# A net without a global route is left unrouted by the detailed router without a violation (r13: 303 such nets after
+# a clean route), so each route of the routed block ends with this check. Sourced by flow/antenna.tcl and
+# flow/eco.tcl.
+
+# Signal nets with two pins or more and no wire after a detailed route
+proc check_routed {tag} {
+  set unrouted {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 24 "$tag: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  }
+  puts "$tag: every signal net has a wire"
+}

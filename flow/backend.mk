@@ -8,13 +8,14 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts hold grt drt ant finish clock-report clock-report-final
+.PHONY: cts hold grt drt ant fix finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
 grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
 ant: $(FLOW)/ant/ulrx.odb
+fix: $(FLOW)/fix/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -57,18 +58,39 @@ $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 # The antenna round reads the first route's wires with the kit's maximum rules, as the slow corner's sign-off does
 ANT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 $(FLOW)/ant/inputs.hash: $(FLOW)/drt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/antenna.tcl flow/routed.tcl $(ANT_RULES),)
+	$(call input_hash,$(FLOW)/drt/ulrx.odb $(BACKEND_TCL) flow/antenna.tcl flow/diodes.tcl flow/routed.tcl $(ANT_RULES),)
 
 $(FLOW)/ant/ulrx.odb: $(FLOW)/ant/inputs.hash
 	$(call run_stage,ant,STAGE_DIR=$(FLOW)/ant INPUT_DB=$(FLOW)/drt/ulrx.odb ANT_RULES=$(ANT_RULES) $(OPENROAD_RUN) flow/antenna.tcl)
 
+# Final repair round on the antenna round's route (flow/fix.tcl): the route's wires extracted at the three sign-off
+# corners; hold in scan_shift at all three in one session, and in high_rate at ff and at tt in a session each; then
+# hold and slew in high_rate at ss, a route of the changed nets around the wires that stay, and rounds of diodes
+TYP_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FIX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+FIX_RUN = STAGE_DIR=$(FLOW)/fix TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) FIX_STEP=$(1) \
+  FIX_MODE=$(2) FIX_CORNERS="$(3)" INPUT_DB=$(4) DB_OUT=$(5) $(OPENROAD_RUN) flow/fix.tcl
+$(FLOW)/fix/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/ant/ulrx.odb $(BACKEND_TCL) flow/fix.tcl flow/diodes.tcl flow/routed.tcl $(TYP_LIB) $(FAST_LIB) \
+	  $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) $(KIT_TECH_LEF),)
+
+$(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
+	$(call run_stage,fix,( set -e; \
+	  $(call FIX_RUN,extract,,,$(FLOW)/ant/ulrx.odb,); \
+	  $(call FIX_RUN,hold,scan_shift,ss tt ff,$(FLOW)/ant/ulrx.odb,$(FLOW)/fix/hold_1.odb); \
+	  $(call FIX_RUN,hold,high_rate,ff,$(FLOW)/fix/hold_1.odb,$(FLOW)/fix/hold_2.odb); \
+	  $(call FIX_RUN,hold,high_rate,tt,$(FLOW)/fix/hold_2.odb,$(FLOW)/fix/hold_3.odb); \
+	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb); \
+	  rm -f $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
+
 # Final database, views and GDS
-# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the antenna round's route.
-$(FLOW)/final/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/ant/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the final repair round's route.
+$(FLOW)/final/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/ant/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/fix/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

@@ -1,0 +1,493 @@
+# ulrx final repair round on the antenna round's route
+#
+# The antenna round routes the whole block a second time, and sign-off reads that route's wires, which differ from
+# the first route's on which the round repaired: r17's sign-off missed hold by up to 0.041 ns (scan_shift at ff, on
+# APB register hops), broke the slew limit on 33 pins at ss and the antenna rule on 27 nets. This round repairs them
+# on the second route's own extracted wires and routes only what it changes, around every wire that stays.
+#
+#   FIX_STEP=extract  the routed wires extracted with each corner's rules
+#   FIX_STEP=hold   hold in FIX_MODE at the corners FIX_CORNERS; each session appends its buffers to added_cells.txt
+#   FIX_STEP=route  slew and hold in FIX_MODE at FIX_CORNERS, a route of every net that the round changed, around the
+#                   wires that stay, then rounds of diodes on the routed wires, each with a route of their nets
+#
+# A session holds one mode's constraints. The functional modes' generated clocks (the clock multiplexer) take the
+# slow corner's latency at the others when several corners share a session: with ss, tt and ff loaded, high_rate read
+# -3.994 ns of hold at ff where sign-off reads +0.018. Those modes therefore get a session for each corner.
+# scan_shift, on scan_clk alone, read sign-off's figures to the picosecond with all three.
+
+source flow/setup.tcl
+source flow/routed.tcl
+source flow/diodes.tcl
+
+set step $::env(FIX_STEP)
+set mode [expr {[info exists ::env(FIX_MODE)] ? $::env(FIX_MODE) : {}}]
+set ::clock_tree_built 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+                 sky130_fd_sc_hd__decap_3}
+
+# Hold margin at every corner. Only the changed nets are routed again, so the clock wires stay as sign-off reads them;
+# the margin covers the new nets, which have no extracted wire when the repair sizes them.
+set fix_hold_margin 0.05
+# Slew limit of the sign-off (0.75 ns) less this margin, in percent, for the repairs on the extracted wires
+set fix_slew_margin 10
+# Diode rounds on the routed wires, each with its own route; the ratio margin of each round's repair, in percent
+set fix_antenna_rounds 3
+set fix_antenna_margin 20
+# Router iterations; the stage stops when a route leaves violations
+set fix_route_iterations 64
+# Routes tried again after DRT-1231 (a pin without access point, on nets that the round did not touch)
+set fix_route_attempts 6
+
+# Each corner's Liberty view and the kit's extraction rules that sign-off reads with it
+set corner_views [dict create ss [list $::env(SLOW_LIB) max] tt [list $::env(TYP_LIB) nom] ff [list $::env(FAST_LIB) min]]
+set fix_corners {}
+foreach corner [expr {[info exists ::env(FIX_CORNERS)] ? $::env(FIX_CORNERS) : {}}] {
+  if {![dict exists $corner_views $corner]} {
+    utl::error FLW 45 "final repair: no corner $corner (ss, tt or ff)"
+  }
+  lappend fix_corners $corner {*}[dict get $corner_views $corner]
+}
+
+# The cut layers' resistances from the kit's technology LEF (the platform's copy has none), so that the extraction
+# counts the vias
+proc set_cut_resistances {} {
+  set handle [open $::env(KIT_TECH_LEF)]
+  set layer {}
+  set type {}
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set type {}
+    } elseif {[regexp {^\s+TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        utl::error FLW 40 "final repair: cut layer $layer of $::env(KIT_TECH_LEF) is not in the database"
+      }
+      $tech_layer setResistance $ohms
+      incr count
+    }
+  }
+  close $handle
+  if {$count == 0} {
+    utl::error FLW 41 "final repair: no cut resistance read from $::env(KIT_TECH_LEF)"
+  }
+  puts "Final repair: resistances of $count cut layers set"
+}
+
+# Extract the routed wires with each corner's rules. The extraction rewrites the wires of the database that it reads
+# (a route of that database stopped with DRT-1010, non-orthogonal wires, on 80 nets that no repair had touched), so
+# it runs in a session of its own that writes no database.
+proc extract_corners {} {
+  global stage_dir corner_views
+  set_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  dict for {corner view} $corner_views {
+    extract_parasitics -ext_model_file $::env(FIX_RULES).[lindex $view 1].calibre
+    write_spef $stage_dir/$corner.spef
+  }
+}
+
+# Time the block on those parasitics at the session's corners. Nets that an earlier session of the round changed or
+# made have no parasitics, or parasitics that name a pin they have lost.
+proc time_on_wires {mode} {
+  global stage_dir fix_corners
+  read_liberty $::env(TYP_LIB)
+  read_liberty $::env(FAST_LIB)
+  foreach {corner lib rules} $fix_corners {
+    define_scene $corner -mode default -liberty [concat $lib $::env(SRAM_LIBS)]
+  }
+  foreach {corner lib rules} $fix_corners {
+    read_spef -corner $corner $stage_dir/$corner.spef
+  }
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+  set_dont_use [lmap pattern $::dont_use_cells {get_lib_cells */$pattern}]
+}
+
+proc report_corners {tag} {
+  foreach {corner lib rules} $::fix_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "Final repair %s: %s setup %.3f ns, hold %.3f ns" $tag $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Connections of every net (pin, cell master and place), to find afterwards the nets whose wires no longer fit
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+proc write_signatures {file signatures} {
+  set handle [open $file w]
+  dict for {name pins} $signatures {
+    puts $handle [list $name $pins]
+  }
+  close $handle
+}
+proc read_signatures {file} {
+  set signatures [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set signatures {*}$line
+    }
+  }
+  close $handle
+  return $signatures
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+proc new_cells {names} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc remove_fill {} {
+  set removed 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in [concat $::decap_cells $::fill_cells]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc router_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Detailed route of what has no wire or lost it, around the wires that stay. A route can stop with DRT-1231 on a pin
+# whose cell the round did not touch (r16's trials): the wires of every net of that cell then come off and the route
+# runs again.
+proc route_changes {tag} {
+  global stage_dir fix_route_iterations fix_route_attempts
+  set_thread_count 12
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage_dir/drc_$tag.rpt -droute_end_iter $fix_route_iterations \
+      -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 || $attempt >= $fix_route_attempts} {
+      utl::error FLW 42 "final repair: detailed route $tag failed: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [[block] findInst [string map {\\ {}} [join [lrange [split $pin /] 0 end-1] /]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 43 "final repair: no cell for the pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "Final repair: route $tag attempt $attempt stopped at $pin (DRT-1231); wires of its cell's nets off"
+    }
+  }
+  set_thread_count $::env(NUM_THREADS)
+  set violations [router_violations $stage_dir/drc_$tag.rpt]
+  if {$violations > 0} {
+    write_db $stage_dir/failed.odb
+    utl::error FLW 44 "final repair: detailed route $tag left $violations violations"
+  }
+  check_routed "Final repair route $tag"
+}
+
+# Nets whose connections changed since the signatures were taken lose their wires, so that the router routes them
+# again on the incremental global route
+proc take_changed_wires {before} {
+  set after [net_signatures]
+  set taken 0
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    incr changed
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "Final repair: $changed nets changed, wires taken off $taken of them"
+  return $changed
+}
+
+# Legalize the given cells alone, every other cell LOCKED
+proc legalize_cells {cells} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A data net of one to three loads that stays slow: a buffer halfway along, between the driver and the loads' middle,
+# takes the loads. r17 signed off 9 pins over the limit at the SRAM input buffers, at the end of long wires from
+# buf_16 drivers, which the slew repair leaves as they are: its own estimate of those wires is shorter.
+set fix_wire_buffer sky130_fd_sc_hd__buf_8
+proc wire_buffer {net driver loads} {
+  set load_pins {}
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[sta::is_clock $pin]} {
+      puts "Final repair: slow net [$net getName] drives clock pins, not buffered"
+      return
+    }
+    lappend load_pins $pin
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set dbu [expr {double([[block] getDbUnitsPerMicron])}]
+  set x [expr {(($driver_x + [::tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) / $dbu}]
+  set y [expr {(($driver_y + [::tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) / $dbu}]
+  insert_buffer -buffer_cell $::fix_wire_buffer -load_pins $load_pins -location [list $x $y] \
+    -buffer_name fix_wire_$::split_count -net_name fix_wire_${::split_count}_net
+  puts "Final repair: [$net getName] buffered at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"
+  incr ::split_count
+}
+
+# A net whose loads still see a slow edge after the slew repair (which leaves clock nets alone), driven by a buffer:
+# with fewer than four loads a buffer on the wire (above); otherwise a copy of the driver on the same input takes the
+# half of the loads away from the driver. In r17 the parent net of
+# the clock tree's sparse group 1 carried 22 leaf buffers over about 1 mm, driven by one clkbuf_16, up to 0.767 ns
+# at ss. Both halves keep the driver's cell, so the loads' clock arrival moves little.
+proc repair_slow_nets {limit} {
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set slow [get_full_name $net] 1
+      }
+    }
+  }
+  set split 0
+  foreach name [dict keys $slow] {
+    set net [[block] findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Final repair: slow net $name has no driving cell"
+      continue
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      puts "Final repair: slow net $name ([llength $loads] loads) is driven by [[$inst getMaster] getName], not split"
+      continue
+    }
+    if {[llength $loads] < 4} {
+      wire_buffer $net $driver $loads
+      continue
+    }
+    # Along the axis of the larger spread, the half of the loads farther from the driver
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set far [expr {abs($driver_at - [lindex $low 0 $axis]) > abs($driver_at - [lindex $high end $axis]) ? $low : $high}]
+    set far_x [expr {round([::tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]))}]
+    set far_y [expr {round([::tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far]))}]
+    set copy [odb::dbInst_create [block] [$inst getMaster] fix_split_$::split_count]
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create [block] fix_split_${::split_count}_net]
+    $copy_net setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "Final repair: $name split, [llength $far] of [llength $loads] loads on fix_split_$::split_count\
+      ([[$inst getMaster] getName])"
+    incr ::split_count
+    incr split
+  }
+  return $split
+}
+set split_count 0
+
+switch $step {
+  extract {
+    # The nets as the antenna round left them, for the route session
+    write_signatures $stage_dir/nets_before.txt [net_signatures]
+    extract_corners
+    close [open $stage_dir/added_cells.txt w]
+  }
+  hold {
+    time_on_wires $mode
+    report_corners "$mode before"
+    set names [cell_names]
+    repair_timing -hold -hold_margin $fix_hold_margin
+    report_corners "$mode after"
+    set added [new_cells $names]
+    set handle [open $stage_dir/added_cells.txt a]
+    foreach inst $added {
+      puts $handle [$inst getName]
+    }
+    close $handle
+    puts "Final repair: $mode hold at $::env(FIX_CORNERS), [llength $added] buffers added"
+    write_db $::env(DB_OUT)
+  }
+  route {
+    set before [read_signatures $stage_dir/nets_before.txt]
+    set handle [open $stage_dir/added_cells.txt]
+    set earlier_cells [lmap name [split [string trim [read $handle]] \n] {[block] findInst $name}]
+    close $handle
+    time_on_wires $mode
+    report_corners "$mode before"
+    puts "Final repair: [remove_fill] decap and filler cells removed"
+
+    # The global router takes up every net whose connections change from here on
+    foreach {layer adjustment} {met1 0.4 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    # The buffers of the hold sessions are connected again, so that the router sees their nets change
+    foreach inst $earlier_cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
+    set names [cell_names]
+    set masters [dict create]
+    foreach inst [[block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    # Slew first, so that the hold repair sees the split clock nets
+    set limit [expr {0.75 * (1.0 - $fix_slew_margin / 100.0)}]
+    repair_design -slew_margin $fix_slew_margin -cap_margin 5
+    repair_slow_nets $limit
+    report_corners "$mode electrical"
+    repair_timing -hold -hold_margin $fix_hold_margin
+    report_corners "$mode hold"
+    set changed $earlier_cells
+    foreach inst [[block] getInsts] {
+      if {![dict exists $names [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      }
+    }
+    puts "Final repair: [llength $changed] cells added or resized"
+    legalize_cells $changed
+    check_placement -verbose
+    take_changed_wires $before
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    filler_placement [concat $decap_cells $fill_cells]
+    global_connect
+    route_changes changes
+
+    # Diodes on the routed wires for the nets still over the rule (flow/diodes.tcl; repair_antennas stopped with a
+    # segmentation fault in RepairAntennas::setDiodeLoc on this route), each round with a route of the nets that
+    # take them: those nets lose their wires, since the router does not reach a new pin on a net that keeps its wire
+    # (r16's trials: 122 of 148 diodes left untouched by any wire of their nets after a clean route)
+    for {set round 1} {$round <= $fix_antenna_rounds} {incr round} {
+      set antennas [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+      puts "Final repair: antenna round $round, $antennas nets over the rule"
+      if {$antennas == 0} {
+        break
+      }
+      remove_fill
+      set names [cell_names]
+      global_route -start_incremental
+      set nets [place_diodes $stage_dir/antenna_$round.rpt fix_diode_$round $fix_antenna_margin]
+      legalize_cells [new_cells $names]
+      set taken 0
+      foreach name [dict keys $nets] {
+        set net [[block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+        }
+      }
+      puts "Final repair: antenna round $round, wires taken off $taken nets"
+      global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna_$round.rpt
+      filler_placement [concat $decap_cells $fill_cells]
+      global_connect
+      route_changes antenna_$round
+    }
+    check_supplies
+    set left [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts "Final repair: $left nets over the antenna rule at the end"
+    write_db $::env(DB_OUT)
+  }
+}

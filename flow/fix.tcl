@@ -7,8 +7,8 @@
 #
 #   FIX_STEP=extract  the routed wires extracted with each corner's rules
 #   FIX_STEP=hold   hold in FIX_MODE at the corners FIX_CORNERS; each session appends its buffers to added_cells.txt
-#   FIX_STEP=route  slew and hold in FIX_MODE at FIX_CORNERS, a route of every net that the round changed, around the
-#                   wires that stay, then rounds of diodes on the routed wires, each with a route of their nets
+#   FIX_STEP=route  slew, setup and hold in FIX_MODE at FIX_CORNERS, a route of every net that the round changed,
+#                   around the wires that stay, then rounds of diodes on the routed wires, each with a route of their nets
 #
 # A session holds one mode's constraints. The functional modes' generated clocks (the clock multiplexer) take the
 # slow corner's latency at the others when several corners share a session: with ss, tt and ff loaded, high_rate read
@@ -31,6 +31,9 @@ set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc
 # Hold margin at every corner. Only the changed nets are routed again, so the clock wires stay as sign-off reads them;
 # the margin covers the new nets, which have no extracted wire when the repair sizes them.
 set fix_hold_margin 0.05
+# Setup margin of the repair at ss: the global route of r18's placement ended at -0.542 ns in high_rate on its own
+# estimates, and the antenna round only sizes cells up
+set fix_setup_margin 0.05
 # Slew limit of the sign-off (0.75 ns) less this margin, in percent, for the repairs on the extracted wires
 set fix_slew_margin 10
 # Diode rounds on the routed wires, each with its own route; the ratio margin of each round's repair, in percent
@@ -434,11 +437,13 @@ switch $step {
     foreach inst [[block] getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    # Slew first, so that the hold repair sees the split clock nets
+    # Slew first, so that the setup and hold repairs see the split clock nets
     set limit [expr {0.75 * (1.0 - $fix_slew_margin / 100.0)}]
     repair_design -slew_margin $fix_slew_margin -cap_margin 5
     repair_slow_nets $limit
     report_corners "$mode electrical"
+    repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
+    report_corners "$mode setup"
     repair_timing -hold -hold_margin $fix_hold_margin
     report_corners "$mode hold"
     set changed $earlier_cells

@@ -30,6 +30,10 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make ant``
      - ``flow/antenna.tcl``
      - ``build/flow/ant/ulrx.odb``, ``antenna_before.rpt``, ``antenna.rpt``, ``drc.rpt``
+   * - ``make fix``
+     - ``flow/fix.tcl``, ``flow/diodes.tcl``
+     - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
+       ``antenna_<round>.rpt``, ``antenna.rpt``
    * - ``make eco1``, ``make eco``
      - ``flow/eco.tcl``, ``flow/eco.mk``
      - ``build/flow/{eco1,eco}/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
@@ -227,8 +231,9 @@ reads the first detailed route:
    for its worst ratio with a 10% margin (the sky130 side-area rule allows 400
    without diffusion and from 2,609 at 0.0225 um2 linearly to 11,600 at
    22.5 um2; a diode_2 has 0.4347 um2), placed beside the gate and legalized
-   while every other cell stays LOCKED. A gate that needs more than the rule
-   allows (an SRAM pin on a tie net) gets none and is listed.
+   while every other cell stays LOCKED (``flow/diodes.tcl``, which the final
+   repair round shares). A gate that needs more than the rule allows (an SRAM
+   pin on a tie net) gets none and is listed.
    ``repair_antennas``, which does the same, stopped with a segmentation fault
    in ``RepairAntennas::setDiodeLoc`` on r16's route, twice.
 3. Guides on li1, met1 and met2 over the global-route cells from each diode
@@ -289,6 +294,64 @@ nets, 2,420 after iteration 0 and 759 after iteration 11. A net that keeps its
 wire does not get its new diode pin routed (a trial ended with 0 violations and
 every diode unconnected).
 
+Final repair round on the second route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The antenna round routes the whole block a second time, and sign-off reads
+that route's wires, not the first route's on which the round repaired. r17's
+sign-off missed hold by up to 0.041 ns (scan_shift at ff, APB register hops),
+broke the slew limit on 33 pins at ss and the antenna rule on 27 nets, all on
+wires that the second route made. ``make fix`` (``flow/fix.tcl``, since r18)
+repairs them on the second route's own wires and routes again only what it
+changes, around every wire that stays. It runs five OpenROAD sessions:
+
+1. ``extract``: the connections of every signal net are written
+   (``nets_before.txt``), then the routed wires are extracted with the kit's
+   rules for each sign-off corner (``rules.openrcx.sky130A.{max,nom,min}.calibre``
+   for ss, tt and ff) after the cut layers take their resistances from the
+   kit's technology LEF (``sky130_fd_sc_hd__nom.tlef``; the platform's copy
+   has none). The extraction rewrites the wires of the database it reads (a
+   route of such a database stopped with DRT-1010 on 80 nets that no repair
+   had touched), so this session writes no database. On r17's antenna
+   database this extraction gave sign-off's figures to the picosecond
+   (scan_shift setup and hold at ss, tt and ff).
+2. ``hold`` in scan_shift at ss, tt and ff in one session, then in high_rate
+   at ff and at tt in a session each, each with ``repair_timing -hold`` and a
+   0.05 ns margin on those parasitics; every buffer is listed in
+   ``added_cells.txt``. The functional modes get a session per corner because
+   their generated clocks (the clock multiplexer) take the slow corner's
+   latency at the other corners when several are loaded: with ss, tt and ff in
+   one session, high_rate read -3.994 ns of hold at ff where sign-off reads
+   +0.018 ns. low_rate shares high_rate's tree and hold paths and is not
+   repaired on its own.
+3. ``route`` in high_rate at ss: every decap and filler cell out, the global
+   router's incremental mode started, the hold buffers connected again so
+   that it sees their nets change, then ``repair_design`` with a 10% slew and
+   5% capacitance margin, and for each net whose input pins still see more than
+   0.675 ns (the limit less 10%): with four loads or more, a copy of its
+   driver on the same input takes the half of the loads far from the driver
+   (the slew repair leaves clock nets alone; r17's ``clknet_0_clk_group_1_net``
+   carried 22 leaf buffers over about 1 mm from one clkbuf_16); with one to
+   three loads, a buf_8 halfway along takes them (r17's SRAM input buffers at
+   the end of long buf_16 wires, which the repair's own estimate finds short).
+   Setup is repaired at ss with a 0.05 ns margin and every move of
+   ``repair_timing`` (r18's global route ended at -0.542 ns on its own
+   estimates, and the antenna round only sizes cells up), hold again at ss,
+   and the new and resized cells are legalized while
+   every other cell stays LOCKED, and every net whose connections differ from
+   ``nets_before.txt`` loses its wire. The incremental global route ends (met1
+   to met5 kept 40, 25, 10, 5 and 5% free), the rows are filled again, and the
+   detailed router routes the nets without wires around the rest (up to 64
+   iterations on 12 threads; DRT-1231 handled as in the antenna round; a route
+   that leaves violations, or a signal net without a wire, stops the stage).
+4. Up to three antenna rounds on the new wires: ``check_antennas``; diodes
+   for each gate over the rule with a 20% ratio margin (``flow/diodes.tcl``,
+   named ``fix_diode_<round>_N``), legalized alone; the nets that took diodes
+   lose their wires (the router does not reach a new pin on a net that keeps
+   its wire) and are routed again the same way.
+5. The supplies and the antennas are checked and ``build/flow/fix/ulrx.odb``
+   written, which ``make finish`` reads.
+
 Hold in scan_shift
 ~~~~~~~~~~~~~~~~~~
 
@@ -312,9 +375,9 @@ Repair rounds on the routed block
 
 ``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
 parasitics extracted from its wires, in two stages, each with its own folder
-and cache entry. It is not in the chain: ``make finish`` reads the antenna
-round's route (``flow/backend.mk``, since r16; the first detailed route
-before), since in r15 round 1 routed clean but
+and cache entry. It is not in the chain: ``make finish`` reads the final repair
+round's route (``flow/backend.mk``, since r18; the antenna round's route in
+r16 and r17, the first detailed route before), since in r15 round 1 routed clean but
 left the block worse than it found it and round 2's route did not converge
 (``runs/r15_closure.rst``):
 

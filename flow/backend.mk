@@ -76,13 +76,13 @@ $(FLOW)/fix/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
 	  $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) $(KIT_TECH_LEF),)
 
 $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
-	$(call run_stage,fix,( set -e; \
-	  $(call FIX_RUN,extract,,,$(FLOW)/ant/ulrx.odb,); \
-	  $(call FIX_RUN,hold,scan_shift,ss tt ff,$(FLOW)/ant/ulrx.odb,$(FLOW)/fix/hold_1.odb); \
-	  $(call FIX_RUN,hold,high_rate,ff,$(FLOW)/fix/hold_1.odb,$(FLOW)/fix/hold_2.odb); \
-	  $(call FIX_RUN,hold,high_rate,tt,$(FLOW)/fix/hold_2.odb,$(FLOW)/fix/hold_3.odb); \
-	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb); \
-	  rm -f $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
+	$(call run_stage,fix,( \
+	  $(call FIX_RUN,extract,,,$(FLOW)/ant/ulrx.odb,) && \
+	  $(call FIX_RUN,hold,scan_shift,ss tt ff,$(FLOW)/ant/ulrx.odb,$(FLOW)/fix/hold_1.odb) && \
+	  $(call FIX_RUN,hold,high_rate,ff,$(FLOW)/fix/hold_1.odb,$(FLOW)/fix/hold_2.odb) && \
+	  $(call FIX_RUN,hold,high_rate,tt,$(FLOW)/fix/hold_2.odb,$(FLOW)/fix/hold_3.odb) && \
+	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb) && \
+	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
 # Final database, views and GDS
 # The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the final repair round's route.

@@ -209,7 +209,12 @@ proc route_changes {tag} {
       utl::error FLW 42 "final repair: detailed route $tag failed: $message"
     }
     foreach {line pin} $pins {
-      set inst [[block] findInst [string map {\\ {}} [join [lrange [split $pin /] 0 end-1] /]]]
+      # The database escapes the brackets of bus bits in a name; a message may not
+      set name [join [lrange [split $pin /] 0 end-1] /]
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[block] findInst [regsub -all {\\?([][])} $name {\\\1}]]
+      }
       if {$inst eq "NULL"} {
         utl::error FLW 43 "final repair: no cell for the pin $pin"
       }
@@ -310,13 +315,17 @@ proc repair_slow_nets {limit} {
     if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne ""} {
-        dict set slow [get_full_name $net] 1
+        # The database's name, whose bus-bit brackets are escaped where the timer's are not
+        dict set slow [[sta::sta_to_db_net $net] getName] 1
       }
     }
   }
   set split 0
   foreach name [dict keys $slow] {
     set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 47 "final repair: slow net $name is not in the database"
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       puts "Final repair: slow net $name has no driving cell"

@@ -283,8 +283,8 @@ proc wire_buffer {net driver loads} {
   foreach iterm $loads {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[sta::is_clock $pin]} {
-      puts "Final repair: slow net [$net getName] drives clock pins, not buffered"
-      return
+      puts "Final repair: slow net [$net getName] drives clock pins, left"
+      return 0
     }
     lappend load_pins $pin
     lassign [$iterm getAvgXY] found x y
@@ -296,16 +296,17 @@ proc wire_buffer {net driver loads} {
   set x [expr {(($driver_x + [::tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) / $dbu}]
   set y [expr {(($driver_y + [::tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) / $dbu}]
   insert_buffer -buffer_cell $::fix_wire_buffer -load_pins $load_pins -location [list $x $y] \
-    -buffer_name fix_wire_$::split_count -net_name fix_wire_${::split_count}_net
+    -buffer_name fix_wire_$::buffer_count -net_name fix_wire_${::buffer_count}_net
   puts "Final repair: [$net getName] buffered at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"
-  incr ::split_count
+  incr ::buffer_count
+  return 1
 }
 
-# A net whose loads still see a slow edge after the slew repair (which leaves clock nets alone), driven by a buffer:
-# with fewer than four loads a buffer on the wire (above); otherwise a copy of the driver on the same input takes the
-# half of the loads away from the driver. In r17 the parent net of
-# the clock tree's sparse group 1 carried 22 leaf buffers over about 1 mm, driven by one clkbuf_16, up to 0.767 ns
-# at ss. Both halves keep the driver's cell, so the loads' clock arrival moves little.
+# A data net of one to three loads whose input pins see a slow edge gets a buffer on its wire (above). Nets with
+# more loads, and clock nets, are listed and left: r18's first run of this round split such nets by a copy of their
+# driver on the same input, and the copies of four leaf parents and a trunk tap moved the clock arrival of their
+# halves (hold -0.530 ns at ss in the session, -0.083 ns at ff at sign-off, port-register skew 0.517 ns), while the
+# two split data nets left their drivers' shared input nets slow (1.18 and 1.35 ns).
 proc repair_slow_nets {limit} {
   set slow [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -320,7 +321,7 @@ proc repair_slow_nets {limit} {
       }
     }
   }
-  set split 0
+  set buffered 0
   foreach name [dict keys $slow] {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
@@ -328,15 +329,8 @@ proc repair_slow_nets {limit} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      puts "Final repair: slow net $name has no driving cell"
+      puts "Final repair: slow net $name has no driving cell, left"
       continue
-    }
-    set inst [$driver getInst]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
     }
     set loads {}
     foreach iterm [$net getITerms] {
@@ -344,56 +338,17 @@ proc repair_slow_nets {limit} {
         lappend loads $iterm
       }
     }
-    if {[llength $inputs] != 1} {
-      puts "Final repair: slow net $name ([llength $loads] loads) is driven by [[$inst getMaster] getName], not split"
+    if {[llength $loads] >= 4} {
+      puts "Final repair: slow net $name has [llength $loads] loads, left"
       continue
     }
-    if {[llength $loads] < 4} {
-      wire_buffer $net $driver $loads
-      continue
+    if {[wire_buffer $net $driver $loads]} {
+      incr buffered
     }
-    # Along the axis of the larger spread, the half of the loads farther from the driver
-    set points {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $iterm $x $y]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set far [expr {abs($driver_at - [lindex $low 0 $axis]) > abs($driver_at - [lindex $high end $axis]) ? $low : $high}]
-    set far_x [expr {round([::tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]))}]
-    set far_y [expr {round([::tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far]))}]
-    set copy [odb::dbInst_create [block] [$inst getMaster] fix_split_$::split_count]
-    $copy setLocation $far_x $far_y
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create [block] fix_split_${::split_count}_net]
-    $copy_net setSigType [$net getSigType]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $copy_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    puts "Final repair: $name split, [llength $far] of [llength $loads] loads on fix_split_$::split_count\
-      ([[$inst getMaster] getName])"
-    incr ::split_count
-    incr split
   }
-  return $split
+  return $buffered
 }
-set split_count 0
+set buffer_count 0
 
 switch $step {
   extract {
@@ -446,10 +401,12 @@ switch $step {
     foreach inst [[block] getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    # Slew first, so that the setup and hold repairs see the split clock nets
+    # Slew first, so that the setup and hold repairs see the new buffers
     set limit [expr {0.75 * (1.0 - $fix_slew_margin / 100.0)}]
-    repair_design -slew_margin $fix_slew_margin -cap_margin 5
-    repair_slow_nets $limit
+    # No repair_design here: the nets that it changes lose their extracted parasitics, and it sized its new
+    # buffers on wire-load models (EST-0027): in r18's first run of this round five of them drove 105 to 244 fF, over
+    # their cells' limits, with up to 3.29 ns of slew at ss and -1.451 ns of setup behind them
+    puts "Final repair: [repair_slow_nets $limit] slow nets buffered on the wire"
     report_corners "$mode electrical"
     repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
     report_corners "$mode setup"

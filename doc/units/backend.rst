@@ -326,24 +326,31 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    repaired on its own.
 3. ``route`` in high_rate at ss: every decap and filler cell out, the global
    router's incremental mode started, the hold buffers connected again so
-   that it sees their nets change, then ``repair_design`` with a 10% slew and
-   5% capacitance margin, and for each net whose input pins still see more than
-   0.675 ns (the limit less 10%): with four loads or more, a copy of its
-   driver on the same input takes the half of the loads far from the driver
-   (the slew repair leaves clock nets alone; r17's ``clknet_0_clk_group_1_net``
-   carried 22 leaf buffers over about 1 mm from one clkbuf_16); with one to
-   three loads, a buf_8 halfway along takes them (r17's SRAM input buffers at
-   the end of long buf_16 wires, which the repair's own estimate finds short).
-   Setup is repaired at ss with a 0.05 ns margin and every move of
-   ``repair_timing`` (r18's global route ended at -0.542 ns on its own
-   estimates, and the antenna round only sizes cells up), hold again at ss,
-   and the new and resized cells are legalized while
-   every other cell stays LOCKED, and every net whose connections differ from
-   ``nets_before.txt`` loses its wire. The incremental global route ends (met1
-   to met5 kept 40, 25, 10, 5 and 5% free), the rows are filled again, and the
-   detailed router routes the nets without wires around the rest (up to 64
-   iterations on 12 threads; DRT-1231 handled as in the antenna round; a route
-   that leaves violations, or a signal net without a wire, stops the stage).
+   that it sees their nets change. Each data net of one to three loads whose
+   input pins see more than 0.675 ns (the limit less 10%) gets a buf_8
+   halfway between its driver and its loads (r17's SRAM input buffers at the
+   end of long buf_16 wires); nets of more loads and clock nets are listed and
+   left. Setup is repaired at ss with a 0.05 ns margin and every move of
+   ``repair_timing`` when it is short of that margin (r18's global route
+   ended at -0.542 ns on its own estimates, and the antenna round only sizes
+   cells up), then hold again at ss. The new and resized cells are legalized
+   while every other cell stays LOCKED, and every net whose connections
+   differ from ``nets_before.txt`` loses its wire. The incremental global
+   route ends (met1 to met5 kept 40, 25, 10, 5 and 5% free), the rows are
+   filled again, and the detailed router routes the nets without wires around
+   the rest (up to 64 iterations on 12 threads; DRT-1231 handled as in the
+   antenna round; a route that leaves violations, or a signal net without a
+   wire, stops the stage).
+
+   The first run of this round (r18, ``runs/r18_closure.rst``) also ran
+   ``repair_design`` and split each slow net of four loads or more by a copy
+   of its driver on the same input. Both made the block worse: a net that a
+   repair changes loses its extracted parasitics, so ``repair_design`` sized
+   its new buffers on wire-load models (EST-0027), and five of them drove
+   105 to 244 fF, over their cells' limits, with up to 3.29 ns of slew at ss
+   and -1.451 ns of setup behind them; the copies on a trunk tap and four
+   leaf parents moved the clock arrival of their halves (hold -0.530 ns at ss
+   in the session, -0.083 ns at ff at sign-off, port-register skew 0.517 ns).
 4. Up to three antenna rounds on the new wires: ``check_antennas``; diodes
    for each gate over the rule with a 20% ratio margin (``flow/diodes.tcl``,
    named ``fix_diode_<round>_N``), legalized alone; the nets that took diodes

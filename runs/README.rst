@@ -183,6 +183,17 @@ means the stage was not reached.
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.37% at the floorplan
 
+   * - `r18 <r18_closure.rst>`_
+     - 67010bc
+     - new machine, rebuilt from synthesis; final repair round on the second route's extracted wires (hold per
+       mode and corner, wire buffers, diodes in rounds); hold and antennas pass, slew at ss open
+     - +0.418 / +7.150 / +7.385 (sign-off)
+     - 0
+     - +0.038 (worst, scan_shift, ff)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.35% at the floorplan
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r17 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
-of 07a6873).
+sign-off run of r18 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of 67010bc).

@@ -348,7 +348,7 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    repair changes loses its extracted parasitics, so ``repair_design`` sized
    its new buffers on wire-load models (EST-0027), and five of them drove
    105 to 244 fF, over their cells' limits, with up to 3.29 ns of slew at ss
-   and -1.451 ns of setup behind them; the copies on a trunk tap and four
+   and -1.451 ns of setup behind them; the copies on a trunk tap and three
    leaf parents moved the clock arrival of their halves (hold -0.530 ns at ss
    in the session, -0.083 ns at ff at sign-off, port-register skew 0.517 ns).
 4. Up to three antenna rounds on the new wires: ``check_antennas``; diodes

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r17 (`scripts/layout_picture.py`
+The picture shows the routed design of run r18 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -18,48 +18,48 @@ of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. Run r17 (`runs/r17_closure.rst`) took the
-RTL of fd7de33 through every stage from the clock tree on to a routed GDS
-with `make` on the machine that holds the stage cache (r15's placement, clock
-leaves gathered on their sinks, the first detailed route and an antenna
-round that also sizes cells, repairs hold and ties SRAM pins on the first
-route's extracted wires before a second route), and `make signoff` ran the
-whole sign-off on it from a clean checkout of 07a6873. Its verdict is
-SIGNOFF OPEN: 26 checks pass; open (all on the pending list): antenna, slack
-(hold), electrical. Clock-pin slew, open since r09, passes in every mode;
-hold, which r16 met, now misses by up to 0.041 ns on APB register hops. Each
-miss stands in `signoff/pending` with its figure and cause, and "What is
-open" below lists them. Figures name the run and the commit that made them;
-r16 was the record before, on the same machine and placement.
+The block is **not signed off**. Run r18 (`runs/r18_closure.rst`) rebuilt
+every stage from synthesis on a new machine with `make NUM_THREADS=12`
+(its own placement and scan chains), with a new stage before the final
+views: the final repair round (`make fix`), which repairs hold per mode and
+corner on the antenna round's route extracted with the kit's rules for each
+corner, buffers slow data nets on the wire, routes only what it changed and
+adds diodes in rounds. `make signoff` ran the whole sign-off on it from a
+clean checkout of 67010bc. Its verdict is SIGNOFF OPEN: 28 checks pass;
+open (on the pending list): electrical, 118 pins over the slew limit at ss
+on five nets, four of them clock-tree nets. Antenna and slack (hold), open
+in r17, pass; setup and hold are met in every mode and corner. "What is
+open" below lists what remains. Figures name the run and the commit that
+made them; r17 was the record before, on another machine and placement.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r17 sign-off bench (workload) | 07a6873 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r17 sign-off bench (latency_hr) | 07a6873 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r17 sign-off bench (latency_lr) | 07a6873 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r17 sign-off bench (clock_switch) | 07a6873 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r18 sign-off bench (workload) | 67010bc |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r18 sign-off bench (latency_hr) | 67010bc |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r18 sign-off bench (latency_lr) | 67010bc |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r18 sign-off bench (clock_switch) | 67010bc |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | 11 runs; bench 18 of 18, gatesim 22 of 22 items | r17 sign-off | 07a6873 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r17 sign-off | 07a6873 |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r17 sign-off | 07a6873 |
-| logic cells | about 38,000 (ceiling 114,000) | 59,875 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r17 sign-off | 07a6873 |
+| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r18 sign-off | 67010bc |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r18 sign-off | 67010bc |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r18 sign-off | 67010bc |
+| logic cells | about 38,000 (ceiling 114,000) | 59,775 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r18 sign-off | 67010bc |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.37% utilization at the floorplan, 50.19% with the tree, repairs, buffers, diodes and taps (727,374 um2 of cells and taps, and the SRAMs) | r17 sign-off | 07a6873 |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r17 sign-off | 07a6873 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.340 / +3.996 / +4.777; low_rate +7.000 / +8.864 / +9.080; scan_shift +7.457 / +9.905 / +10.980 ns | r17 sign-off | 07a6873 |
-| hold, every mode and corner | no negative slack | high_rate and low_rate +0.094 / -0.014 / +0.018; scan_shift -0.012 / -0.014 / -0.041 ns (not met; r16: +0.222 / +0.068 / +0.015) | r17 sign-off | 07a6873 |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.755 / 6.953 ns (not met) | r17 clock report | 07a6873 |
-| core skew, routed | at most 0.6 ns | 1.045 / 1.045 ns (not met) | r17 clock report | 07a6873 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.501 / 1.489 / 2.255 ns (not met) | r17 clock report | 07a6873 |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 147.96 ps (r16: 347.2 ps, 230 of 10,938 pins over) | r17 sign-off | 07a6873 |
-| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met | r17 sign-off | 07a6873 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r17 `make signoff` (scan-check) | 07a6873 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r17 `make signoff` | 07a6873 |
-| slew and capacitance | 0.75 ns, the cells' limits | 33 pins over 0.75 ns at ss (worst 1.013 ns), none at tt or ff; capacitance: none over (not met) | r17 sign-off | 07a6873 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r17 sign-off | 07a6873 |
-| antenna rule | no net over | 27 nets over, none into an SRAM pin (not met) | r17 sign-off | 07a6873 |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r17 sign-off | 07a6873 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r17 sign-off | 07a6873 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.22% with the tree, repairs, buffers, diodes and taps (729,342 um2 of cells and taps, and the SRAMs) | r18 sign-off | 67010bc |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r18 sign-off | 67010bc |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.418 / +4.286 / +4.764; low_rate +7.150 / +8.953 / +9.144; scan_shift +7.385 / +9.875 / +10.969 ns | r18 sign-off | 67010bc |
+| hold, every mode and corner | no negative slack | high_rate and low_rate +0.290 / +0.121 / +0.041; scan_shift +0.147 / +0.088 / +0.038 ns (r17: missed by up to 0.041 ns) | r18 sign-off | 67010bc |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.960 / 6.963 ns (not met) | r18 clock report | 67010bc |
+| core skew, routed | at most 0.6 ns | 1.056 / 1.056 ns (not met) | r18 clock report | 67010bc |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.563 / 0.832 / 1.620 ns (not met) | r18 clock report | 67010bc |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 138.1 ps | r18 sign-off | 67010bc |
+| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met (worst 0.482 ns) | r18 sign-off | 67010bc |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r18 `make signoff` (scan-check) | 67010bc |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r18 `make signoff` | 67010bc |
+| slew and capacitance | 0.75 ns, the cells' limits | 118 pins over 0.75 ns at ss on five nets (worst 0.949 ns), none at tt or ff; capacitance: none over (not met) | r18 sign-off | 67010bc |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r18 sign-off | 67010bc |
+| antenna rule | no net over | none over (r17: 27 nets) | r18 sign-off | 67010bc |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r18 sign-off | 67010bc |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r18 sign-off | 67010bc |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -145,8 +145,9 @@ Other targets:
 | `make stitch` | eight scan chains on the placed design |
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global routing (with buffers at the SRAM input pins and antenna repair on the guides) and detailed routing with fill |
 | `make ant` | the antenna round on the routed wires: diodes sized by the kit's rule on the first route's wires, then the whole block routed again on the same guides (`flow/antenna.tcl`) |
+| `make fix` | the final repair round on the antenna round's route: its wires extracted with the kit's rules at ss, tt and ff, hold repaired per mode and corner, slow data nets buffered on the wire, only the changed nets routed again, then rounds of diodes (`flow/fix.tcl`, `flow/diodes.tcl`) |
 | `make eco1`, `make eco` | the repair stage on the routed block, in two rounds on extracted parasitics: slew and load at ss, buffers at the SRAM pins that break the antenna rule and at slow clock pins, hold per mode at ff; round 1 then routes the whole block again, round 2 only the nets that it changed, followed by two rounds of diodes; not in the chain to the final views (`doc/units/backend.rst`, `runs/r15_closure.rst`) |
-| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the antenna round's route |
+| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the final repair round's route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
@@ -204,75 +205,60 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Sign-off of r17 (`make signoff` on a clean checkout of 07a6873); each miss is
+Sign-off of r18 (`make signoff` on a clean checkout of 67010bc); each miss is
 a row of `signoff/pending` with its figure and cause, and
-`runs/r17_closure.rst` to `runs/r10_closure.rst` give the attempts behind
+`runs/r18_closure.rst` to `runs/r10_closure.rst` give the attempts behind
 it:
 
-- Hold (new in r17): up to -0.041 ns on APB register hops in scan_shift at
-  ff (`u_regs.report_hold[2]_reg` to `u_regs.report_fifo[1][2]_reg/D`),
-  -0.014 ns at tt in every mode (`u_regs.shadow[319]_reg` to
-  `u_regs.shadow[378]_reg/SCD`) and -0.012 ns at ss in scan_shift; r16 met
-  hold with +0.015 ns. The capture clocks of these hops pass chains of
-  balance delay cells that the routed wires slow far more than the
-  estimates say (12 to 30 fF a cell against 3 to 7 fF, r17's first trial).
-  The antenna round repairs hold on the first route's extracted wires, but
-  at ss in high_rate only; a repair in each mode and at ff, or balance
-  delay cells kept together, is next.
-- Antennas: 27 nets break the rule after the antenna round (108 after the
-  first detailed route, 31 in r16); none is an SRAM pin on a tie net any
-  more, since each of the 39 far tie-driven SRAM pins has a tie cell of its
-  own. The round's second route of the whole block breaks the rule anew on
-  nets that the first route's wires did not show (27 of 31 in r16; their
-  first-route ratios lay between 0.06 and 0.98 of the limit), so diodes
-  sized on the first route miss them. A route of only the nets that take
-  diodes, around the kept wires, did not converge in the r16 trials, and
-  `repair_antennas` stopped with a segmentation fault on r16's route.
-- Electrical: 33 pins over the 0.75 ns slew limit at ss (14 in r16), none
-  at tt or ff. 22 are the loads of one clock net, `clknet_0_clk_group_1_net`
-  (up to 0.767 ns), where the leaf gathering hangs 18 buffer copies over
-  about 1 mm of a sparse group: the groups need cutting by spread, not by
-  count; 2 more are diodes on that net. 9 are inputs of SRAM input buffers
-  and a wire buffer on long nets driven by buf_16 (one buf_12), which need a
-  buffer on the wire. No pin is over its capacitance limit.
-- Clocks: clock-pin slew passes in every mode since r17 (230 pins over
-  150 ps at tt in r16). The project's insertion limit is missed by far:
-  6.76 ns against 3.5 ns with the constraints' buf_2 driving the port
-  (0.95 ns to the scan multiplexer, 3.00 ns in the trunk, 2.81 ns from the
-  trunk end to the leaf; 6.43 ns in r16). Four attempts
-  (r09 balance, r10 balance rebuilt, r11 trunk repeater, r12 balance on
-  extracted wires) left it between 5.9 and 8.0 ns extracted; r14's analysis
-  puts the floor of this tree at about 4.9 ns without any delay cell, so
-  3.5 ns needs a tree of fewer levels. Core skew is 1.045 ns (limit 0.6;
-  0.745 ns in r16), skew in smp_clk 0.501 ns, apb_clk 1.489 ns and across
-  the three trees in scan_shift 2.255 ns (limit 0.5): the trees are balanced
-  on placement estimates, and the routed wires of the balance delay chains
-  and the loaded parent nets of the gathered leaves move the points apart.
-- Repair stage (`make eco1`, `make eco`), out of the chain. Routing only the
-  changed nets around the kept wires did not converge in r09 to r13, nor the
-  data nets around the kept clock wires in r14. In r15 round 1 routed the
-  whole block again clean, but its repairs left the block worse than the
-  first route (setup -2.056 ns at ss, from a clkbuf_1 repeater on 0.188 pF
-  of routed wire; 793 slew misses; hold -0.245 ns at ff), and round 2's
-  route of its changed nets did not converge. Without it, the global-step
-  buffers and the antenna round took the slew misses at ss from 373 to 14
-  pins (r16) and the antenna nets from 149 to 27 (r17), and since r17 the
-  antenna round sizes cells and repairs hold at ss on the first route's
-  extracted wires.
-- Setup at ss in high_rate passes with +0.340 ns (+0.190 ns in r16).
+- Electrical: 118 pins over the 0.75 ns slew limit at ss (33 in r17), none
+  at tt or ff, on five nets: 73 on `clk_tap_5_net`, a trunk tap (clkbuf_16)
+  with 72 loads, up to 0.949 ns; 27 on `clknet_0_clk_group_1_net` and 11 on
+  `clknet_0_clk_group_89_net`, parents of gathered leaf copies (about
+  0.82 ns); 1 on `net14760` (one load from a buf_12); 6 on
+  `u_regs.settings_data[16]` (nor2_8, 5 loads). The clock nets carry the
+  tree's balance, so their loads need cutting in the tree stage. The final
+  repair round's first run tried copies of their drivers on the same input
+  on the routed wires, and they moved clock arrival (hold -0.083 ns at ff,
+  port-register skew 0.517 ns); its `repair_design` on extracted wires sized
+  new buffers on wire-load models and broke setup by 1.451 ns. Both were
+  taken out (`runs/r18_closure.rst`). No pin is over its capacitance limit.
+- Clocks: clock-pin slew passes in every mode (worst 138.1 ps at tt). The
+  project's insertion limit is missed by far: 6.96 ns against 3.5 ns with
+  the constraints' buf_2 driving the port (1.10 ns to the scan multiplexer,
+  3.54 ns in the trunk, 2.33 ns from the trunk end to the leaf; 6.76 ns in
+  r17). Four attempts (r09 balance, r10 balance rebuilt, r11 trunk repeater,
+  r12 balance on extracted wires) left it between 5.9 and 8.0 ns extracted;
+  r14's analysis puts the floor of this tree at about 4.9 ns without any
+  delay cell, so 3.5 ns needs a tree of fewer levels. Core skew is 1.056 ns
+  (limit 0.6), skew in smp_clk 0.563 ns, apb_clk 0.832 ns and across the
+  three trees in scan_shift 1.620 ns (limit 0.5): the trees are balanced on
+  placement estimates, and the routed wires of the balance delay chains and
+  the loaded parent nets of the gathered leaves move the points apart.
+- Hold and antennas, open in r17, pass since the final repair round
+  (`make fix`, r18): hold at worst +0.038 ns (scan_shift, ff), no net over
+  the antenna rule (22 after the antenna round, 28 and then 1 on the round's
+  own routes). Setup at ss in high_rate passes with +0.418 ns.
+- Repair stage (`make eco1`, `make eco`), out of the chain; the final
+  repair round (`make fix`) stands in its place. Routing only the changed
+  nets around the kept wires did not converge in r09 to r13; the final
+  repair round's routes converge (0 violations after 13, 22 and 5
+  iterations in r18).
 - The duplicate-code scan pairs the guide steps of `flow/antenna.tcl` (the
-  diode, tie, resize and hold-buffer guides share their shape). One procedure
-  for them is written and wrote the same database before the route in a
-  scratch run, but it was taken back out for this record, since a changed
-  script routes the block again (38 minutes) before the sign-off.
+  diode, tie, resize and hold-buffer guides share their shape); one
+  procedure for them was written in r17 and taken back out for that record,
+  and was not put back for r18. `router_violations` is written out in
+  `flow/antenna.tcl`, `flow/eco.tcl`, `flow/route.tcl` and `flow/fix.tcl`;
+  moving it into `flow/routed.tcl` changes the antenna round's inputs, so it
+  waits for the next change of that stage. The diode procedure is shared
+  (`flow/diodes.tcl`) since r18.
 - Global placement gives another placement on each machine from the same
   inputs (r11, r12, r14 and r15 all differ), so a layout is reproduced
-  exactly only on the machine that made it; the stitch's chain ends, which
+  exactly only on the machine that made it (r18 differs from r17 too); the stitch's chain ends, which
   the scan_out crossing entry of `signoff/ulrx.toml` lists, follow the
   placement and must be read again from `build/flow/stitch/chains.txt`
   after a new placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,875 logic cells in r17).
+  cycle, after the demodulator changes (59,775 logic cells in r18).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
 - The duplicate-code scan still pairs the core and domain planning loops in

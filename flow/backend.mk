@@ -78,11 +78,15 @@ $(FLOW)/fix/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
 $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 	$(call run_stage,fix,( \
 	  $(call FIX_RUN,extract,,,$(FLOW)/ant/ulrx.odb,) && \
-	  $(call FIX_RUN,hold,scan_shift,ss tt ff,$(FLOW)/ant/ulrx.odb,$(FLOW)/fix/hold_1.odb) && \
+	  $(call FIX_RUN,split,high_rate,ss,$(FLOW)/ant/ulrx.odb,$(FLOW)/fix/split.odb) && \
+	  $(call FIX_RUN,extract,,,$(FLOW)/fix/split.odb,) && \
+	  $(call FIX_RUN,ports,high_rate,ss,$(FLOW)/fix/split.odb,$(FLOW)/fix/ports.odb) && \
+	  $(call FIX_RUN,extract,,,$(FLOW)/fix/ports.odb,) && \
+	  $(call FIX_RUN,hold,scan_shift,ss tt ff,$(FLOW)/fix/ports.odb,$(FLOW)/fix/hold_1.odb) && \
 	  $(call FIX_RUN,hold,high_rate,ff,$(FLOW)/fix/hold_1.odb,$(FLOW)/fix/hold_2.odb) && \
 	  $(call FIX_RUN,hold,high_rate,tt,$(FLOW)/fix/hold_2.odb,$(FLOW)/fix/hold_3.odb) && \
 	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb) && \
-	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
+	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/split.odb $(FLOW)/fix/ports.odb $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
 # Final database, views and GDS
 # The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the final repair round's route.

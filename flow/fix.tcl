@@ -6,6 +6,10 @@
 # on the second route's own extracted wires and routes only what it changes, around every wire that stays.
 #
 #   FIX_STEP=extract  the routed wires extracted with each corner's rules
+#   FIX_STEP=split  nets whose pins see a slow edge at ss on those wires split or buffered, and a route of what
+#                   changed; the chain then extracts the new route again before the repairs below
+#   FIX_STEP=ports  the clock arrival at the port registers brought back to where it was before the split, by the
+#                   size of the balance delay cell above them, and a route of what changed; extracted again after
 #   FIX_STEP=hold   hold in FIX_MODE at the corners FIX_CORNERS; each session appends its buffers to added_cells.txt
 #   FIX_STEP=route  slew, setup and hold in FIX_MODE at FIX_CORNERS, a route of every net that the round changed,
 #                   around the wires that stay, then rounds of diodes on the routed wires, each with a route of their nets
@@ -241,20 +245,52 @@ proc route_changes {tag} {
 proc take_changed_wires {before} {
   set after [net_signatures]
   set taken 0
-  set changed 0
+  set changed {}
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
       continue
     }
-    incr changed
+    lappend changed $name
     set net [[block] findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
   }
-  puts "Final repair: $changed nets changed, wires taken off $taken of them"
+  puts "Final repair: [llength $changed] nets changed, wires taken off $taken of them"
   return $changed
+}
+
+# Nets of two pins or more among the named ones that have no global route
+proc nets_without_guides {names} {
+  set found {}
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# The same net made anew under its name, with every pin. An incremental global route passes over a net that an
+# earlier session made and whose pins are connected again, but routes a new one: the first run of the split session
+# ended with net22184 (the high_rate hold session's buffer at ff into a scan_shift hold buffer) without a wire,
+# while 91 of the 198 changed nets were routed again.
+proc renew_net {name} {
+  set net [[block] findNet $name]
+  set renewed [odb::dbNet_create [block] ${name}_renewed]
+  $renewed setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $renewed
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $renewed
+  }
+  odb::dbNet_destroy $net
+  $renewed rename $name
 }
 
 # Legalize the given cells alone, every other cell LOCKED
@@ -296,18 +332,19 @@ proc wire_buffer {net driver loads} {
   set x [expr {(($driver_x + [::tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) / $dbu}]
   set y [expr {(($driver_y + [::tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) / $dbu}]
   insert_buffer -buffer_cell $::fix_wire_buffer -load_pins $load_pins -location [list $x $y] \
-    -buffer_name fix_wire_$::buffer_count -net_name fix_wire_${::buffer_count}_net
+    -buffer_name fix_${::step}_wire_$::buffer_count -net_name fix_${::step}_wire_${::buffer_count}_net
   puts "Final repair: [$net getName] buffered at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"
   incr ::buffer_count
   return 1
 }
 
-# A data net of one to three loads whose input pins see a slow edge gets a buffer on its wire (above). Nets with
-# more loads, and clock nets, are listed and left: r18's first run of this round split such nets by a copy of their
-# driver on the same input, and the copies of four leaf parents and a trunk tap moved the clock arrival of their
-# halves (hold -0.530 ns at ss in the session, -0.083 ns at ff at sign-off, port-register skew 0.517 ns), while the
-# two split data nets left their drivers' shared input nets slow (1.18 and 1.35 ns).
-proc repair_slow_nets {limit} {
+# Loads of a net other than antenna diodes, which sit at the gates that they protect
+proc gate_loads {loads} {
+  return [lmap iterm $loads {expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+}
+
+# Nets whose input pins see an edge slower than the limit
+proc slow_nets {limit} {
   set slow [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
@@ -321,8 +358,18 @@ proc repair_slow_nets {limit} {
       }
     }
   }
+  return [dict keys $slow]
+}
+# In the route session, a data net of one to three loads whose input pins see a slow edge gets a buffer on its wire
+# (above). Nets with more loads, and clock nets, are listed and left: r18's first run of this round split such nets
+# there by a copy of their driver on the same input, and the copies of four leaf parents and a trunk tap moved the
+# clock arrival of their halves on estimated wires (hold -0.530 ns at ss in the session, -0.083 ns at ff at
+# sign-off, port-register skew 0.517 ns), while the two split data nets left their drivers' shared input nets slow
+# (1.18 and 1.35 ns). The split session ahead of the hold sessions handles them now, on a route that is extracted
+# before any hold repair.
+proc repair_slow_nets {limit} {
   set buffered 0
-  foreach name [dict keys $slow] {
+  foreach name [slow_nets $limit] {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 47 "final repair: slow net $name is not in the database"
@@ -338,8 +385,8 @@ proc repair_slow_nets {limit} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] >= 4} {
-      puts "Final repair: slow net $name has [llength $loads] loads, left"
+    if {[llength [gate_loads $loads]] >= 4} {
+      puts "Final repair: slow net $name has [llength [gate_loads $loads]] loads besides diodes, left"
       continue
     }
     if {[wire_buffer $net $driver $loads]} {
@@ -350,12 +397,357 @@ proc repair_slow_nets {limit} {
 }
 set buffer_count 0
 
+# Start of a change to the routed block: fill off, and an incremental global route that takes up every net whose
+# connections change from here on
+proc begin_changes {} {
+  puts "Final repair: [remove_fill] decap and filler cells removed"
+  foreach {layer adjustment} {met1 0.4 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# End of a change: the changed cells legalized alone, the changed nets' wires off, their global and detailed route
+# around every wire that stays, fill again
+proc end_changes {changed before tag} {
+  global stage_dir decap_cells fill_cells
+  legalize_cells $changed
+  check_placement -verbose
+  set changed_nets [take_changed_wires $before]
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_$tag.rpt
+  set missing [nets_without_guides $changed_nets]
+  if {[llength $missing] > 0} {
+    puts "Final repair: [llength $missing] changed nets without a global route, made anew: $missing"
+    global_route -start_incremental
+    foreach name $missing {
+      renew_net $name
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion_${tag}_renewed.rpt
+    set missing [nets_without_guides $missing]
+    if {[llength $missing] > 0} {
+      utl::error FLW 48 "final repair: [llength $missing] changed nets have no global route: $missing"
+    }
+  }
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+  route_changes $tag
+}
+
+# Estimated capacitance of a part of a net, in pF: the half perimeter of the box around the part and its driver at
+# fix_wire_cap, and the part's input pins
+set fix_wire_cap 0.00017
+proc to_um {value} {
+  return [expr {$value / double([[block] getDbUnitsPerMicron])}]
+}
+proc part_load {driver_x driver_y part} {
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set pins 0.0
+  foreach item $part {
+    lassign $item iterm x y cap
+    lappend xs $x
+    lappend ys $y
+    set pins [expr {$pins + $cap}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+                  [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span * $::fix_wire_cap + $pins}]
+}
+
+# Split a slow clock net in two by a copy of its driver on the same input, placed at the driver. Each diode stays
+# with the load nearest to it, which it protects; the loads are cut in two along x or y where the larger estimated
+# load of the two parts is least. A clock net's slow edge comes from its driver's load (r18: clk_tap_5/X, a
+# clkbuf_16, 0.941 ns at the driver and 0.949 ns at the farthest pin for 0.63 pF, 0.54 pF of it wire), so halving the
+# load halves the edge; both halves keep the driver's input and place, so that their arrival moves alike, and the
+# hold sessions after the new route's extraction see where it moved.
+proc split_clock_net {net driver loads} {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {![regexp {__(clk)?buf_[0-9]+$} [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    puts "Final repair: slow clock net [$net getName] has no buffer for a driver ([$master getName]), left"
+    return 0
+  }
+  set gates {}
+  set diodes {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set item [list $iterm [to_um $x] [to_um $y] [get_property [$pin liberty_port] capacitance]]
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes $item
+    } else {
+      lappend gates $item
+    }
+  }
+  if {[llength $gates] < 2} {
+    puts "Final repair: slow clock net [$net getName] has [llength $gates] load besides diodes, left"
+    return 0
+  }
+  # Each gate with its diodes
+  set members [dict create]
+  foreach diode $diodes {
+    lassign $diode iterm x y
+    set nearest {}
+    set best 1e30
+    foreach gate $gates {
+      set distance [expr {abs([lindex $gate 1] - $x) + abs([lindex $gate 2] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [lindex $gate 0]
+      }
+    }
+    dict lappend members $nearest $diode
+  }
+  set items {}
+  foreach gate $gates {
+    set group [list $gate]
+    if {[dict exists $members [lindex $gate 0]]} {
+      lappend group {*}[dict get $members [lindex $gate 0]]
+    }
+    lappend items [list $group [lindex $gate 1] [lindex $gate 2]]
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_x [to_um $driver_x]
+  set driver_y [to_um $driver_y]
+  set best {}
+  set best_load 1e30
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $items]
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set first [concat {*}[lmap item [lrange $sorted 0 [expr {$k - 1}]] {lindex $item 0}]]
+      set second [concat {*}[lmap item [lrange $sorted $k end] {lindex $item 0}]]
+      set load [expr {max([part_load $driver_x $driver_y $first], [part_load $driver_x $driver_y $second])}]
+      if {$load < $best_load} {
+        set best_load $load
+        set best [list $first $second]
+      }
+    }
+  }
+  set whole [part_load $driver_x $driver_y [concat {*}[lmap item $items {lindex $item 0}]]]
+  set name [$inst getName]_split
+  set copy [odb::dbInst_create [block] $master $name]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [$input getNet]
+  set part_net [odb::dbNet_create [block] [$net getName]_split]
+  $part_net setSigType [$net getSigType]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $part_net
+  foreach item [lindex $best 1] {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $part_net
+  }
+  puts [format "Final repair: clock net %s split, %d and %d pins on %s and %s, estimated %.3f and %.3f pF of %.3f" \
+    [$net getName] [llength [lindex $best 0]] [llength [lindex $best 1]] [$inst getName] $name \
+    [part_load $driver_x $driver_y [lindex $best 0]] [part_load $driver_x $driver_y [lindex $best 1]] $whole]
+  return 1
+}
+
+# A data net of four loads or more that stays slow: a buffer beside its driver takes every load. Diodes do not count
+# as loads here: r19's first run buffered net16703 at its driver for its one buf_4 and four diodes 943 um away, and
+# the buf_8 left 0.869 ns at them. r18 signed off
+# u_regs.settings_data[16] at 0.794 ns, a nor2_8 (the largest nor2) driving five loads.
+set fix_driver_buffer sky130_fd_sc_hd__buf_8
+proc driver_buffer {net driver loads} {
+  set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $::fix_driver_buffer -load_pins $load_pins -location [list [to_um $x] [to_um $y]] \
+    -buffer_name fix_${::step}_drive_$::buffer_count -net_name fix_${::step}_drive_${::buffer_count}_net
+  puts "Final repair: [$net getName] buffered at its driver for [llength $loads] loads"
+  incr ::buffer_count
+  return 1
+}
+
+# Registers at the ports: the start points of the paths to the output ports, and the registers whose data pins the
+# input ports reach (clocks aside), each as its clock pin
+proc port_register_clock_pins {} {
+  set found [dict create]
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port] && [sta::is_clock $pin]} {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "D"} {
+      set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
+      if {$clock_pin ne ""} {
+        dict set found [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+proc write_port_arrivals {file} {
+  set handle [open $file w]
+  foreach name [port_register_clock_pins] {
+    puts $handle [list $name [get_property [get_pins $name] arrival_max_rise]]
+  }
+  close $handle
+}
+
+# The balance delay cell nearest above a clock pin (flow/balance.tcl names them clk_delay_*), or NULL
+proc delay_cell_above {iterm} {
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match clk_delay_* [$inst getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# The split of a clock net takes load off its driver and so brings the clock earlier to every register below it
+# (r19's first run: the LLR output registers under clk_tap_5_net came 0.16 ns earlier at ss, and sign-off's
+# port-register skew rose from 0.482 to 0.641 ns, over its 0.5 ns). Registers at ports whose arrival moved by more
+# than fix_port_shift get the size of the balance delay cell above them that brings their mean arrival closest to
+# where it was before the split.
+set fix_port_shift 0.03
+set fix_port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1}
+proc restore_port_arrivals {file} {
+  set handle [open $file]
+  set before [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set before {*}$line
+    }
+  }
+  close $handle
+  if {[dict size $before] == 0} {
+    utl::error FLW 49 "final repair: no port register arrivals in $file"
+  }
+  # Moved registers, gathered under their delay cells
+  set cells [dict create]
+  set unmatched 0
+  dict for {name arrival} $before {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr unmatched
+      continue
+    }
+    set shift [expr {$arrival - [get_property $pin arrival_max_rise]}]
+    if {abs($shift) <= $::fix_port_shift} {
+      continue
+    }
+    set cell [delay_cell_above [sta::sta_to_db_pin $pin]]
+    if {$cell eq "NULL"} {
+      puts [format "Final repair: port register %s moved by %.3f ns, no delay cell above it" $name [expr {-$shift}]]
+      continue
+    }
+    dict lappend cells [$cell getName] [list $pin $arrival]
+  }
+  set resized {}
+  dict for {cell_name pins} $cells {
+    set inst [[block] findInst $cell_name]
+    set old [[$inst getMaster] getName]
+    set best $old
+    set best_error 1e30
+    set start_error 0
+    foreach candidate [concat [list $old] $::fix_port_delay_cells] {
+      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$candidate] 0]
+      set error 0.0
+      foreach item $pins {
+        lassign $item pin arrival
+        set error [expr {$error + [get_property $pin arrival_max_rise] - $arrival}]
+      }
+      set error [expr {abs($error / [llength $pins])}]
+      if {$candidate eq $old} {
+        set start_error $error
+      }
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$best] 0]
+    if {$best ne $old} {
+      lappend resized $inst
+    }
+    puts [format "Final repair: %d port registers below %s, mean move %.3f ns as %s, %.3f ns as %s" \
+      [llength $pins] $cell_name $start_error $old $best_error $best]
+  }
+  puts "Final repair: [llength $resized] delay cells resized for the port registers; $unmatched registers not found"
+  return $resized
+}
+
+# Every net whose input pins see an edge slower than the limit: clock nets split (above), data nets buffered at the
+# driver (four loads or more) or on the wire (one to three)
+proc split_slow_nets {limit} {
+  set counts [dict create clock 0 driver 0 wire 0 left 0]
+  foreach name [slow_nets $limit] {
+    set net [[block] findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Final repair: slow net $name has no driving cell, left"
+      dict incr counts left
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    set out [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[sta::is_clock $out]} {
+      set kind clock
+      set done [split_clock_net $net $driver $loads]
+    } elseif {[llength [gate_loads $loads]] >= 4} {
+      set kind driver
+      set done [driver_buffer $net $driver $loads]
+    } else {
+      set kind wire
+      set done [wire_buffer $net $driver $loads]
+    }
+    dict incr counts [expr {$done ? $kind : "left"}]
+  }
+  return $counts
+}
+
 switch $step {
   extract {
     # The nets as the antenna round left them, for the route session
     write_signatures $stage_dir/nets_before.txt [net_signatures]
     extract_corners
     close [open $stage_dir/added_cells.txt w]
+  }
+  split {
+    set before [read_signatures $stage_dir/nets_before.txt]
+    time_on_wires $mode
+    report_corners "$mode before"
+    begin_changes
+    set names [cell_names]
+    set limit [expr {0.75 * (1.0 - $fix_slew_margin / 100.0)}]
+    write_port_arrivals $stage_dir/port_arrivals.txt
+    set counts [split_slow_nets $limit]
+    puts "Final repair: slow nets at [format %.3f $limit] ns: [dict get $counts clock] clock nets split,\
+      [dict get $counts driver] data nets buffered at the driver, [dict get $counts wire] on the wire,\
+      [dict get $counts left] left"
+    end_changes [new_cells $names] $before split
+    check_supplies
+    write_db $::env(DB_OUT)
+  }
+  ports {
+    set before [read_signatures $stage_dir/nets_before.txt]
+    time_on_wires $mode
+    report_corners "$mode before"
+    begin_changes
+    end_changes [restore_port_arrivals $stage_dir/port_arrivals.txt] $before ports
+    check_supplies
+    write_db $::env(DB_OUT)
   }
   hold {
     time_on_wires $mode
@@ -379,13 +771,7 @@ switch $step {
     close $handle
     time_on_wires $mode
     report_corners "$mode before"
-    puts "Final repair: [remove_fill] decap and filler cells removed"
-
-    # The global router takes up every net whose connections change from here on
-    foreach {layer adjustment} {met1 0.4 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
+    begin_changes
     # The buffers of the hold sessions are connected again, so that the router sees their nets change
     foreach inst $earlier_cells {
       foreach iterm [$inst getITerms] {
@@ -419,13 +805,7 @@ switch $step {
       }
     }
     puts "Final repair: [llength $changed] cells added or resized"
-    legalize_cells $changed
-    check_placement -verbose
-    take_changed_wires $before
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-    filler_placement [concat $decap_cells $fill_cells]
-    global_connect
-    route_changes changes
+    end_changes $changed $before changes
 
     # Diodes on the routed wires for the nets still over the rule (flow/diodes.tcl; repair_antennas stopped with a
     # segmentation fault in RepairAntennas::setDiodeLoc on this route), each round with a route of the nets that

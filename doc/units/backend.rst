@@ -32,7 +32,7 @@ with a hash of its inputs, as for the earlier stages.
      - ``build/flow/ant/ulrx.odb``, ``antenna_before.rpt``, ``antenna.rpt``, ``drc.rpt``
    * - ``make fix``
      - ``flow/fix.tcl``, ``flow/diodes.tcl``
-     - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
+     - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``port_arrivals.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
        ``antenna_<round>.rpt``, ``antenna.rpt``
    * - ``make eco1``, ``make eco``
      - ``flow/eco.tcl``, ``flow/eco.mk``
@@ -303,7 +303,8 @@ sign-off missed hold by up to 0.041 ns (scan_shift at ff, APB register hops),
 broke the slew limit on 33 pins at ss and the antenna rule on 27 nets, all on
 wires that the second route made. ``make fix`` (``flow/fix.tcl``, since r18)
 repairs them on the second route's own wires and routes again only what it
-changes, around every wire that stays. It runs five OpenROAD sessions:
+changes, around every wire that stays. It runs nine OpenROAD sessions
+(split and port steps since r19):
 
 1. ``extract``: the connections of every signal net are written
    (``nets_before.txt``), then the routed wires are extracted with the kit's
@@ -315,7 +316,32 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    had touched), so this session writes no database. On r17's antenna
    database this extraction gave sign-off's figures to the picosecond
    (scan_shift setup and hold at ss, tt and ff).
-2. ``hold`` in scan_shift at ss, tt and ff in one session, then in high_rate
+2. ``split`` in high_rate at ss, on those parasitics: the clock arrival at
+   every register at a port is written (``port_arrivals.txt``), then every
+   net whose input pins see more than 0.675 ns (the limit less 10%) is
+   mended. A clock net is cut in two by a copy of its driver on the same
+   input, placed at the driver; each diode stays with the load nearest to
+   it, and the cut (along x or y) is the one whose larger part has the least
+   estimated load (half perimeter with the driver at 0.17 fF/um, and the pin
+   capacitances). A data net of four gate loads or more (diodes aside) gets
+   a buf_8 at its driver for every load, one of one to three loads a buf_8
+   halfway between its driver and its loads. The new cells are legalized
+   alone and the changed nets routed around the rest (steps as in the route
+   session below). r18's slow clock nets were driver-limited: clk_tap_5/X,
+   a clkbuf_16, gave 0.941 ns at its own pin and 0.949 ns at the farthest
+   load for 0.63 pF, 0.54 pF of it wire and 62 fF of diodes.
+3. ``extract`` again, on the split route.
+4. ``ports`` in high_rate at ss: a split takes load off a driver and brings
+   the clock earlier to every register below it (r19's first run: the LLR
+   output registers under ``clk_tap_5_net`` came 0.40 ns earlier at ss, and
+   sign-off's port-register skew rose to 0.641 ns, over its 0.5 ns). Port
+   registers whose arrival moved by more than 0.03 ns are gathered under the
+   balance delay cell nearest above them (``clk_delay_*``), and that cell
+   takes the size, among clkbuf_1, _2, _4 and clkdlybuf4s15_1, s18_1, s25_1
+   and s50_1, that brings their mean arrival closest to where it was; the
+   resized cells are legalized and their nets routed again.
+5. ``extract`` again, on that route.
+6. ``hold`` in scan_shift at ss, tt and ff in one session, then in high_rate
    at ff and at tt in a session each, each with ``repair_timing -hold`` and a
    0.05 ns margin on those parasitics; every buffer is listed in
    ``added_cells.txt``. The functional modes get a session per corner because
@@ -324,13 +350,13 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    one session, high_rate read -3.994 ns of hold at ff where sign-off reads
    +0.018 ns. low_rate shares high_rate's tree and hold paths and is not
    repaired on its own.
-3. ``route`` in high_rate at ss: every decap and filler cell out, the global
+7. ``route`` in high_rate at ss: every decap and filler cell out, the global
    router's incremental mode started, the hold buffers connected again so
    that it sees their nets change. Each data net of one to three loads whose
    input pins see more than 0.675 ns (the limit less 10%) gets a buf_8
    halfway between its driver and its loads (r17's SRAM input buffers at the
    end of long buf_16 wires); nets of more loads and clock nets are listed and
-   left. Setup is repaired at ss with a 0.05 ns margin and every move of
+   left, since a change here is not extracted before the hold repair. Setup is repaired at ss with a 0.05 ns margin and every move of
    ``repair_timing`` when it is short of that margin (r18's global route
    ended at -0.542 ns on its own estimates, and the antenna round only sizes
    cells up), then hold again at ss. The new and resized cells are legalized
@@ -340,7 +366,12 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    filled again, and the detailed router routes the nets without wires around
    the rest (up to 64 iterations on 12 threads; DRT-1231 handled as in the
    antenna round; a route that leaves violations, or a signal net without a
-   wire, stops the stage).
+   wire, stops the stage). A changed net that the incremental global route
+   passes over (r19: ``net22184``, from the ff hold session's buffer into a
+   scan_shift hold buffer, left without a wire while 91 of 198 changed nets
+   were routed again) is made anew under its name with every pin, and a
+   second incremental global route takes it up; a changed net still without
+   a global route stops the stage.
 
    The first run of this round (r18, ``runs/r18_closure.rst``) also ran
    ``repair_design`` and split each slow net of four loads or more by a copy
@@ -351,13 +382,13 @@ changes, around every wire that stays. It runs five OpenROAD sessions:
    and -1.451 ns of setup behind them; the copies on a trunk tap and three
    leaf parents moved the clock arrival of their halves (hold -0.530 ns at ss
    in the session, -0.083 ns at ff at sign-off, port-register skew 0.517 ns).
-4. Up to three antenna rounds on the new wires: ``check_antennas``; diodes
+8. Up to three antenna rounds on the new wires (in the route session): ``check_antennas``; diodes
    for each gate over the rule with a 20% ratio margin (``flow/diodes.tcl``,
    named ``fix_diode_<round>_N``), legalized alone; the nets that took diodes
    lose their wires (the router does not reach a new pin on a net that keeps
    its wire) and are routed again the same way.
-5. The supplies and the antennas are checked and ``build/flow/fix/ulrx.odb``
-   written, which ``make finish`` reads.
+   The supplies and the antennas are then checked and
+   ``build/flow/fix/ulrx.odb`` written, which ``make finish`` reads.
 
 Hold in scan_shift
 ~~~~~~~~~~~~~~~~~~

@@ -19,10 +19,11 @@ Views
 -----
 
 ``make views`` reads the final database (``build/flow/final/ulrx.odb``) and
-its GDS and writes every view into ``build/flow/handoff/``. In r18 it wrote
-all 25 views. The final database of r18 is the final repair round's route
-(hold repaired per mode and corner on the antenna round's extracted wires,
-the changed nets routed again, diodes in rounds); the repair stage stays out
+its GDS and writes every view into ``build/flow/handoff/``. In r19 it wrote
+all 25 views. The final database of r19 is the final repair round's route
+(slow nets split or buffered and the port registers' clock brought back,
+each routed and extracted again; hold repaired per mode and corner on those
+extracted wires, the changed nets routed again, diodes in rounds); the repair stage stays out
 of the chain (see "What is open"). The Liberty models
 and the clock figures come from one OpenROAD session per mode and corner,
 because a forwarded clock's latency mixes the corners when several are loaded.

@@ -609,10 +609,10 @@ proc delay_cell_above {iterm} {
 }
 
 # The split of a clock net takes load off its driver and so brings the clock earlier to every register below it
-# (r19's first run: the LLR output registers under clk_tap_5_net came 0.16 ns earlier at ss, and sign-off's
-# port-register skew rose from 0.482 to 0.641 ns, over its 0.5 ns). Registers at ports whose arrival moved by more
-# than fix_port_shift get the size of the balance delay cell above them that brings their mean arrival closest to
-# where it was before the split.
+# (r19: the 35 port registers below clk_tap_5_net came 0.434 ns earlier at ss, and in the run without this step
+# sign-off's port-register skew at pll_clk was 0.641 ns, over its 0.5 ns; worst 0.482 ns in r18). Registers at ports
+# whose arrival moved by more than fix_port_shift get the size of the balance delay cell above them that brings
+# their mean arrival closest to where it was before the split.
 set fix_port_shift 0.03
 set fix_port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1

@@ -193,7 +193,17 @@ means the stage was not reached.
      - 0
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.35% at the floorplan
+   * - `r19 <r19_closure.rst>`_
+     - e5f1962
+     - r18's stages to the antenna round; final repair round with clock-net splits, data-net buffers and the
+       port registers' clock brought back, each routed and extracted before the hold repair; SIGNOFF PASS
+     - +0.395 / +7.146 / +7.387 (sign-off)
+     - 0
+     - +0.043 (worst, scan_shift, ff)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.35% at the floorplan, 50.24% placed
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r18 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
-of 67010bc).
+sign-off run of r19 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of e5f1962).

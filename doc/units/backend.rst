@@ -332,9 +332,10 @@ changes, around every wire that stays. It runs nine OpenROAD sessions
    load for 0.63 pF, 0.54 pF of it wire and 62 fF of diodes.
 3. ``extract`` again, on the split route.
 4. ``ports`` in high_rate at ss: a split takes load off a driver and brings
-   the clock earlier to every register below it (r19's first run: the LLR
-   output registers under ``clk_tap_5_net`` came 0.40 ns earlier at ss, and
-   sign-off's port-register skew rose to 0.641 ns, over its 0.5 ns). Port
+   the clock earlier to every register below it (r19: the 35 port registers
+   below ``clk_tap_5_net`` came 0.434 ns earlier at ss, and in the run
+   without this session sign-off's port-register skew at pll_clk was
+   0.641 ns, over its 0.5 ns; worst 0.482 ns in r18). Port
    registers whose arrival moved by more than 0.03 ns are gathered under the
    balance delay cell nearest above them (``clk_delay_*``), and that cell
    takes the size, among clkbuf_1, _2, _4 and clkdlybuf4s15_1, s18_1, s25_1

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r18 (`scripts/layout_picture.py`
+The picture shows the routed design of run r19 (`scripts/layout_picture.py`
 on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
 APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
 store in the middle band, and the filled rows between them. The placed design
@@ -18,48 +18,50 @@ of r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The block is **not signed off**. Run r18 (`runs/r18_closure.rst`) rebuilt
-every stage from synthesis on a new machine with `make NUM_THREADS=12`
-(its own placement and scan chains), with a new stage before the final
-views: the final repair round (`make fix`), which repairs hold per mode and
-corner on the antenna round's route extracted with the kit's rules for each
-corner, buffers slow data nets on the wire, routes only what it changed and
-adds diodes in rounds. `make signoff` ran the whole sign-off on it from a
-clean checkout of 67010bc. Its verdict is SIGNOFF OPEN: 28 checks pass;
-open (on the pending list): electrical, 118 pins over the slew limit at ss
-on five nets, four of them clock-tree nets. Antenna and slack (hold), open
-in r17, pass; setup and hold are met in every mode and corner. "What is
-open" below lists what remains. Figures name the run and the commit that
-made them; r17 was the record before, on another machine and placement.
+`signoff run` gives **SIGNOFF PASS** on the layout of run r19
+(`runs/r19_closure.rst`): `make signoff` from a clean checkout of e5f1962,
+29 checks pass in high_rate, low_rate and scan_shift. The project's own
+clock report (`make clock-report-final`) still misses its seven limits
+(insertion delay, core skew, skew in the smp_clk, apb_clk and scan_clk
+trees), so `make signoff` ends open on that step; those misses are rows of
+`signoff/pending` and "What is open" below lists them. r19 reused every stage
+of r18 up to the antenna round (same machine, same placement) and ran the
+final repair round (`make fix`) with two new sessions ahead of its hold
+repair: one splits the slow clock nets by a copy of their driver and
+buffers slow data nets, routes that and extracts it again; the next brings
+the clock of the port registers back to where it was before the split. The
+118 pins over the slew limit at ss in r18 are gone. Figures name the run
+and the commit that made them; main after e5f1962 changes docs, records and
+one comment of `flow/fix.tcl`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r18 sign-off bench (workload) | 67010bc |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r18 sign-off bench (latency_hr) | 67010bc |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r18 sign-off bench (latency_lr) | 67010bc |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r18 sign-off bench (clock_switch) | 67010bc |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r19 sign-off bench (workload) | e5f1962 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r19 sign-off bench (latency_hr) | e5f1962 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r19 sign-off bench (latency_lr) | e5f1962 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r19 sign-off bench (clock_switch) | e5f1962 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r18 sign-off | 67010bc |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r18 sign-off | 67010bc |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r18 sign-off | 67010bc |
-| logic cells | about 38,000 (ceiling 114,000) | 59,775 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r18 sign-off | 67010bc |
+| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r19 sign-off | e5f1962 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r19 sign-off | e5f1962 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r19 sign-off | e5f1962 |
+| logic cells | about 38,000 (ceiling 114,000) | 59,775 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r19 sign-off | e5f1962 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.22% with the tree, repairs, buffers, diodes and taps (729,342 um2 of cells and taps, and the SRAMs) | r18 sign-off | 67010bc |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r18 sign-off | 67010bc |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.418 / +4.286 / +4.764; low_rate +7.150 / +8.953 / +9.144; scan_shift +7.385 / +9.875 / +10.969 ns | r18 sign-off | 67010bc |
-| hold, every mode and corner | no negative slack | high_rate and low_rate +0.290 / +0.121 / +0.041; scan_shift +0.147 / +0.088 / +0.038 ns (r17: missed by up to 0.041 ns) | r18 sign-off | 67010bc |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.960 / 6.963 ns (not met) | r18 clock report | 67010bc |
-| core skew, routed | at most 0.6 ns | 1.056 / 1.056 ns (not met) | r18 clock report | 67010bc |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.563 / 0.832 / 1.620 ns (not met) | r18 clock report | 67010bc |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 138.1 ps | r18 sign-off | 67010bc |
-| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met (worst 0.482 ns) | r18 sign-off | 67010bc |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r18 `make signoff` (scan-check) | 67010bc |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r18 `make signoff` | 67010bc |
-| slew and capacitance | 0.75 ns, the cells' limits | 118 pins over 0.75 ns at ss on five nets (worst 0.949 ns), none at tt or ff; capacitance: none over (not met) | r18 sign-off | 67010bc |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r18 sign-off | 67010bc |
-| antenna rule | no net over | none over (r17: 27 nets) | r18 sign-off | 67010bc |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r18 sign-off | 67010bc |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r18 sign-off | 67010bc |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.24% with the tree, repairs, buffers, diodes and taps (730,153 um2 of cells and taps, and the SRAMs) | r19 sign-off | e5f1962 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r19 sign-off | e5f1962 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.395 / +4.249 / +4.761; low_rate +7.146 / +8.952 / +9.144; scan_shift +7.387 / +9.876 / +10.970 ns | r19 sign-off | e5f1962 |
+| hold, every mode and corner | no negative slack | high_rate and low_rate +0.268 / +0.130 / +0.049; scan_shift +0.168 / +0.093 / +0.043 ns | r19 sign-off | e5f1962 |
+| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.926 / 6.963 ns (not met) | r19 clock report | e5f1962 |
+| core skew, routed | at most 0.6 ns | 1.240 / 1.240 ns (not met; 1.056 in r18) | r19 clock report | e5f1962 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.563 / 0.863 / 1.832 ns (not met; 0.563 / 0.832 / 1.620 in r18) | r19 clock report | e5f1962 |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 139.0 ps | r19 sign-off | e5f1962 |
+| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met (worst 0.494 ns of 1.2 at scan_clk; 0.325 ns of 0.5 at pll_clk) | r19 sign-off | e5f1962 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r19 `make signoff` (scan-check) | e5f1962 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r19 `make signoff` | e5f1962 |
+| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over at ss, tt or ff (r18: 118 pins at ss on five nets); capacitance: none over | r19 sign-off | e5f1962 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r19 sign-off | e5f1962 |
+| antenna rule | no net over | none over | r19 sign-off | e5f1962 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r19 sign-off | e5f1962 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r19 sign-off | e5f1962 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -205,60 +207,54 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Sign-off of r18 (`make signoff` on a clean checkout of 67010bc); each miss is
-a row of `signoff/pending` with its figure and cause, and
-`runs/r18_closure.rst` to `runs/r10_closure.rst` give the attempts behind
-it:
+`signoff run` passes on r19 (`make signoff` on a clean checkout of
+e5f1962). What remains are the project's own clock-report limits, each a
+row of `signoff/pending` with its figure and cause, and the points below;
+`runs/r19_closure.rst` to `runs/r10_closure.rst` give the attempts behind
+them:
 
-- Electrical: 118 pins over the 0.75 ns slew limit at ss (33 in r17), none
-  at tt or ff, on five nets: 73 on `clk_tap_5_net`, a trunk tap (clkbuf_16)
-  with 72 loads, up to 0.949 ns; 27 on `clknet_0_clk_group_1_net` and 11 on
-  `clknet_0_clk_group_89_net`, parents of gathered leaf copies (about
-  0.82 ns); 1 on `net14760` (one load from a buf_12); 6 on
-  `u_regs.settings_data[16]` (nor2_8, 5 loads). The clock nets carry the
-  tree's balance, so their loads need cutting in the tree stage. The final
-  repair round's first run tried copies of their drivers on the same input
-  on the routed wires, and they moved clock arrival (hold -0.083 ns at ff,
-  port-register skew 0.517 ns); its `repair_design` on extracted wires sized
-  new buffers on wire-load models and broke setup by 1.451 ns. Both were
-  taken out (`runs/r18_closure.rst`). No pin is over its capacitance limit.
-- Clocks: clock-pin slew passes in every mode (worst 138.1 ps at tt). The
-  project's insertion limit is missed by far: 6.96 ns against 3.5 ns with
-  the constraints' buf_2 driving the port (1.10 ns to the scan multiplexer,
-  3.54 ns in the trunk, 2.33 ns from the trunk end to the leaf; 6.76 ns in
-  r17). Four attempts (r09 balance, r10 balance rebuilt, r11 trunk repeater,
-  r12 balance on extracted wires) left it between 5.9 and 8.0 ns extracted;
-  r14's analysis puts the floor of this tree at about 4.9 ns without any
-  delay cell, so 3.5 ns needs a tree of fewer levels. Core skew is 1.056 ns
-  (limit 0.6), skew in smp_clk 0.563 ns, apb_clk 0.832 ns and across the
-  three trees in scan_shift 1.620 ns (limit 0.5): the trees are balanced on
-  placement estimates, and the routed wires of the balance delay chains and
-  the loaded parent nets of the gathered leaves move the points apart.
-- Hold and antennas, open in r17, pass since the final repair round
-  (`make fix`, r18): hold at worst +0.038 ns (scan_shift, ff), no net over
-  the antenna rule (22 after the antenna round, 28 and then 1 on the round's
-  own routes). Setup at ss in high_rate passes with +0.418 ns.
+- Clocks: the project's insertion limit is missed by far: 6.93 ns against
+  3.5 ns with the constraints' buf_2 driving the port (1.06 ns to the scan
+  multiplexer, 3.54 ns in the trunk, 2.33 ns from the trunk end to the leaf;
+  6.96 ns in r18). Four attempts (r09 balance, r10 balance rebuilt, r11
+  trunk repeater, r12 balance on extracted wires) left it between 5.9 and
+  8.0 ns extracted; r14's analysis puts the floor of this tree at about
+  4.9 ns without any delay cell, so 3.5 ns needs a tree of fewer levels.
+  Core skew is 1.240 ns (limit 0.6; 1.056 ns in r18), skew in smp_clk
+  0.563 ns, apb_clk 0.863 ns and across the three trees in scan_shift
+  1.832 ns (limit 0.5): the trees are balanced on placement estimates, and
+  the routed wires of the balance delay chains and the loaded parent nets of
+  the gathered leaves move the points apart. r19's clock splits in the final
+  repair round made core and scan skew worse (their halves come earlier); the
+  round brings back only the port registers' arrival. Sign-off's own clock
+  checks (clock-pin slew, worst 139.0 ps at tt; port-register skew) pass.
+- Slew: no pin over the limit since r19; the slow nets are mended in the
+  final repair round on the routed wires. Their cause is in the tree stage:
+  the trunk tap `clk_tap_5_net` spreads its ten loads over 1,400 x 1,000 um
+  and carries 62 diodes, and the parents of gathered leaf groups drive up to
+  26 clkbuf_16 inputs; a tree stage that keeps those loads small would need
+  no split after routing.
 - Repair stage (`make eco1`, `make eco`), out of the chain; the final
   repair round (`make fix`) stands in its place. Routing only the changed
   nets around the kept wires did not converge in r09 to r13; the final
-  repair round's routes converge (0 violations after 13, 22 and 5
-  iterations in r18).
+  repair round's routes converge (0 violations on each of its routes in
+  r18 and r19).
 - The duplicate-code scan pairs the guide steps of `flow/antenna.tcl` (the
   diode, tie, resize and hold-buffer guides share their shape); one
   procedure for them was written in r17 and taken back out for that record,
-  and was not put back for r18. `router_violations` is written out in
+  and was not put back for r18 or r19. `router_violations` is written out in
   `flow/antenna.tcl`, `flow/eco.tcl`, `flow/route.tcl` and `flow/fix.tcl`;
   moving it into `flow/routed.tcl` changes the antenna round's inputs, so it
   waits for the next change of that stage. The diode procedure is shared
   (`flow/diodes.tcl`) since r18.
 - Global placement gives another placement on each machine from the same
   inputs (r11, r12, r14 and r15 all differ), so a layout is reproduced
-  exactly only on the machine that made it (r18 differs from r17 too); the stitch's chain ends, which
+  exactly only on the machine that made it (r18 and r19 differ from r17); the stitch's chain ends, which
   the scan_out crossing entry of `signoff/ulrx.toml` lists, follow the
   placement and must be read again from `build/flow/stitch/chains.txt`
   after a new placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,775 logic cells in r18).
+  cycle, after the demodulator changes (59,775 logic cells in r18 and r19).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
 - The duplicate-code scan still pairs the core and domain planning loops in

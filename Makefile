@@ -217,9 +217,9 @@ define expect_failure
 	echo "selftest: $(1) caught ($$(grep -m1 -o '$(3).*' $(SELFTEST)/$(2)/run.log | cut -c1-100))"
 endef
 
-flow-selftest: $(FLOW)/floorplan/ulrx.odb
+flow-selftest: $(FLOW)/floorplan/ulrx.odb $(FLOW)/placed/ulrx.odb
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/unmatched $(SELFTEST)/unconstrained $(SELFTEST)/macro $(SELFTEST)/grid \
-	  $(SELFTEST)/supply
+	  $(SELFTEST)/supply $(SELFTEST)/chain_end
 	@printf 'source %s\nset_false_path -to [get_ports no_such_port]\n' $(SDC_DIR)/high_rate.sdc \
 	  > $(SELFTEST)/unmatched/high_rate.sdc
 	$(call expect_failure,constraint that matches nothing,unmatched,FLW-0003,MODE=high_rate \
@@ -239,6 +239,10 @@ flow-selftest: $(FLOW)/floorplan/ulrx.odb
 	@{ cat flow/config.tcl; echo 'set power_pins {VPWR VPB}'; } > $(SELFTEST)/supply/config.tcl
 	$(call expect_failure,unconnected SRAM supply,supply,FLW-0005,FLOW_CONFIG=$(SELFTEST)/supply/config.tcl \
 	  INPUT_DB=$(FLOW)/floorplan/ulrx.odb STAGE_DIR=$(SELFTEST)/supply $(OPENROAD_RUN) flow/pdn.tcl)
+	@{ cat flow/config.tcl; echo 'set chain_end_flops [lreplace $$chain_end_flops 0 0 no_such_flop_reg]'; } \
+	  > $(SELFTEST)/chain_end/config.tcl
+	$(call expect_failure,chain end that is not a scan flop,chain_end,FLW-0035,FLOW_CONFIG=$(SELFTEST)/chain_end/config.tcl \
+	  INPUT_DB=$(FLOW)/placed/ulrx.odb STAGE_DIR=$(SELFTEST)/chain_end $(OPENROAD_RUN) flow/stitch.tcl)
 	@echo "flow-selftest: every planted fault stopped the flow"
 
 # Run every step, so that one failure does not hide the others, and fail at the end

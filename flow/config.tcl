@@ -89,3 +89,10 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # Timing
 set ocv_derate 0.05
 set sram_derate 0.10
+
+# Scan: each chain ends on one of these flops, whatever the placement, so that the scan_out crossing of the sign-off
+# configuration can name them. None is a synchronizer's first stage.
+set chain_end_flops {
+  cfg[625]_reg u_demod.llr_tdata[25]_reg u_demod.u_llr.warm[27]_reg u_fft.s3_swap_reg
+  u_input.fir_done[0][2]_reg u_input.pusch_queue[2][1]_reg u_prach.u_hop.x1[24]_reg u_regs.u_apb.apb_prdata[4]_reg
+}

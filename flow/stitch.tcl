@@ -3,6 +3,7 @@
 source flow/setup.tcl
 
 set chain_count 8
+
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
@@ -242,6 +243,22 @@ foreach inst $order {
   set tree_of([$inst getName]) [clock_tree [pin_net $inst CLK]]
 }
 
+# Take the named chain ends out of the order
+if {[llength $chain_end_flops] != $chain_count} {
+  utl::error FLW 34 "[llength $chain_end_flops] chain-end flops named for $chain_count chains"
+}
+set end_insts {}
+foreach name $chain_end_flops {
+  # The database keeps the brackets of a bus bit escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [lsearch -exact $order $inst] < 0} {
+    utl::error FLW 35 "chain-end flop $name is not a scan flop of this netlist"
+  }
+  set at [lsearch -exact $order $inst]
+  set order [lreplace $order $at $at]
+  lappend end_insts $inst
+}
+
 # Cut the order into chains of equal length
 set total [llength $order]
 set chains {}
@@ -251,6 +268,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [lrange $order $start [expr {$end - 1}]]
   set start $end
 }
+
+# Append the named ends, the nearest pair of chain and end first
+set pairs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach inst $end_insts {
+    lappend pairs [list [distance [lindex $chains $chain end] $inst] $chain [$inst getName] $inst]
+  }
+}
+set ended {}
+set used {}
+foreach pair [lsort -integer -index 0 [lsort -index 2 [lsort -integer -index 1 $pairs]]] {
+  lassign $pair cost chain name inst
+  if {[dict exists $ended $chain] || $name in $used} {
+    continue
+  }
+  dict set ended $chain $inst
+  lappend used $name
+}
+set appended {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend appended [concat [lindex $chains $chain] [list [dict get $ended $chain]]]
+}
+set chains $appended
 
 # Keep every synchronizer first stage off a chain end and off a lockup input by swapping it with the
 # nearest earlier flop of its own tree. Its output would otherwise reach a port or a latch, which the

@@ -82,7 +82,7 @@ scheme = "other"
 from = ["cfg[625]_reg", "u_demod.llr_tdata[25]_reg", "u_demod.u_llr.warm[27]_reg", "u_fft.s3_swap_reg", "u_input.fir_done[0][2]_reg", "u_input.pusch_queue[2][1]_reg", "u_prach.u_hop.x1[24]_reg", "u_regs.u_apb.apb_prdata[4]_reg"]
 to = ["scan_out"]
 modes = ["high_rate", "low_rate"]
-reason = "The last flop of each scan chain drives its scan_out port. In the functional modes that flop runs on the core clock and the tester does not read scan_out; it reads it only in scan_shift, where scan_clk clocks the flop. The stitch stage picks these flops by placement, so this list follows build/flow/stitch/chains.txt."
+reason = "The last flop of each scan chain drives its scan_out port. In the functional modes that flop runs on the core clock and the tester does not read scan_out; it reads it only in scan_shift, where scan_clk clocks the flop. The stitch stage ends the eight chains on these eight flops, named in flow/config.tcl (chain_end_flops), whatever the placement; which chain ends on which follows the placement (build/flow/stitch/chains.txt)."
 
 # Crossings in shift, searched only until the scan enables are tied to scan_en
 [[crossing]]

@@ -26,13 +26,6 @@ set antenna_route_iterations 64
 # Routes tried again after DRT-1231 (a pin without access point, on nets that the round did not touch)
 set antenna_route_attempts 6
 
-proc router_violations {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 # Diodes for each gate over the rule (flow/diodes.tcl), named antenna_round_N, with a 10% ratio margin; they are
 # legalized with the round's other new cells while every other cell stays LOCKED
 
@@ -141,8 +134,24 @@ proc add_sram_ties {} {
 # Guides for each new diode: li1, met1 and met2 over the global-route cells from the diode to the nearest other load
 # of its net, so that the detailed router, which keeps to the guides of the first global route, can reach the diode
 set gcell_step 6900
+
+# A guide on each of the layers over the global-route cells that the box from (x0, y0) to (x1, y1) touches
+proc add_guide_box {net layers x0 y0 x1 y1} {
+  global gcell_step guide_count
+  set x0 [expr {$x0 / $gcell_step * $gcell_step}]
+  set y0 [expr {$y0 / $gcell_step * $gcell_step}]
+  set x1 [expr {($x1 / $gcell_step + 1) * $gcell_step}]
+  set y1 [expr {($y1 / $gcell_step + 1) * $gcell_step}]
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::Rect guide_box_$guide_count $x0 $y0 $x1 $y1] 0
+    incr guide_count
+  }
+  return [llength $layers]
+}
+set guide_count 0
+
 proc add_diode_guides {} {
-  global gcell_step
   set added 0
   foreach inst [[block] getInsts] {
     if {![string match antenna_round_* [$inst getName]]} {
@@ -165,22 +174,14 @@ proc add_diode_guides {} {
       }
     }
     lassign $nearest gate_x gate_y
-    set x0 [expr {min($gate_x, $x) / $gcell_step * $gcell_step}]
-    set y0 [expr {min($gate_y, $y) / $gcell_step * $gcell_step}]
-    set x1 [expr {(max($gate_x, $x) / $gcell_step + 1) * $gcell_step}]
-    set y1 [expr {(max($gate_y, $y) / $gcell_step + 1) * $gcell_step}]
-    foreach name {li1 met1 met2} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      odb::dbGuide_create $net $layer $layer [odb::Rect antenna_guide_$added $x0 $y0 $x1 $y1] 0
-      incr added
-    }
+    incr added [add_guide_box $net {li1 met1 met2} [expr {min($gate_x, $x)}] [expr {min($gate_y, $y)}] \
+      [expr {max($gate_x, $x)}] [expr {max($gate_y, $y)}]]
   }
   puts "Antenna round: $added guides added for the diodes"
 }
 
 # Guides for each new tie cell, li1 to met4 over the global-route cells from the tie to its SRAM pin (met3 or met4)
 proc add_tie_guides {} {
-  global gcell_step
   set added 0
   foreach inst [[block] getInsts] {
     if {![string match sram_tie_* [$inst getName]]} {
@@ -199,15 +200,8 @@ proc add_tie_guides {} {
       lappend xs $x
       lappend ys $y
     }
-    set x0 [expr {[tcl::mathfunc::min {*}$xs] / $gcell_step * $gcell_step}]
-    set y0 [expr {[tcl::mathfunc::min {*}$ys] / $gcell_step * $gcell_step}]
-    set x1 [expr {([tcl::mathfunc::max {*}$xs] / $gcell_step + 1) * $gcell_step}]
-    set y1 [expr {([tcl::mathfunc::max {*}$ys] / $gcell_step + 1) * $gcell_step}]
-    foreach name {li1 met1 met2 met3 met4} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      odb::dbGuide_create $net $layer $layer [odb::Rect tie_guide_$added $x0 $y0 $x1 $y1] 0
-      incr added
-    }
+    incr added [add_guide_box $net {li1 met1 met2 met3 met4} [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
   }
   puts "Antenna round: $added guides added for the tie cells"
 }
@@ -215,26 +209,18 @@ proc add_tie_guides {} {
 # Guides for the nets of each resized cell, li1 to met2 over the global-route cells between its old and its new
 # place, which legalizing the larger cell can move by a few sites
 proc add_resized_guides {} {
-  global gcell_step
   set added 0
   foreach entry $::resized_cells {
     lassign $entry inst old_x old_y
     lassign [$inst getLocation] new_x new_y
     set box [$inst getBBox]
-    set x0 [expr {min($old_x, $new_x) / $gcell_step * $gcell_step}]
-    set y0 [expr {min($old_y, $new_y) / $gcell_step * $gcell_step}]
-    set x1 [expr {(max($old_x, $new_x) + [$box getDX]) / $gcell_step * $gcell_step + $gcell_step}]
-    set y1 [expr {(max($old_y, $new_y) + [$box getDY]) / $gcell_step * $gcell_step + $gcell_step}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      foreach name {li1 met1 met2} {
-        set layer [[ord::get_db_tech] findLayer $name]
-        odb::dbGuide_create $net $layer $layer [odb::Rect resize_guide_$added $x0 $y0 $x1 $y1] 0
-        incr added
-      }
+      incr added [add_guide_box $net {li1 met1 met2} [expr {min($old_x, $new_x)}] [expr {min($old_y, $new_y)}] \
+        [expr {max($old_x, $new_x) + [$box getDX]}] [expr {max($old_y, $new_y) + [$box getDY]}]]
     }
   }
   puts "Antenna round: $added guides added for the resized cells"
@@ -244,7 +230,6 @@ proc add_resized_guides {} {
 # buffer to the nearest other pin of each of its nets: the buffer stands beside the load that it took over, inside
 # the guides of the net that now drives it
 proc add_buffer_guides {} {
-  global gcell_step
   set added 0
   foreach inst $::added_cells {
     lassign [$inst getLocation] x y
@@ -267,15 +252,8 @@ proc add_buffer_guides {} {
       }
       lassign $nearest pin_x pin_y
       set box [$inst getBBox]
-      set x0 [expr {min([$box xMin], $pin_x) / $gcell_step * $gcell_step}]
-      set y0 [expr {min([$box yMin], $pin_y) / $gcell_step * $gcell_step}]
-      set x1 [expr {(max([$box xMax], $pin_x) / $gcell_step + 1) * $gcell_step}]
-      set y1 [expr {(max([$box yMax], $pin_y) / $gcell_step + 1) * $gcell_step}]
-      foreach name {li1 met1 met2} {
-        set layer [[ord::get_db_tech] findLayer $name]
-        odb::dbGuide_create $net $layer $layer [odb::Rect buffer_guide_$added $x0 $y0 $x1 $y1] 0
-        incr added
-      }
+      incr added [add_guide_box $net {li1 met1 met2} [expr {min([$box xMin], $pin_x)}] [expr {min([$box yMin], $pin_y)}] \
+        [expr {max([$box xMax], $pin_x)}] [expr {max([$box yMax], $pin_y)}]]
     }
   }
   puts "Antenna round: $added guides added for the hold buffers"

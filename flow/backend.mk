@@ -42,14 +42,14 @@ $(FLOW)/%/clock_report/clock_report.ok: $(FLOW)/%/ulrx.odb flow/clock_report.tcl
 
 # Global route and antenna repair
 $(FLOW)/grt/inputs.hash: $(FLOW)/hold/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/hold/ulrx.odb $(BACKEND_TCL) flow/route.tcl flow/sram_pins.tcl,)
+	$(call input_hash,$(FLOW)/hold/ulrx.odb $(BACKEND_TCL) flow/route.tcl flow/routed.tcl flow/sram_pins.tcl,)
 
 $(FLOW)/grt/ulrx.odb: $(FLOW)/grt/inputs.hash
 	$(call run_stage,grt,ROUTE_STEP=global STAGE_DIR=$(FLOW)/grt INPUT_DB=$(FLOW)/hold/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
 
 # Fill and detailed route
 $(FLOW)/drt/inputs.hash: $(FLOW)/grt/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/grt/ulrx.odb $(BACKEND_TCL) flow/route.tcl flow/sram_pins.tcl,)
+	$(call input_hash,$(FLOW)/grt/ulrx.odb $(BACKEND_TCL) flow/route.tcl flow/routed.tcl flow/sram_pins.tcl,)
 
 $(FLOW)/drt/ulrx.odb: $(FLOW)/drt/inputs.hash
 	$(call run_stage,drt,ROUTE_STEP=detailed STAGE_DIR=$(FLOW)/drt INPUT_DB=$(FLOW)/grt/ulrx.odb $(OPENROAD_RUN) flow/route.tcl)
@@ -89,7 +89,6 @@ $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/split.odb $(FLOW)/fix/ports.odb $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
 # Final database, views and GDS
-# The repair stage (make eco, flow/eco.mk) is not in the chain: the final views read the final repair round's route.
 $(FLOW)/final/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
 	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 

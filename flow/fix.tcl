@@ -187,13 +187,6 @@ proc remove_fill {} {
   return $removed
 }
 
-proc router_violations {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 # Detailed route of what has no wire or lost it, around the wires that stay. A route can stop with DRT-1231 on a pin
 # whose cell the round did not touch (r16's trials): the wires of every net of that cell then come off and the route
 # runs again.

@@ -1,6 +1,7 @@
 # ulrx routing
 
 source flow/setup.tcl
+source flow/routed.tcl
 
 set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
@@ -200,12 +201,6 @@ switch $step {
           odb::dbInst_destroy $inst
         }
       }
-    }
-    proc router_violations {report} {
-      set handle [open $report]
-      set count [regexp -all -line {^violation type:} [read $handle]]
-      close $handle
-      return $count
     }
     set antennas [check_antennas -report_file $stage_dir/antenna_0.rpt]
     for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {

@@ -1,8 +1,8 @@
 # ulrx: every signal net routed
 #
 # A net without a global route is left unrouted by the detailed router without a violation (r13: 303 such nets after
-# a clean route), so each route of the routed block ends with this check. Sourced by flow/antenna.tcl and
-# flow/eco.tcl.
+# a clean route), so each route of the routed block ends with this check. Sourced by flow/route.tcl,
+# flow/antenna.tcl and flow/fix.tcl.
 
 # Signal nets with two pins or more and no wire after a detailed route
 proc check_routed {tag} {
@@ -19,4 +19,12 @@ proc check_routed {tag} {
     utl::error FLW 24 "$tag: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
   }
   puts "$tag: every signal net has a wire"
+}
+
+# Violations in a detailed router's report
+proc router_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }

@@ -4,7 +4,7 @@
 # by a ratio that no diode mends (24,951 on met4 in r12, 26,218 in r15), and the antenna repair then stacks diodes on
 # the net (up to 102 on one net in r15), which slows its edge past the slew limit. A buffer just outside the macro
 # edge takes the long wire on its own gate, and its output diffusion protects the short stub into the pin.
-# Sourced by flow/route.tcl (before the first global route) and flow/eco.tcl (on routed wires).
+# Sourced by flow/route.tcl, before the first global route.
 
 # The pin as the timer names it
 proc sram_pin_name {iterm} {

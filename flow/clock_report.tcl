@@ -25,8 +25,22 @@ if {$routed} {
   file delete $spef
   puts "FIGURE parasitics extracted"
 } else {
-  estimate_parasitics -placement
-  puts "FIGURE parasitics placement"
+  # Use the global route's wires where the database has them
+  set guided 0
+  foreach net [[block] getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      set guided 1
+      break
+    }
+  }
+  if {$guided} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+    estimate_parasitics -global_routing
+    puts "FIGURE parasitics global_route"
+  } else {
+    estimate_parasitics -placement
+    puts "FIGURE parasitics placement"
+  }
 }
 sta::worst_slack_cmd max
 
@@ -120,6 +134,7 @@ switch $mode {
     }
     set inverter [expr {$source eq "pll" ? "u_inv1" : "u_inv0"}]
     set marks [list \
+      port ${source}_clk \
       gate u_clkrst.u_${source}_gate.u_cell/CLK \
       or u_clkrst.u_core_or.$inverter/A \
       scan_mux u_clkrst.u_core_scan_mux.u_pick0/A \

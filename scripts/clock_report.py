@@ -98,16 +98,22 @@ def main():
             figures = results.get((mode, SLOW))
             if figures is None:
                 raise Missing(f"{where}: session failed")
-            marks = [number(figures, f"at_{mark}", where) for mark in ("gate", "or", "scan_mux", "trunk_end", "leaf")]
-            lines.append(f"Insertion from {source} ({mode}, {SLOW}), latest pin {figures['at_leaf'][1]}")
+            if not figures.get("parasitics"):
+                raise Missing(f"{where}: no parasitics line")
+            port = number(figures, "at_port", where)
+            marks = [number(figures, f"at_{mark}", where) - port for mark in ("gate", "or", "scan_mux", "trunk_end", "leaf")]
+            lines.append(f"Insertion from {source} ({mode}, {SLOW}, {figures['parasitics'][0]} parasitics), "
+                         f"latest pin {figures['at_leaf'][1]}")
+            lines.append(f"  {'clock source to port (buf_2 port driver)':<44} {port:8.3f} ns")
+            lines.append(f"  {'latency at the latest pin from the source':<44} {marks[4] + port:8.3f} ns")
             lines.append(f"  {'port to gate':<44} {marks[0]:8.3f} ns")
             lines.append(f"  {'gate to OR':<44} {marks[1] - marks[0]:8.3f} ns")
             lines.append(f"  {'OR to scan multiplexer':<44} {marks[2] - marks[1]:8.3f} ns")
             segments = [marks[2], marks[3] - marks[2], marks[4] - marks[3]]
             for (label, budget), value in zip(BUDGET, segments):
                 lines.append(f"  {label:<44} {value:8.3f} ns  budget {budget:.2f}")
-            judge(f"  insertion from {source}", marks[4], args.insertion_limit)
-            earliest = number(figures, "core_earliest", where)
+            judge(f"  insertion from {source} (latest pin less port)", marks[4], args.insertion_limit)
+            earliest = number(figures, "core_earliest", where) - port
             judge(f"  core skew from {source}", marks[4] - earliest, args.core_skew_limit)
             if "llr_clk_port" in figures:
                 port = number(figures, "llr_clk_port", where)

@@ -134,7 +134,6 @@ switch $mode {
     }
     set inverter [expr {$source eq "pll" ? "u_inv1" : "u_inv0"}]
     set marks [list \
-      port ${source}_clk \
       gate u_clkrst.u_${source}_gate.u_cell/CLK \
       or u_clkrst.u_core_or.$inverter/A \
       scan_mux u_clkrst.u_core_scan_mux.u_pick0/A \

@@ -100,13 +100,14 @@ def main():
                 raise Missing(f"{where}: session failed")
             if not figures.get("parasitics"):
                 raise Missing(f"{where}: no parasitics line")
-            port = number(figures, "at_port", where)
+            # The clock's arrival at the port is taken at the gate pin on the port net: the buf_2 driver model of
+            # the constraints and the port wire
+            port = number(figures, "at_gate", where)
             marks = [number(figures, f"at_{mark}", where) - port for mark in ("gate", "or", "scan_mux", "trunk_end", "leaf")]
             lines.append(f"Insertion from {source} ({mode}, {SLOW}, {figures['parasitics'][0]} parasitics), "
                          f"latest pin {figures['at_leaf'][1]}")
-            lines.append(f"  {'clock source to port (buf_2 port driver)':<44} {port:8.3f} ns")
             lines.append(f"  {'latency at the latest pin from the source':<44} {marks[4] + port:8.3f} ns")
-            lines.append(f"  {'port to gate':<44} {marks[0]:8.3f} ns")
+            lines.append(f"  {'arrival at the port (buf_2 driver and wire)':<44} {port:8.3f} ns")
             lines.append(f"  {'gate to OR':<44} {marks[1] - marks[0]:8.3f} ns")
             lines.append(f"  {'OR to scan multiplexer':<44} {marks[2] - marks[1]:8.3f} ns")
             segments = [marks[2], marks[3] - marks[2], marks[4] - marks[3]]

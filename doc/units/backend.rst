@@ -34,9 +34,12 @@ with a hash of its inputs, as for the earlier stages.
      - ``flow/fix.tcl``, ``flow/diodes.tcl``
      - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``port_arrivals.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
        ``antenna_<round>.rpt``, ``antenna.rpt``
-   * - ``make eco1``, ``make eco``
-     - ``flow/eco.tcl``, ``flow/eco.mk``
-     - ``build/flow/{eco1,eco}/ulrx.odb``, ``hold_*.rpt``, ``electrical_*.rpt``, ``antenna_*.rpt``, ``drc_*.rpt``
+   * - ``make tree-trial``
+     - ``flow/cts_budget.tcl``, then ``flow/hold.tcl``, ``flow/route.tcl`` (global step)
+     - ``build/flow/trial/{cts,hold,grt}/ulrx.odb``, each with ``clock_report/clock_report.txt``
+   * - ``make pictures``
+     - ``scripts/layout_picture.py``, ``scripts/tree_pictures.py``
+     - ``doc/layout_routed.png``, ``doc/clock_tree.png``, ``doc/placement_units.png``
    * - ``make finish``
      - ``flow/finish.tcl``, then KLayout
      - ``build/flow/final/ulrx.{odb,def,v,spef,lef,gds}``
@@ -44,6 +47,29 @@ with a hash of its inputs, as for the earlier stages.
 The repository's Makefile includes ``flow/backend.mk``. Every OpenROAD run
 uses the ``NUM_THREADS`` of the Makefile except the detailed routes, which
 always run on 12 threads because their result depends on the thread count.
+
+Repeating a build
+~~~~~~~~~~~~~~~~~
+
+Global placement was run three times on one machine from the same database
+(``build/flow/scan/ulrx.odb`` of commit 1e445ca): once by ``make`` on 8
+threads, and again by hand on 8 and on 4 threads, each timing-driven as
+``flow/place.tcl`` runs it. The three databases are byte for byte the same
+(sha256 ``0e88544bdd742634...``), and so is every instance location. Neither
+the thread count nor the timing-driven step makes the placement differ on one
+machine. The stitch of the previous machine's placement (r18 and r19, the same
+scripts up to global placement, 12 threads) ended its chains on other flops than
+the old stitch script gives on this machine's placement, so the placements of
+r11, r12, r14, r15 and r18 differ because each ran on another machine. Which
+property of the machine causes it was not found. What follows from a new
+placement no longer needs an edit: the chains end on eight flops named in
+``flow/config.tcl`` (``chain_end_flops``), so the scan_out crossing of
+``signoff/ulrx.toml`` names the same flops on every placement.
+
+Global placement gives the same database on 4 and on 8 threads, and the
+detailed routes are pinned to 12 threads. That ``NUM_THREADS`` changes no other
+stage's result is expected but was not tested. The stage cache's hash leaves the
+thread count out, and the record is made with the Makefile's default of 8.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -163,6 +189,139 @@ After the tree the script sets ``::clock_tree_built``, reads the high_rate
 constraints again so that the port budgets count from the built tree, and
 repairs setup and then hold (margin 0.05 ns) at the slow and the fast corner
 together, then legalizes the repair cells.
+
+Budget tree
+~~~~~~~~~~~
+
+The planned tree above misses the insertion limit by about 3.4 ns and the skew
+limits by up to 1.3 ns. ``flow/cts_budget.tcl`` builds a tree from a budget
+instead. ``make tree-trial`` runs it on the stitched database with the hold and
+global-route stages after it, in ``build/flow/trial``, and writes the clock
+report after each. It is a trial beside the chain: ``make cts`` still runs
+``flow/cts.tcl``.
+
+Every sink sits the same number of stages below its multiplexer, and every
+buffer is a clkbuf_16 placed at the centre of what it drives:
+
+.. list-table:: Levels of the budget tree
+   :header-rows: 1
+
+   * - Level
+     - Drives
+     - Bound on each driver
+   * - root (``clk_core_root_<n>``), beside the multiplexer
+     - spokes
+     - 10 spokes
+   * - spoke (``clk_core_spoke_<n>``), beside the root
+     - one wire to its region
+     - none: the wire is as long as the region is far
+   * - region (``clk_trunk_west_<n>``, ``clk_trunk_east_<n>``)
+     - taps
+     - 8 taps, 0.25 pF
+   * - tap (``clk_tap_<n>``)
+     - points
+     - 8 points, 0.15 pF
+   * - point: a clock gate, or a buffer in its place (``clk_core_point_<n>``)
+     - leaves
+     - 10 leaves, 0.10 pF
+   * - leaf (``clk_core_leaf_<n>``), beside its sinks
+     - registers, or one SRAM clock pin
+     - 24 sinks, 0.07 pF
+
+A load is the pins plus a rectilinear spanning tree from the driver's place at
+0.16 fF/um, a little above the platform's met4 and met5 figures. Each level is cut into the
+fewest compact parts whose drivers stay within both bounds. A clock gate whose
+leaves exceed a point's bound is copied onto the same enable, test enable and
+clock, one copy for each part of its leaves, so no gate drives a long wire;
+155 core gates gave 45 copies. Each gate and copy moves to the middle of its
+leaves. The SRAM clock pins of one macro share a point, each on a leaf 12 um
+outside the macro. The sample and APB trees are built the same way from their
+own multiplexers, with one spoke each, so that all three trees have the same
+depth. After the balance of the points (the delay cells of the planned tree,
+``flow/balance.tcl``) a pad of delay cells at each domain's root can bring the
+domain to the core's latency from the multiplexer input, which is what scan_clk
+sees in scan_shift. In the third trial neither domain needed a cell.
+
+The stage delays below come from the kit's ss_100C_1v60 Liberty at the planned
+load, each stage's input slew taken from the stage before. The first input
+slew, 0.379 ns, is what the constraints' buf_2 driver gives at the pll_clk port.
+The table is printed by ``scripts/clock_budget.py doc/units/clock_budget.csv
+--slew 0.379``.
+
+.. list-table:: Budget at ss_100C_1v60 from the clock port
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Delay, rise / fall (ns)
+     - Sum (ns)
+   * - clock gate
+     - dlclkp_4
+     - 0.011
+     - 0.437 / 0.475
+     - 0.475
+   * - OR (inverter and NAND)
+     - clkinv_4, nand2_4
+     - 0.009, 0.007
+     - 0.087 / 0.093, 0.078 / 0.073
+     - 0.646
+   * - scan multiplexer (pick and output)
+     - nand2_2, nand2_4
+     - 0.009, 0.020
+     - 0.107 / 0.109, 0.142 / 0.132
+     - 0.897
+   * - root
+     - clkbuf_16
+     - 0.10
+     - 0.336 / 0.351
+     - 1.249
+   * - spoke, 2 mm to its region
+     - clkbuf_16
+     - 0.33
+     - 0.609 / 0.552
+     - 1.858
+   * - region
+     - clkbuf_16
+     - 0.25
+     - 0.664 / 0.656
+     - 2.522
+   * - tap
+     - clkbuf_16
+     - 0.15
+     - 0.512 / 0.528
+     - 3.050
+   * - point (clock gate)
+     - sdlclkp_4
+     - 0.10
+     - 0.683 / 0.572
+     - 3.733
+   * - leaf
+     - clkbuf_16
+     - 0.07
+     - 0.456 / 0.501
+     - 4.234
+
+The plan sums to 4.234 ns, 4.445 ns with the 5% late derate, with no margin
+left for wire resistance or balance cells. The limit of 3.5 ns cannot be met
+with this front end from the clock gap. A clkbuf_16 costs about
+0.27 ns + 1.65 ns/pF at this corner, so the wire from the gap to the farthest
+registers (about 3.1 mm, 0.5 pF) costs about 0.8 ns wherever the repeaters
+stand, and the seven cells after the clock gate cost at least 0.27 ns each.
+With the lightest loads that the floorplan allows
+(``doc/units/clock_floor.csv``: root 0.16 pF, spoke 0.33 pF, region 0.15 pF,
+tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same Liberty gives 3.837 ns,
+4.028 ns with the derate. The clock gate and the multiplexer alone take
+0.87 ns from the port to the root, and the 3.5 ns limit would need them under
+about 0.4 ns, a change of the clock cells of ``u_clkrst`` that was not made.
+
+The clock report measures insertion from the port. The latest pin's latency
+counts from the clock source, and the port's arrival is taken at the clock
+gate's pin on the port net, which holds the delay of the buf_2 driver model and
+the port wire (0.291 ns from pll_clk, 0.274 ns from ref_clk in the trials). The
+report prints both figures. The budget of the first segment in the plan of
+record, 1.27 ns, counted the port driver; the report's first segment no longer
+does.
 
 Routing
 ~~~~~~~
@@ -412,138 +571,10 @@ the stage frees the port from case analysis for that repair. Unbuffered, its
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the routed block on
-parasitics extracted from its wires, in two stages, each with its own folder
-and cache entry. It is not in the chain: ``make finish`` reads the final repair
-round's route (``flow/backend.mk``, since r18; the antenna round's route in
-r16 and r17, the first detailed route before), since in r15 round 1 routed clean but
-left the block worse than it found it and round 2's route did not converge
-(``runs/r15_closure.rst``):
-
-- ``eco1`` on the first detailed route (``build/flow/drt/ulrx.odb``): the
-  repairs below, then every wire taken off and the whole block routed again
-  (``ECO_ROUTE=every``);
-- ``eco`` on ``eco1``'s route: the same repairs on that route's extracted
-  wires, whose clock routes have moved, then a route of the changed nets only
-  (``ECO_ROUTE=changed``) and two antenna rounds.
-
-Each round's OpenROAD sessions read the database of the one before:
-
-1. ``ECO_STEP=extract``, twice side by side: OpenRCX with the kit's maximum and
-   minimum rules (``libs.tech/openlane/rules.openrcx.sky130A.{max,min}.calibre``)
-   into ``max.spef`` and ``min.spef``, each in a session of its own, since
-   extraction changes the wires that it reads. Beside them,
-   ``ECO_STEP=clock_nets`` once for each mode lists the nets that carry a
-   clock in that mode (a pin of the net is a clock pin in OpenSTA).
-2. ``ECO_STEP=electrical`` (high_rate, ss, maximum RC) writes the list of cells
-   for the route session, removes the decap and filler cells (between the
-   first route's decap cells the gaps are a site or two wide, and no new cell
-   could be legalized there, ``DPL-0036``), and then, with the case analysis
-   lifted and the slew limit less 5%:
-
-   - gives every data net over the slew or load limit a buf_8 at its driver
-     and repeaters every 500 um (``rsz::repair_net_cmd``);
-   - splits the loads of every clock net over the slew limit into three
-     groups by place (k-means on the pin locations) and gives each group a
-     clkbuf_16 at its centre, diodes staying on the driver's net. In r13 the
-     trunk's rule and a route on met3 to met5 did not speed the one such net
-     (``clk_tap_5_net``, 0.85 to 0.84 ns), since the capacitance of its
-     1.47 x 1.00 mm of wire sets the edge. Each load gets the same one buffer
-     more, so the balance among them stays;
-   - puts a buf_8 just outside the macro edge at every SRAM input pin that
-     breaks the antenna rule on the routed wires (``check_antennas``). Diodes
-     cannot mend these: the worst partial ratio was 24,951 on met4 in r12, and
-     the rule allows at most about 11,600 with diffusion. The buffer's output
-     diffusion protects the short stub into the pin, and its input gate
-     (0.74 um2 against the pin's 0.06) takes the long wire, with the diodes
-     that the net already has;
-   - gives each leaf net whose register clock pins are slower than 0.22 ns a
-     clkbuf_8 of its own among those pins (``repair_clock_slew`` in
-     ``flow/balance.tcl``).
-
-   Only buffers are inserted or resized, since a resized gate takes all its
-   nets into the route.
-3. ``ECO_STEP=hold``, once for each mode at ff with the minimum-RC parasitics:
-   ``repair_timing -hold`` with a margin of 0.04 ns (``ECO_HOLD_MARGIN``). One
-   corner a session, since the forwarded llr_clk mixes the corners' latencies
-   when several are loaded. The nets that the electrical session made have no
-   extracted wires yet; the margin covers them.
-4. ``ECO_STEP=route``.
-
-   - ``ECO_ROUTE=every`` (round 1) takes the wires off every signal net, makes
-     a new global route of the whole block with the first route's layer
-     adjustments, repairs antennas on its guides in five iterations
-     (``repair_antennas -ratio_margin 30``, as the global step of
-     ``flow/route.tcl`` does), checks the placement, fills the rows with decap
-     and filler cells, and runs the detailed router on 12 threads, up to 64
-     iterations; it may leave up to 50 violations (``ECO_ROUTE_LEFT``) to
-     round 2's route. An incremental global route of the changed nets stopped
-     there with ``GRT-0183`` (heap underflow in the maze router) in r15.
-   - ``ECO_ROUTE=changed`` (round 2) checks the placement, fills the rows,
-     and routes the nets of every new, resized or moved cell with an
-     incremental global route (a cell moved onto its own place marks its
-     nets), around every wire that stays. A net that had no wire when the
-     session began, because a repair session made it, is not held by the
-     incremental global route, so marking its cells does not route it (303
-     such nets stayed without a wire in the first r13 run); such a net is
-     taken down and made again with the same pins after
-     ``global_route -start_incremental``. That route must end clean.
-   - ``ECO_ROUTE=data`` (r14, not used) keeps the wires of every clock net and
-     routes every data net again.
-
-   A route that leaves more violations than allowed, a net without a global
-   route (``FLW-0026``), or a signal net of two pins or more without a wire
-   (``check_routed``, ``FLW-0024``) stops the stage. ``ECO_STEP=check`` runs
-   the last check alone on a database.
-5. ``ECO_STEP=antenna``, twice in round 2: diodes on the nets still over the
-   antenna rule (``repair_antennas -ratio_margin 10``, with the decap and
-   filler cells out and back), and an incremental route of the nets they
-   join. Each round is a session of its own: after a detailed route in the
-   same session, each removed filler cell costs the router's database
-   callbacks a pass over the supply nets' pins, and removing them had not
-   ended after 14 minutes. A round whose route leaves violations
-   (``FLW-0023``) is dropped, the round before stands, and the rounds end
-   there; ``eco.log`` says so in an ``ECO:`` line.
-
-Each repair session legalizes only its new and resized cells, with a free site
-on either side, while every other cell is locked.
-
-Why round 1 routes the whole block again. Routing only the changed nets
-around the wires that stayed did not converge in r09 to r11 (about 500 to 600
-nets, 150 to 250 cells) nor in the second r13 run (270 cells and 449 nets:
-11,885 violations after the first iteration and 8,679 after the third, mostly
-met1 and met2 shorts with the kept wires where the new cells stand), and
-routing every data net around the kept clock wires did not converge in r14
-(2,103 violations at best after 25 iterations). Routing the whole block again
-converged in r12's trial and in r15. It moves the clock routes, so hold is
-repaired again in round 2 on round 1's wires (in r12's trial, which also
-balanced the tree again with 1,204 delay cells, hold at ff fell from -0.0105
-to -0.129 ns after the whole new route; in r15 to -0.245 ns).
-
-What r15 showed. Round 1 routed clean, but on its extracted wires setup in
-high_rate at ss fell from +0.087 to -2.056 ns and the slew misses rose from
-374 to 793 pins: a repeater that ``rsz::repair_net_cmd`` had sized as a
-clkbuf_1 on placement estimates drove 0.188 pF of routed wire (3.44 ns of
-slew), and hold at ff moved to -0.245 ns. Round 2's route of its 369 cells
-and 668 nets around the kept wires started at 16,353 violations and was at
-13,704 after the second iteration, as in r13, and was stopped. Next: repeaters
-of buf_4 and larger only, legalization that keeps new cells off the kept
-met1 and met2 shapes (or the splice of new wiring from a scratch session), and
-a hold margin that covers the whole new route's clock shift.
-
-.. list-table:: Reports in ``build/flow/eco1`` and ``build/flow/eco``
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``hold_<mode>-fast-before.rpt``, ``hold_<mode>-fast.rpt``
-     - worst hold endpoints before and after each hold session
-   * - ``electrical_high_rate-before.rpt``
-     - slew and capacitance violators before each electrical session
-   * - ``antenna_<round>*.rpt``, ``drc_<round>*.rpt``
-     - antenna check after each route, and the router's violations
-   * - ``eco.log``
-     - every session's log; the lines starting ``ECO:`` sum up each session
+The repair stage that once ran after the first detailed route (``make eco1``,
+``make eco``) is no longer in the flow. No chain had run it since r18, when the
+final repair round took its place. Its trials and what they found stay in
+``runs/r13_closure.rst`` to ``runs/r17_closure.rst``.
 
 Final views
 ~~~~~~~~~~~

@@ -167,17 +167,23 @@ switch $mode {
       }
       set this_high [expr {$fall_early - $rise_late}]
       set this_low [expr {$period + $rise_early - $fall_late}]
+      # Split each phase's loss against half a period: on-chip variation is half the late less early spread of
+      # both edges, the rest is the rise latency against the fall latency
+      set half [expr {$period / 2.0}]
+      set variation [expr {($rise_late - $rise_early + $fall_late - $fall_early) / 2.0}]
+      set rise [expr {($rise_late + $rise_early) / 2.0}]
+      set fall [expr {($fall_late + $fall_early) / 2.0 - $half}]
       if {$high eq "" || $this_high < [lindex $high 0]} {
-        set high [list $this_high $pin]
+        set high [list $this_high $pin $variation [expr {$rise - $fall}]]
       }
       if {$low eq "" || $this_low < [lindex $low 0]} {
-        set low [list $this_low $pin]
+        set low [list $this_low $pin $variation [expr {$fall - $rise}]]
       }
     }
     puts [format "FIGURE period %.4f" $period]
     if {$high ne ""} {
-      puts [format "FIGURE high_phase %.4f %s" {*}$high]
-      puts [format "FIGURE low_phase %.4f %s" {*}$low]
+      puts [format "FIGURE high_phase %.4f %s %.4f %.4f" {*}$high]
+      puts [format "FIGURE low_phase %.4f %s %.4f %.4f" {*}$low]
     }
 
     # The forwarded clock against the registers that drive the LLR port

@@ -7,7 +7,7 @@ latches). Three trees built by ``flow/cts_budget.tcl`` ran on that stitched
 database beside the planned tree of the chain (``flow/cts.tcl``, in the sign-off
 run r21), each on 4 threads, and each was judged with the clock report after
 the tree on placement parasitics. The third was also judged after the hold stage
-and the global route (``make tree-trial`` on a43dd3e, the tree copied in from the
+and the global route (``make tree-trial`` on a43dd3e with the clock report of 81fecdc, the tree copied in from the
 hand run of the same script), on the global route's parasitics. The structure,
 the budget and the floor of the insertion delay are described in the back-end
 document (``doc/units/backend.rst``, Budget tree).

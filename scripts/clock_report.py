@@ -143,6 +143,11 @@ def main():
             high, low = number(figures, "high_phase", where), number(figures, "low_phase", where)
             lines.append(f"Shortest phases at the SRAM clock pins, {corner}: high {high:.3f} ns, low {low:.3f} ns "
                          f"(period {number(figures, 'period', where):.3f})")
+            for name in ("high_phase", "low_phase"):
+                if len(figures[name]) < 4:
+                    raise Missing(f"{where}: {name} has no split of its loss")
+                lines.append(f"  {name.replace('_', ' ')} loss: on-chip variation {float(figures[name][2]):.3f} ns, "
+                             f"rise against fall latency {float(figures[name][3]):.3f} ns, at {figures[name][1]}")
         # Slack in each session, for the record
         lines.append(f"{'Slack (ns)':<24} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}")
         for mode, corner in SESSIONS:

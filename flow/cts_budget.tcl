@@ -264,6 +264,19 @@ proc clone_gate {gate name x y} {
   return $clone
 }
 
+# Put a buffer at the centre of each part, connect the part to its output and number the buffers from a counter
+proc buffer_parts {parts name level counter connect} {
+  upvar $counter index
+  set made {}
+  foreach part $parts {
+    lassign [tree_buffer ${name}_$index $level {*}[centre $part] ""] inst net where
+    $connect $part $net
+    lappend made [list [list buffer $inst] {*}$where]
+    incr index
+  }
+  return $made
+}
+
 # Sinks of one tree: registers, SRAM pins and clock gates on the tree's root net
 proc tree_sinks {net} {
   set free {}
@@ -308,20 +321,10 @@ proc build_tree {prefix tap_prefix region_prefix net root_x} {
   set points {}
 
   # Leaves of the free registers, gathered on points
-  set leaves {}
-  foreach part [compact_parts $free $leaf_size $leaf_load $sink_cap] {
-    lassign [tree_buffer ${prefix}_leaf_$index leaf {*}[centre $part] ""] inst leaf_net where
-    move_sinks $part $leaf_net
-    lappend leaves [list [list buffer $inst] {*}$where]
-    incr index
-  }
+  set leaves [buffer_parts [compact_parts $free $leaf_size $leaf_load $sink_cap] ${prefix}_leaf leaf index move_sinks]
   set point_index 0
-  foreach part [compact_parts $leaves $point_size $point_load $buffer_cap] {
-    lassign [tree_buffer ${prefix}_point_$point_index point {*}[centre $part] ""] inst point_net where
-    drive $part $point_net
-    lappend points [list [list buffer $inst] {*}$where]
-    incr point_index
-  }
+  set points [buffer_parts [compact_parts $leaves $point_size $point_load $buffer_cap] ${prefix}_point point \
+    point_index drive]
 
   # Each SRAM clock pin on a leaf outside the macro, the leaves of one macro on a point
   set by_macro [dict create]
@@ -350,13 +353,8 @@ proc build_tree {prefix tap_prefix region_prefix net root_x} {
   foreach gate $gates {
     set gate_inst [[lindex $gate 0] getInst]
     set gated_net [[$gate_inst findITerm GCLK] getNet]
-    set gate_leaves {}
-    foreach part [compact_parts [input_pins $gated_net] $leaf_size $leaf_load $sink_cap] {
-      lassign [tree_buffer ${prefix}_leaf_$index leaf {*}[centre $part] ""] inst leaf_net where
-      move_sinks $part $leaf_net
-      lappend gate_leaves [list [list buffer $inst] {*}$where]
-      incr index
-    }
+    set gate_leaves [buffer_parts [compact_parts [input_pins $gated_net] $leaf_size $leaf_load $sink_cap] \
+      ${prefix}_leaf leaf index move_sinks]
     set copy 0
     foreach part [compact_parts $gate_leaves $point_size $point_load $buffer_cap] {
       lassign [centre $part] x y
@@ -377,14 +375,8 @@ proc build_tree {prefix tap_prefix region_prefix net root_x} {
   incr gate_copies $copied
 
   # Taps over the points, regions over the taps
-  set taps {}
   set tap_index 0
-  foreach part [compact_parts $points $tap_size $tap_load $buffer_cap] {
-    lassign [tree_buffer ${tap_prefix}_$tap_index tap {*}[centre $part] ""] inst tap_net where
-    drive $part $tap_net
-    lappend taps [list [list buffer $inst] {*}$where]
-    incr tap_index
-  }
+  set taps [buffer_parts [compact_parts $points $tap_size $tap_load $buffer_cap] $tap_prefix tap tap_index drive]
   set region_index 0
   set regions {}
   foreach part [compact_parts $taps $region_size $region_load $buffer_cap] {

@@ -331,6 +331,46 @@ proc wire_buffer {net driver loads} {
   return 1
 }
 
+# Buffer each gate pin over the rule in an antenna report, except clock pins; returns the nets that lose their wires.
+# The buffer's own output net has no wire yet.
+set fix_antenna_buffer sky130_fd_sc_hd__buf_8
+proc buffer_antenna_gates {report prefix} {
+  set pins [dict create]
+  set handle [open $report]
+  set net {}
+  set pin {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {\(VIOLATED\)} $line] && $pin ne {}} {
+      dict set pins $pin $net
+    }
+  }
+  close $handle
+  set nets {}
+  set count 0
+  dict for {pin_name net_name} $pins {
+    set inst [[block] findInst [join [lrange [split $pin_name /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 50 "antenna buffer: the cell of $pin_name is not in the database"
+    }
+    set pin [get_pins "[$inst getName]/[lindex [split $pin_name /] end]"]
+    if {[sta::is_clock $pin]} {
+      puts "Final repair: antenna gate $pin_name is a clock pin, left"
+      continue
+    }
+    set dbu [expr {double([[block] getDbUnitsPerMicron])}]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::fix_antenna_buffer -load_pins [list $pin] -location [list [expr {$x / $dbu}] \
+      [expr {$y / $dbu}]] -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+    puts "Final repair: antenna gate $pin_name on $net_name buffered"
+    lappend nets $net_name
+    incr count
+  }
+  return $nets
+}
+
 # Loads of a net other than antenna diodes, which sit at the gates that they protect
 proc gate_loads {loads} {
   return [lmap iterm $loads {expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
@@ -828,6 +868,31 @@ switch $step {
       filler_placement [concat $decap_cells $fill_cells]
       global_connect
       route_changes antenna_$round
+    }
+
+    # A gate that the diode rounds leave over the rule gets a buffer beside it, whose larger gate takes the long
+    # wire. In r21's first run the met1 piece into u_demod.u_llr.ro_addr[6]_reg/SCD stayed at a side-area ratio of
+    # 1145 (limit 400) through all three rounds, since the router reached their diodes on another layer.
+    set left [check_antennas -report_file $stage_dir/antenna_buffer.rpt]
+    if {$left > 0} {
+      remove_fill
+      set names [cell_names]
+      global_route -start_incremental
+      set nets [buffer_antenna_gates $stage_dir/antenna_buffer.rpt fix_antenna_buffer]
+      legalize_cells [new_cells $names]
+      foreach name $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 51 "antenna buffer: net $name is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna_buffer.rpt
+      filler_placement [concat $decap_cells $fill_cells]
+      global_connect
+      route_changes antenna_buffer
     }
     check_supplies
     set left [check_antennas -report_file $stage_dir/antenna.rpt]

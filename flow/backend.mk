@@ -8,7 +8,7 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts hold grt drt ant fix finish clock-report clock-report-final
+.PHONY: cts hold grt drt ant fix eco finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
@@ -16,6 +16,7 @@ grt: $(FLOW)/grt/ulrx.odb
 drt: $(FLOW)/drt/ulrx.odb
 ant: $(FLOW)/ant/ulrx.odb
 fix: $(FLOW)/fix/ulrx.odb
+eco: $(FLOW)/eco/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -88,12 +89,24 @@ $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb) && \
 	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/split.odb $(FLOW)/fix/ports.odb $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
+# ECO on the final repair round's route: its wires extracted again, drivers over their capacitance limit at ss buffered
+ECO_RUN = STAGE_DIR=$(FLOW)/eco TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) FIX_STEP=$(1) \
+  FIX_MODE=high_rate FIX_CORNERS=ss INPUT_DB=$(FLOW)/fix/ulrx.odb DB_OUT=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) $(2)
+$(FLOW)/eco/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/eco.tcl flow/fix.tcl flow/diodes.tcl flow/routed.tcl \
+	  $(TYP_LIB) $(FAST_LIB) $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) \
+	  $(KIT_TECH_LEF),)
+
+$(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
+	$(call run_stage,eco,( $(call ECO_RUN,extract,flow/fix.tcl) && $(call ECO_RUN,eco,flow/eco.tcl) && \
+	  test -s $(FLOW)/eco/ulrx.odb && rm -f $(FLOW)/eco/*.spef ))
+
 # Final database, views and GDS
-$(FLOW)/final/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/fix/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

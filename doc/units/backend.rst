@@ -547,6 +547,13 @@ changes, around every wire that stays. It runs nine OpenROAD sessions
    named ``fix_diode_<round>_N``), legalized alone; the nets that took diodes
    lose their wires (the router does not reach a new pin on a net that keeps
    its wire) and are routed again the same way.
+9. A gate still over the rule after the diode rounds gets a buf_8 beside it
+   (``fix_antenna_buffer_<n>``), whose larger gate takes the long wire, and
+   its net is routed again. On this machine's first run the met1 piece into
+   ``u_demod.u_llr.ro_addr[6]_reg/SCD`` (net ``llr_rd_addr[15]``) stayed at a
+   side-area ratio of 1,145 against 400 through all three diode rounds,
+   because the router reached their diodes on another layer; the buffer left
+   no net over the rule.
    The supplies and the antennas are then checked and
    ``build/flow/fix/ulrx.odb`` written, which ``make finish`` reads.
 

@@ -609,9 +609,11 @@ miss with its figure and cause. The open items are these:
 - 14 pins are over the 0.75 ns slew limit at ss_100C_1v60 (worst
   1.034 ns), none at tt_025C_1v80 or ff_n40C_1v95; no pin is over its
   capacitance limit.
-- The repair stage on extracted wires (``make eco1``, ``make eco``) is not
-  in the chain: in r15 its first round left the block worse and its second
-  round's route did not converge.
+- The repair stage on extracted wires of r15 (then ``make eco1``,
+  ``make eco``) left the chain: its first round left the block worse and its
+  second round's route did not converge. It has since been taken out of the
+  flow, and ``make eco`` now names a short ECO stage after the final repair
+  round (``doc/units/backend.rst``).
 - The design takes 1.57 times the planned cell count (59,875 logic cells in r16).
 - Two mutants survive, one equivalent to the design and one that only moves
   the first status sample after a core reset by a few cycles.

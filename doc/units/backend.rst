@@ -34,6 +34,9 @@ with a hash of its inputs, as for the earlier stages.
      - ``flow/fix.tcl``, ``flow/diodes.tcl``
      - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``port_arrivals.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
        ``antenna_<round>.rpt``, ``antenna.rpt``
+   * - ``make eco``
+     - ``flow/fix.tcl`` (extraction), ``flow/eco.tcl``
+     - ``build/flow/eco/ulrx.odb``, ``antenna.rpt``, ``drc_eco.rpt``
    * - ``make tree-trial``
      - ``flow/cts_budget.tcl``, then ``flow/hold.tcl``, ``flow/route.tcl`` (global step)
      - ``build/flow/trial/{cts,hold,grt}/ulrx.odb``, each with ``clock_report/clock_report.txt``
@@ -555,7 +558,7 @@ changes, around every wire that stays. It runs nine OpenROAD sessions
    because the router reached their diodes on another layer; the buffer left
    no net over the rule.
    The supplies and the antennas are then checked and
-   ``build/flow/fix/ulrx.odb`` written, which ``make finish`` reads.
+   ``build/flow/fix/ulrx.odb`` written, which ``make eco`` reads.
 
 Hold in scan_shift
 ~~~~~~~~~~~~~~~~~~
@@ -575,11 +578,27 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
+ECO on the final repair round's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` extracts the final repair round's route again with the kit's rules
+(the round's own extraction session) and reads every SRAM output's net at ss.
+The repair round sizes and buffers for slew, and the SRAM outputs' limit is a
+capacitance: the views give their outputs a max_capacitance of 27.56 fF. An
+output over 95% of it gets a buf_8 beside it that takes every load, and only the
+changed nets are routed again. The stage stops when a route leaves a violation,
+a net has no wire, or a net is over the antenna rule afterwards. On this
+machine's first layout sign-off failed ``u_acc1.u_macro/dout1[23]`` at 28.16 fF,
+and the stage found that output and ``u_fft_bank1.u_macro/dout1[0]``. The
+timer's own check (``report_check_types -max_capacitance``) passed over both
+in the stage's session, so the stage reads each net's total from
+``report_net``. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
+
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair stage that once ran after the first detailed route (``make eco1``,
-``make eco``) is no longer in the flow. No chain had run it since r18, when the
+The repair stage that once ran after the first detailed route (then also
+named ``make eco1`` and ``make eco``) is no longer in the flow. No chain had run it since r18, when the
 final repair round took its place. Its trials and what they found stay in
 ``runs/r13_closure.rst`` to ``runs/r17_closure.rst``.
 

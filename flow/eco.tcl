@@ -39,7 +39,9 @@ foreach inst [[block] getInsts] {
 puts "ECO: $read SRAM outputs read, [llength $over] over [format %.4f $sram_output_limit] pF: $over"
 
 # Give each such driver a buffer beside it that takes every load, so that the driver sees only the short wire to it.
-# In r21's first sign-off the SRAM output u_acc1.u_macro/dout1[23] drove 28.16 fF at ss (limit 27.56).
+# In r21's first sign-off the SRAM output u_acc1.u_macro/dout1[23] drove 28.16 fF at ss (limit 27.56). The diodes go
+# with the loads, whose gates they protect: in the second, a diode left 90 um away on u_fft_bank1.u_macro/dout1[0]
+# raised that output to 31.63 fF.
 if {[llength $over] > 0} {
   begin_changes
   set names [cell_names]
@@ -51,9 +53,9 @@ if {[llength $over] > 0} {
     }
     set driver [$inst findITerm [lindex [split $pin_name /] end]]
     set net [$driver getNet]
-    driver_buffer $net $driver [gate_loads [lmap iterm [$net getITerms] {
+    driver_buffer $net $driver [lmap iterm [$net getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }]]
+    }]
   }
   end_changes [new_cells $names] $before eco
   check_supplies

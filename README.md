@@ -10,29 +10,28 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r19 (`scripts/layout_picture.py`
-on `build/flow/final/ulrx.odb`): the eight 512x32 SRAMs in two rows with the
-APB gap (north) and the clock gap (south) in the middle, the 256x32 candidate
-store in the middle band, and the filled rows between them. The placed design
-of r05 is in `doc/layout_placed.png`.
+The picture shows the routed design of run r21 (`make pictures`, which runs
+`scripts/layout_picture.py` on `build/flow/final/ulrx.odb`): the eight 512x32
+SRAMs in two rows with the APB gap (north) and the clock gap (south) in the
+middle, the 256x32 candidate store in the middle band, and the filled rows
+between them. The same run's clock nets by level over the macro outlines are
+in `doc/clock_tree.png`, and its cells coloured by unit in
+`doc/placement_units.png` (`scripts/tree_pictures.py`). The placed design of
+r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-`signoff run` gives **SIGNOFF PASS** on the layout of run r19
-(`runs/r19_closure.rst`): `make signoff` from a clean checkout of e5f1962,
-29 checks pass in high_rate, low_rate and scan_shift. The project's own
-clock report (`make clock-report-final`) still misses its seven limits
-(insertion delay, core skew, skew in the smp_clk, apb_clk and scan_clk
-trees), so `make signoff` ends open on that step; those misses are rows of
-`signoff/pending` and "What is open" below lists them. r19 reused every stage
-of r18 up to the antenna round (same machine, same placement) and ran the
-final repair round (`make fix`) with two new sessions ahead of its hold
-repair: one splits the slow clock nets by a copy of their driver and
-buffers slow data nets, routes that and extracts it again; the next brings
-the clock of the port registers back to where it was before the split. The
-118 pins over the slew limit at ss in r18 are gone. Figures name the run
-and the commit that made them; main after e5f1962 changes docs, records and
-one comment of `flow/fix.tcl`.
+`signoff run` gives **SIGNOFF PASS** on the layout of run r21
+(`runs/r21_signoff.rst`): `make signoff` with the Makefile's defaults from a
+clean checkout of 86708fd on a new machine, every stage rebuilt from
+synthesis, 29 checks pass in high_rate, low_rate and scan_shift. The
+project's own clock report (`make clock-report-final`) still misses six of its
+seven limits (insertion delay from each source, core skew from each source,
+skew in the apb_clk and scan_clk trees), so `make signoff` ends open on that
+step; those misses are rows of `signoff/pending`, and "What is open" below
+gives their cause. Three clock trees built from a budget (`runs/r20_tree_trials.rst`)
+met every limit but insertion at global route and were not routed. Figures
+name the run and the commit that made them.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -84,14 +83,17 @@ sample beat of a 12-tone subframe to its last LLR beat, with the preamble path
 idle. The table above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
-clock pins come from the routed block (`make clock-report-final`, r17, high
-and low phase in ns, a late rise against an early fall):
+clock pins come from the routed block (`make clock-report-final` on the layout
+of r21, high and low phase in ns, a late rise against an early fall). The loss
+of the high phase against half a period (6.510 ns) splits into on-chip
+variation (half the late less early spread of both edges) and the rise
+latency against the fall latency:
 
-| Corner | High | Low |
-|---|---|---|
-| ss_100C_1v60 | 5.257 | 6.392 |
-| tt_025C_1v80 | 5.812 | 6.458 |
-| ff_n40C_1v95 | 6.074 | 6.443 |
+| Corner | High | Low | High phase loss: variation / rise against fall |
+|---|---|---|---|
+| ss_100C_1v60 | 5.178 | 6.387 | 0.639 / 0.693 |
+| tt_025C_1v80 | 5.768 | 6.455 | 0.358 / 0.384 |
+| ff_n40C_1v95 | 6.047 | 6.443 | 0.244 / 0.219 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -209,59 +211,51 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-`signoff run` passes on r19 (`make signoff` on a clean checkout of
-e5f1962). What remains are the project's own clock-report limits, each a
-row of `signoff/pending` with its figure and cause, and the points below;
-`runs/r19_closure.rst` to `runs/r10_closure.rst` give the attempts behind
-them:
+`signoff run` passes on r21 (`make signoff` with the Makefile's defaults on a
+clean checkout of 86708fd). What remains are six of the project's own
+clock-report limits, each a row of `signoff/pending` with its figure and cause,
+and the points below:
 
-- Clocks: the project's insertion limit is missed by far: 6.93 ns against
-  3.5 ns with the constraints' buf_2 driving the port (1.06 ns to the scan
-  multiplexer, 3.54 ns in the trunk, 2.33 ns from the trunk end to the leaf;
-  6.96 ns in r18). Four attempts (r09 balance, r10 balance rebuilt, r11
-  trunk repeater, r12 balance on extracted wires) left it between 5.9 and
-  8.0 ns extracted; r14's analysis puts the floor of this tree at about
-  4.9 ns without any delay cell, so 3.5 ns needs a tree of fewer levels.
-  Core skew is 1.240 ns (limit 0.6; 1.056 ns in r18), skew in smp_clk
-  0.563 ns, apb_clk 0.863 ns and across the three trees in scan_shift
-  1.832 ns (limit 0.5): the trees are balanced on placement estimates, and
-  the routed wires of the balance delay chains and the loaded parent nets of
-  the gathered leaves move the points apart. r19's clock splits in the final
-  repair round made core and scan skew worse (their halves come earlier); the
-  round brings back only the port registers' arrival. Sign-off's own clock
-  checks (clock-pin slew, worst 139.0 ps at tt; port-register skew) pass.
-- Slew: no pin over the limit since r19; the slow nets are mended in the
-  final repair round on the routed wires. Their cause is in the tree stage:
-  the trunk tap `clk_tap_5_net` spreads its ten loads over 1,400 x 1,000 um
-  and carries 62 diodes, and the parents of gathered leaf groups drive up to
-  26 clkbuf_16 inputs; a tree stage that keeps those loads small would need
-  no split after routing.
-- Repair stage (`make eco1`, `make eco`), out of the chain; the final
-  repair round (`make fix`) stands in its place. Routing only the changed
-  nets around the kept wires did not converge in r09 to r13; the final
-  repair round's routes converge (0 violations on each of its routes in
-  r18 and r19).
-- The duplicate-code scan pairs the guide steps of `flow/antenna.tcl` (the
-  diode, tie, resize and hold-buffer guides share their shape); one
-  procedure for them was written in r17 and taken back out for that record,
-  and was not put back for r18 or r19. `router_violations` is written out in
-  `flow/antenna.tcl`, `flow/eco.tcl`, `flow/route.tcl` and `flow/fix.tcl`;
-  moving it into `flow/routed.tcl` changes the antenna round's inputs, so it
-  waits for the next change of that stage. The diode procedure is shared
-  (`flow/diodes.tcl`) since r18.
-- Global placement gives another placement on each machine from the same
-  inputs (r11, r12, r14 and r15 all differ), so a layout is reproduced
-  exactly only on the machine that made it (r18 and r19 differ from r17); the stitch's chain ends, which
-  the scan_out crossing entry of `signoff/ulrx.toml` lists, follow the
-  placement and must be read again from `build/flow/stitch/chains.txt`
-  after a new placement.
+- Clocks: insertion from the port is 6.685 ns from pll_clk and 6.677 ns from
+  ref_clk against 3.5 ns; core skew is 1.388 ns (limit 0.6), skew in apb_clk
+  1.329 ns and across the three trees in scan_shift 2.393 ns (limit 0.5);
+  smp_clk's 0.386 ns is met. The layout keeps the planned tree of
+  `flow/cts.tcl` (16 levels of clock nets, 1,605 delay cells). Three trees
+  built from a budget by `flow/cts_budget.tcl` ran beside the chain
+  (`runs/r20_tree_trials.rst`); the third (C: roots beside the multiplexer,
+  direct spokes, loads bounded by estimate, copies of wide clock gates) met
+  core skew and every tree's skew at global route (0.441, 0.255, 0.333 and
+  0.441 ns) with 4.767 ns of insertion. It was not routed, because its
+  insertion missed. The kit's ss Liberty puts the floor of a tree from the
+  clock gap with this clock gate and multiplexer at 3.837 ns with the lightest
+  loads that the floorplan allows (`doc/units/backend.rst`, Budget tree), so
+  the limit needs a faster front end in `u_clkrst`, which was not changed.
+  Sign-off's own clock checks (clock-pin slew, worst 142.2 ps at tt;
+  port-register skew) pass.
+- The final repair round still splits two clock nets of the planned tree
+  (`clk_tap_5_net`, `clknet_0_clk_group_89_net`) and buffers 20 slow data
+  nets on this layout; it moved no port register. Tree C's counts in that
+  round are not known, since it was not routed.
+- The chain now ends with an ECO stage (`make eco`) that buffers SRAM outputs
+  near their capacitance limit; other drivers' capacitance is left to the
+  earlier repairs.
+- `flow/cts_budget.tcl` repeats the set-up and closing steps of
+  `flow/cts.tcl`, and its tree walk repeats those of `flow/balance.tcl` and
+  `flow/clock_report.tcl` (which differ in which cells they pass through), as
+  the duplicate-code scan shows. `flow/cts.tcl` is an input of the layout of
+  record, so folding them waits for the change that adopts one tree. The scan
+  also pairs the core and domain planning loops in `flow/cts.tcl`.
+- Global placement gives the same database on 4 and 8 threads and on repeated
+  runs on one machine, but another placement on each machine (r18 and r21
+  differ); the scan_out crossing no longer depends on it, since the chains end
+  on eight flops named in `flow/config.tcl`.
+- Release 1.1 from a clean checkout with an empty build folder has not been
+  made; `doc/integration.rst` and `doc/release_notes.rst` still describe
+  earlier runs.
 - The design takes 1.57 times the planned cell count at one hypothesis per
   cycle, after the demodulator changes (59,775 logic cells in r18 and r19).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
-- The duplicate-code scan still pairs the core and domain planning loops in
-  `flow/cts.tcl` and the sink walks of `flow/balance.tcl` and
-  `flow/clock_report.tcl`, which differ in which cells they pass through.
 - Two mutants survive. One is equivalent to the design, and the other only
   moves the first status sample after a core reset by a few cycles, inside
   what the specification allows; `tb/README.rst` lists both.

@@ -203,7 +203,27 @@ means the stage was not reached.
      - 0
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.35% at the floorplan, 50.24% placed
+   * - `r20 <r20_tree_trials.rst>`_
+     - a43dd3e
+     - budget trees A, B and C after the tree; C after the hold stage and global route (insertion 4.767 ns,
+       core skew 0.441 ns, skews 0.255 / 0.333 / 0.441 ns)
+     - -0.145 / +6.509 / +7.136 (C, global route, clock report)
+     - -0.257
+     - +0.321
+     - 0
+     - \-
+     - \-
+   * - `r21 <r21_signoff.rst>`_
+     - 86708fd
+     - every stage rebuilt on a new machine with the Makefile's defaults; antenna buffer step and ECO stage;
+       SIGNOFF PASS
+     - +0.195 / +6.891 / +7.102 (sign-off)
+     - 0
+     - +0.052 (worst)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.35% at the floorplan, 50.19% placed
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r19 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
-of e5f1962).
+sign-off run of r21 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of 86708fd).

@@ -134,6 +134,11 @@ high_rate was -0.145 ns on ``u_fft.bank0_wr_data[15]_reg/D`` (the planned tree's
 global route: -0.069 ns on the same kind of SRAM write-data path), and hold
 +0.321 ns at ss and +0.025 ns at ff.
 
+``doc/clock_tree_trial_c.png`` shows C's clock nets by level after the global
+route (``scripts/tree_pictures.py build/flow/trial/grt/ulrx.odb``): 11 levels
+of nets against the planned tree's 16 (``doc/clock_tree.png``, r21), with the
+spokes running straight from the clock gap to their regions.
+
 What limited the trials
 -----------------------
 

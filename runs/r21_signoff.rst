@@ -125,7 +125,28 @@ variation, less 0.493 ns by which the fall is later than the rise.
 Sign-off of record
 ------------------
 
-RECORD_PLACEHOLDER
+``make signoff SIGNOFF_ARGS=--record`` with the Makefile's defaults on a clean
+clone of 86708fd, the stages up to the final repair round restored from this
+machine's cache by the hash of their inputs (made on this machine by the runs
+above), the ECO stage and the final views made again. ``signoff run`` gave
+**SIGNOFF PASS**, 29 checks pass; not applicable: frozen, rebuilt, levels,
+faults, record.
+
+- Setup ss / tt / ff: high_rate +0.195 / +3.916 / +4.766; low_rate
+  +6.891 / +8.934 / +9.134; scan_shift +7.102 / +9.769 / +10.932 ns.
+- Hold ss / tt / ff: high_rate +0.227 / +0.084 / +0.052; low_rate
+  +0.227 / +0.084 / +0.052; scan_shift +0.225 / +0.084 / +0.052 ns.
+- Electrical: no pin over its slew or capacitance limit at ss, tt or ff.
+  Antenna: no net over the rule. Router violations 0, DRC
+  markers 0, LVS pass.
+- Clock-pin slew at tt: worst 142.2 ps (limit 150).
+  Port-register skew: worst 0.589 ns (scan_clk, limit 1.2).
+- IR drop 0.048% (0.861 mV) on 150.4 mW.
+- Die 3242.54 x 2037.28 um; 76,420 placed cells,
+  726,898 um2, 50.19% placed; 59,813 logic cells;
+  wire 3,313,849 um.
+
+``runs/signoff.csv`` was written by this run.
 
 Not done
 --------

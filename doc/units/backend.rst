@@ -196,8 +196,9 @@ together, then legalizes the repair cells.
 Budget tree
 ~~~~~~~~~~~
 
-The planned tree above misses the insertion limit by about 3.4 ns and the skew
-limits by up to 1.3 ns. ``flow/cts_budget.tcl`` builds a tree from a budget
+On the layout of r21 the planned tree above misses the insertion limit by
+3.2 ns (6.685 ns from the pll_clk port) and the skew limits by up to 1.9 ns
+(2.393 ns over the three trees in scan_shift). ``flow/cts_budget.tcl`` builds a tree from a budget
 instead. ``make tree-trial`` runs it on the stitched database with the hold and
 global-route stages after it, in ``build/flow/trial``, and writes the clock
 report after each. It is a trial beside the chain: ``make cts`` still runs

@@ -35,32 +35,32 @@ name the run and the commit that made them.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r19 sign-off bench (workload) | e5f1962 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r19 sign-off bench (latency_hr) | e5f1962 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r19 sign-off bench (latency_lr) | e5f1962 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r19 sign-off bench (clock_switch) | e5f1962 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r21 sign-off bench (workload) | 86708fd |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r21 sign-off bench (latency_hr) | 86708fd |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r21 sign-off bench (latency_lr) | 86708fd |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r21 sign-off bench (clock_switch) | 86708fd |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r19 sign-off | e5f1962 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r19 sign-off | e5f1962 |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r19 sign-off | e5f1962 |
-| logic cells | about 38,000 (ceiling 114,000) | 59,775 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r19 sign-off | e5f1962 |
+| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r21 sign-off | 86708fd |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r21 sign-off | 86708fd |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r21 sign-off | 86708fd |
+| logic cells | about 38,000 (ceiling 114,000) | 59,813 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r21 sign-off | 86708fd |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.24% with the tree, repairs, buffers, diodes and taps (730,153 um2 of cells and taps, and the SRAMs) | r19 sign-off | e5f1962 |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r19 sign-off | e5f1962 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.395 / +4.249 / +4.761; low_rate +7.146 / +8.952 / +9.144; scan_shift +7.387 / +9.876 / +10.970 ns | r19 sign-off | e5f1962 |
-| hold, every mode and corner | no negative slack | high_rate and low_rate +0.268 / +0.130 / +0.049; scan_shift +0.168 / +0.093 / +0.043 ns | r19 sign-off | e5f1962 |
-| insertion delay from pll_clk or ref_clk, routed | at most 3.5 ns | 6.926 / 6.963 ns (not met) | r19 clock report | e5f1962 |
-| core skew, routed | at most 0.6 ns | 1.240 / 1.240 ns (not met; 1.056 in r18) | r19 clock report | e5f1962 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.563 / 0.863 / 1.832 ns (not met; 0.563 / 0.832 / 1.620 in r18) | r19 clock report | e5f1962 |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 139.0 ps | r19 sign-off | e5f1962 |
-| port-register skew, apb_clk and scan_clk | 0.6 ns, 1.2 ns | met (worst 0.494 ns of 1.2 at scan_clk; 0.325 ns of 0.5 at pll_clk) | r19 sign-off | e5f1962 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches | r19 `make signoff` (scan-check) | e5f1962 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r19 `make signoff` | e5f1962 |
-| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over at ss, tt or ff (r18: 118 pins at ss on five nets); capacitance: none over | r19 sign-off | e5f1962 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r19 sign-off | e5f1962 |
-| antenna rule | no net over | none over | r19 sign-off | e5f1962 |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r19 sign-off | e5f1962 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r19 sign-off | e5f1962 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.19% with the tree, repairs, buffers, diodes and taps (726,898 um2 of cells and taps, and the SRAMs) | r21 sign-off | 86708fd |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r21 sign-off | 86708fd |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.195 / +3.916 / +4.766; low_rate +6.891 / +8.934 / +9.134; scan_shift +7.102 / +9.769 / +10.932 ns | r21 sign-off | 86708fd |
+| hold, every mode and corner | no negative slack | high_rate +0.227 / +0.084 / +0.052; low_rate +0.227 / +0.084 / +0.052; scan_shift +0.225 / +0.084 / +0.052 ns | r21 sign-off | 86708fd |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.685 / 6.677 ns (not met; latency from the source 7.060 / 7.059 ns); budget tree C 4.767 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
+| core skew, routed | at most 0.6 ns | 1.388 / 1.389 ns (not met); budget tree C 0.441 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.386 / 1.329 / 2.393 ns (apb_clk and scan_clk not met); budget tree C 0.255 / 0.333 / 0.441 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 142.2 ps | r21 sign-off | 86708fd |
+| port-register skew | as the limits give per clock | met; worst 0.589 ns (scan_clk, at most 1.2); 0.258 ns at pll_clk (at most 0.5) | r21 sign-off | 86708fd |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r21 `make signoff` (scan-check) | 86708fd |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r21 `make signoff` | 86708fd |
+| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over at ss, tt or ff | r21 sign-off | 86708fd |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r21 sign-off | 86708fd |
+| antenna rule | no net over | none over | r21 sign-off | 86708fd |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r21 sign-off | 86708fd |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r21 sign-off | 86708fd |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,

@@ -146,6 +146,14 @@ faults, record.
   726,898 um2, 50.19% placed; 59,813 logic cells;
   wire 3,313,849 um.
 
+The project's steps of the same ``make signoff``: scan-check pass (8 chains of
+1,364 or 1,365 flops, 3 lockup latches, every planted fault caught), scan-sim
+pass (8 chains shifted in 171 s, the cut chain caught), reset-xsim pass (a
+power-up without reset fails as it must), check-floorplan pass, views pass (all 25 written); the clock
+report (``make clock-report-final``) misses six limits with the figures of the
+table above. The layout has 2,141 clock buffers of the planned tree, 1,605
+balance delay cells and 214 clock gates.
+
 ``runs/signoff.csv`` was written by this run.
 
 Not done

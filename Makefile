@@ -271,7 +271,7 @@ SIGNOFF_STEPS := signoff-run scan-check scan-sim reset-xsim clock-report-final c
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-signoff-run: $(FLOW)/final/ulrx.gds
+signoff-run: $(FLOW)/final/ulrx.gds $(HANDOFF_REBUILT)
 	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --out build/signoff/ulrx $(SIGNOFF_ARGS)
 
 signoff:

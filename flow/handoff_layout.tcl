@@ -1,6 +1,7 @@
 # ulrx hand-off netlists, abstract and parasitics
 
 source flow/setup.tcl
+source flow/generated.tcl
 
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir/spef
@@ -15,6 +16,7 @@ puts "Wrote $out_dir/${design_top}_power.v"
 
 # Write the abstract, with every layer that the block uses blocked outside its pins
 write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+prepend_generated $out_dir/$design_top.lef "#" "abstract of the routed block (flow/handoff_layout.tcl)"
 puts "Wrote $out_dir/$design_top.lef"
 
 # Extract last, since extraction changes the wires in memory. The kit's OpenRCX rules hold one model, so each corner

@@ -121,5 +121,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in before placement; after placement the stitch stage links them into eight chains, adds lockup latches and moves the clock gates' test enables from ties to scan_en, so the synthesized netlist has no scan path."
 
+# Hand-off views committed under views/ (make views-update copies them from make views): each equals the one built
+# from this layout
+[[rebuilt]]
+committed = "views/ulrx.lef"
+built = "build/flow/handoff/ulrx.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/flow/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/flow/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/clocks/*.rpt"
+built = "build/flow/handoff/clocks/*.rpt"
+
 [power]
 workload = "test=workload"

@@ -155,7 +155,8 @@ Other targets:
 | `make eco` | the ECO on the final repair round's route: extracted again, SRAM outputs near their capacitance limit buffered, the changed nets routed again (`flow/eco.tcl`) |
 | `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the ECO's route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
-| `make signoff` | the whole `signoff run` on the final layout, then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
+| `make views-update` | copies the built LEF abstract, Liberty models, SDC files and clock reports over the committed ones in `views/` |
+| `make signoff` | the hand-off views, the whole `signoff run` on the final layout (its `[[rebuilt]]` entries compare `views/` with the views just built), then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
 | `make reset-xsim` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make scan-check`, `make scan-sim` | chain check and shift simulation through every chain |
@@ -170,8 +171,11 @@ the committed files.
 
 `make views` writes the views for chip integration from the final layout, each
 corner's timing model in an OpenROAD session of its own, and fails when a view
-is missing or empty. `doc/integration.rst` describes how to use them. None is
-committed.
+is missing or empty. `doc/integration.rst` describes how to use them. The LEF
+abstract, the six Liberty models, the three SDC files and the nine clock
+reports are committed in `views/` (generated files, copied there by `make
+views-update`; `views/README.rst`), and sign-off checks that each equals the
+one just built. The GDS, SPEF and netlists are not committed.
 
 | View | Built in |
 |---|---|

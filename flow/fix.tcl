@@ -286,8 +286,18 @@ proc renew_net {name} {
   $renewed rename $name
 }
 
-# Legalize the given cells alone, every other cell LOCKED
+# Legalize the given cells alone, every other cell LOCKED.
+# A given cell that is FIRM (the clock tree's own cells, fixed by the hold stage) is set PLACED for the legalization
+# and FIRM again after it, since the legalizer moves no FIRM cell: the first final repair round of r22 left four
+# resized balance delay cells overlapping their neighbours (DPL-0033).
 proc legalize_cells {cells} {
+  set firm {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
   set locked {}
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
@@ -298,6 +308,12 @@ proc legalize_cells {cells} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  if {[llength $firm] > 0} {
+    puts "Final repair: [llength $firm] FIRM cells legalized with the changed cells"
   }
 }
 

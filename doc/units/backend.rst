@@ -63,11 +63,29 @@ the thread count nor the timing-driven step makes the placement differ on one
 machine. The stitch of the previous machine's placement (r18 and r19, the same
 scripts up to global placement, 12 threads) ended its chains on other flops than
 the old stitch script gives on this machine's placement, so the placements of
-r11, r12, r14, r15 and r18 differ because each ran on another machine. Which
-property of the machine causes it was not found. What follows from a new
+r11, r12, r14, r15 and r18 differ; since synthesis does not repeat (next
+paragraph but one), each machine's own synthesis explains that, but the
+netlists of those runs were not compared. What follows from a new
 placement no longer needs an edit: the chains end on eight flops named in
 ``flow/config.tcl`` (``chain_end_flops``), so the scan_out crossing of
 ``signoff/ulrx.toml`` names the same flops on every placement.
+
+Synthesis does not repeat. On this machine, in the same checkout, two runs of
+``make synth`` with an empty cache gave two netlists (sha256 b31160d6... and
+0e3a5002...; ABC mapped 48,611 and 48,451 gates), and the release run's
+synthesis a third. The Yosys logs first differ in ``opt_expr`` after
+``memory_map`` inside ``synth -run fine:`` (823 against 824 folded cells).
+``YOSYS_MAX_THREADS=1`` alone did not change that, and neither did
+``read_slang --threads 1``. With address-space randomization off as well
+(``setarch -R``, one thread), the designs written after ``read_slang``, after
+``synth -run :fine`` and after ``synth -run fine: -noabc`` were the same in
+two runs, but the netlist handed to ABC still differed (the numbering of
+Yosys's automatic names, and so the order of the netlist), and with it ABC's
+mapping. The cause inside Yosys 0.69 was not found. So every build from an
+empty cache has its own netlist and so its own placement, while placement
+itself repeats on one netlist (above). A rebuild of a
+release therefore gives a layout of its own, whose views differ from the
+committed ones; the stage cache keeps one netlist for one set of inputs.
 
 Global placement gives the same database on 4 and on 8 threads, and the
 detailed routes are pinned to 12 threads. That ``NUM_THREADS`` changes no other

@@ -223,7 +223,17 @@ means the stage was not reached.
      - 0
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.35% at the floorplan, 50.19% placed
+   * - `r22 <r22_release.rst>`_
+     - ca0df89 / 9256116
+     - release 1.1: every stage from synthesis in an empty build folder; final repair round fixed for FIRM cells
+       (ca0df89) and resumed in the same folder; views committed (9256116); SIGNOFF FAIL (electrical, two nets)
+     - +0.509 / +7.071 / +7.269 (sign-off)
+     - 0
+     - +0.043 (worst)
+     - 0
+     - router 0; DRC: pass (0 markers); LVS: pass
+     - 45.36% at the floorplan, 50.23% placed
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r21 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone
-of 86708fd).
+sign-off run of r22 (``make signoff SIGNOFF_ARGS=--record CACHE_DIR=`` on
+9256116, in the release run's build folder).

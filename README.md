@@ -21,46 +21,46 @@ r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-`signoff run` gives **SIGNOFF PASS** on the layout of run r21
-(`runs/r21_signoff.rst`): `make signoff` with the Makefile's defaults from a
-clean checkout of 86708fd on a new machine, every stage rebuilt from
-synthesis, 29 checks pass in high_rate, low_rate and scan_shift. The
-project's own clock report (`make clock-report-final`) still misses six of its
-seven limits (insertion delay from each source, core skew from each source,
-skew in the apb_clk and scan_clk trees), so `make signoff` ends open on that
-step; those misses are rows of `signoff/pending`, and "What is open" below
-gives their cause. Three clock trees built from a budget (`runs/r20_tree_trials.rst`)
-met every limit but insertion at global route and were not routed. Figures
-name the run and the commit that made them.
+Release 1.1 is the layout of the release run r22 (`runs/r22_release.rst`,
+release commit 9256116, layout inputs of ca0df89): every stage from synthesis
+built in an empty build folder with the Makefile's defaults. `signoff run`
+gives **SIGNOFF FAIL** on it: 29 checks pass, and electrical fails on 15 items
+(slew and capacitance on two nets that the final repair round buffered on the
+wire), which `signoff/pending` lists; so release 1.1 is not signed off. The
+project's own clock report (`make clock-report-final`) misses seven of its
+limits. The layout of r21 (86708fd, `runs/r21_signoff.rst`) gave SIGNOFF PASS,
+but synthesis does not repeat, so a rebuild gives another layout and r21's is
+not the one released. "What is open" below gives each cause. Figures name the
+run and the commit that made them.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r21 sign-off bench (workload) | 86708fd |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r21 sign-off bench (latency_hr) | 86708fd |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r21 sign-off bench (latency_lr) | 86708fd |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r21 sign-off bench (clock_switch) | 86708fd |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r22 sign-off bench (workload) | 9256116 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r22 sign-off bench (latency_hr) | 9256116 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r22 sign-off bench (latency_lr) | 9256116 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r22 sign-off bench (clock_switch) | 9256116 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r21 sign-off | 86708fd |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r21 sign-off | 86708fd |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r21 sign-off | 86708fd |
-| logic cells | about 38,000 (ceiling 114,000) | 59,813 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r21 sign-off | 86708fd |
+| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r22 sign-off | 9256116 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r22 sign-off | 9256116 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r22 sign-off | 9256116 |
+| logic cells | about 38,000 (ceiling 114,000) | 59,963 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r22 sign-off | 9256116 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.35% utilization at the floorplan, 50.19% with the tree, repairs, buffers, diodes and taps (726,898 um2 of cells and taps, and the SRAMs) | r21 sign-off | 86708fd |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r21 sign-off | 86708fd |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.195 / +3.916 / +4.766; low_rate +6.891 / +8.934 / +9.134; scan_shift +7.102 / +9.769 / +10.932 ns | r21 sign-off | 86708fd |
-| hold, every mode and corner | no negative slack | high_rate +0.227 / +0.084 / +0.052; low_rate +0.227 / +0.084 / +0.052; scan_shift +0.225 / +0.084 / +0.052 ns | r21 sign-off | 86708fd |
-| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.685 / 6.677 ns (not met; latency from the source 7.060 / 7.059 ns); budget tree C 4.767 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
-| core skew, routed | at most 0.6 ns | 1.388 / 1.389 ns (not met); budget tree C 0.441 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.386 / 1.329 / 2.393 ns (apb_clk and scan_clk not met); budget tree C 0.255 / 0.333 / 0.441 ns at global route | r21 clock report; r20 | 86708fd; a43dd3e |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 142.2 ps | r21 sign-off | 86708fd |
-| port-register skew | as the limits give per clock | met; worst 0.589 ns (scan_clk, at most 1.2); 0.258 ns at pll_clk (at most 0.5) | r21 sign-off | 86708fd |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r21 `make signoff` (scan-check) | 86708fd |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r21 `make signoff` | 86708fd |
-| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over at ss, tt or ff | r21 sign-off | 86708fd |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r21 sign-off | 86708fd |
-| antenna rule | no net over | none over | r21 sign-off | 86708fd |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r21 sign-off | 86708fd |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r21 sign-off | 86708fd |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.36% utilization at the floorplan, 50.23% with the tree, repairs, buffers, diodes and taps (729,809 um2 of cells and taps, and the SRAMs) | r22 sign-off | 9256116 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r22 sign-off | 9256116 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.509 / +4.046 / +4.858; low_rate +7.071 / +8.896 / +9.113; scan_shift +7.269 / +9.838 / +10.950 ns | r22 sign-off | 9256116 |
+| hold, every mode and corner | no negative slack | high_rate +0.206 / +0.066 / +0.050; low_rate +0.206 / +0.066 / +0.050; scan_shift +0.097 / +0.043 / +0.050 ns | r22 sign-off | 9256116 |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.481 / 6.481 ns (not met; latency from the source 6.768 / 6.808 ns); budget tree C 4.767 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
+| core skew, routed | at most 0.6 ns | 1.315 / 1.315 ns (not met); budget tree C 0.441 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.611 / 1.576 / 2.666 ns (smp_clk and apb_clk and scan_clk not met); budget tree C 0.255 / 0.333 / 0.441 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 140.3 ps | r22 sign-off | 9256116 |
+| port-register skew | as the limits give per clock | met; worst 0.899 ns (scan_clk, at most 1.2); 0.234 ns at pll_clk (at most 0.5) | r22 sign-off | 9256116 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r22 `make signoff` (scan-check) | 9256116 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r22 `make signoff` | 9256116 |
+| slew and capacitance | 0.75 ns, the cells' limits | **not met**: 9 / 7 / 2 pins over the slew limit at ss / tt / ff, 2 / 1 / 0 over capacitance, on two nets that the final repair round buffered on the wire (worst 3.481 ns, 105.9 fF against 55.86) | r22 sign-off | 9256116 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r22 sign-off | 9256116 |
+| antenna rule | no net over | none over | r22 sign-off | 9256116 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r22 sign-off | 9256116 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r22 sign-off | 9256116 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -84,16 +84,16 @@ idle. The table above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
 clock pins come from the routed block (`make clock-report-final` on the layout
-of r21, high and low phase in ns, a late rise against an early fall). The loss
+of r22, high and low phase in ns, a late rise against an early fall). The loss
 of the high phase against half a period (6.510 ns) splits into on-chip
 variation (half the late less early spread of both edges) and the rise
 latency against the fall latency:
 
 | Corner | High | Low | High phase loss: variation / rise against fall |
 |---|---|---|---|
-| ss_100C_1v60 | 5.178 | 6.387 | 0.639 / 0.693 |
-| tt_025C_1v80 | 5.768 | 6.455 | 0.358 / 0.384 |
-| ff_n40C_1v95 | 6.047 | 6.443 | 0.244 / 0.219 |
+| ss_100C_1v60 | 5.269 | 6.365 | 0.590 / 0.652 |
+| tt_025C_1v80 | 5.819 | 6.441 | 0.333 / 0.358 |
+| ff_n40C_1v95 | 6.079 | 6.437 | 0.228 / 0.204 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -104,13 +104,20 @@ views' minimum pulse width.
 
 ## Release
 
-Release 1.0 is the layout of r10 at commit e607ed8 (tag `v1.0`). It is not
-signed off: its `make signoff` gave SIGNOFF OPEN: 24 checks pass; open (all on the pending list): rtl, antenna, slack, clocks, electrical, and it is released from the
-best routed database so that integration can start. `doc/release_notes.rst`
-lists what is closed and what is open, and `doc/integration.rst` tells the
-chip team how to use the views. The closure pass r11 on main after the release
-is not released; its views differ from those that `doc/integration.rst`
-describes (`runs/r11_closure.rst`).
+Release 1.1 is the layout of r22 at commit 9256116 (`doc/release_notes.rst`).
+It is **not signed off**: `make signoff` gave SIGNOFF FAIL (29 checks pass;
+electrical fails on two nets), and the release bars (`signoff run --release`)
+gave SIGNOFF FAIL on electrical and on record (the record then still held
+r21's figures; `runs/signoff.csv` is now r22's). The views of the release are
+committed in `views/`; the release notes give the sizes and sha256 of its GDS,
+SPEF and netlists. `doc/integration.rst` tells the chip team how to use the
+views, with figures from r22 alone. The release run's final repair round first
+stopped on overlapping cells, which ca0df89 fixed before the run went on in the
+same build folder, and its views were committed after it had built them
+(9256116); the run record says how each step ran.
+
+Release 1.0 is the layout of r10 at commit e607ed8 (tag `v1.0`), not signed
+off either.
 
 ## RTL freeze
 
@@ -207,7 +214,7 @@ missing.
   cover them.
 - `doc/integration.rst`: the integration guide for the chip team (views,
   pins, supply, clocks, resets, scan, hold margin).
-- `doc/release_notes.rst`: what release 1.0 closes and leaves open.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 close and leave open.
 - `tb/README.rst`: the test plan.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -215,12 +222,26 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-`signoff run` passes on r21 (`make signoff` with the Makefile's defaults on a
-clean checkout of 86708fd). What remains are six of the project's own
-clock-report limits, each a row of `signoff/pending` with its figure and cause,
-and the points below:
+Release 1.1 (r22) is not signed off. Each item below is a row of
+`signoff/pending` with its figure and cause, or a point of its own:
 
-- Clocks: insertion from the port is 6.685 ns from pll_clk and 6.677 ns from
+- Electrical, r22: 9 pins over the 0.75 ns slew limit at ss, 7 at tt and 2 at
+  ff in each mode, and `_083405_/Y` (a22oi_1) at 105.9 fF at ss (limit
+  55.86 fF) and `_082873_/Y` (o21ai_0) at 29.69 fF (26.56). Each drives a
+  buf_8 that the final repair round put on its wire, and the route to the
+  buffer came out long (54 um apart, 105.9 fF of wire for the first). The ECO
+  stage checks only SRAM outputs; the remedy (size the driver up or move the
+  buffer to it in the ECO stage) is not made, and it needs a new release.
+- Synthesis does not repeat (`doc/units/backend.rst`, Repeating a build): two
+  runs of `make synth` from the same inputs give two netlists, with one Yosys
+  thread and address-space randomization off too. Every build from an empty
+  cache therefore gets its own layout, and a rebuild of 9256116 gives views
+  that differ from `views/` (`[[rebuilt]]` then fails).
+- Clocks, r22 (`make clock-report-final`, ss): insertion from the port 6.481 ns
+  from pll_clk and from ref_clk (limit 3.5); core skew 1.315 ns (limit 0.6);
+  skew in smp_clk 0.611 ns, in apb_clk 1.576 ns and across the three trees in
+  scan_shift 2.666 ns (limit 0.5). On r21's layout: insertion from the port
+  was 6.685 ns from pll_clk and 6.677 ns from
   ref_clk against 3.5 ns; core skew is 1.388 ns (limit 0.6), skew in apb_clk
   1.329 ns and across the three trees in scan_shift 2.393 ns (limit 0.5);
   smp_clk's 0.386 ns is met. The layout keeps the planned tree of
@@ -250,14 +271,11 @@ and the points below:
   record, so folding them waits for the change that adopts one tree. The scan
   also pairs the core and domain planning loops in `flow/cts.tcl`.
 - Global placement gives the same database on 4 and 8 threads and on repeated
-  runs on one machine, but another placement on each machine (r18 and r21
-  differ); the scan_out crossing no longer depends on it, since the chains end
+  runs on one netlist, but each build synthesizes its own netlist (above), so
+  r18, r21 and r22 differ; the scan_out crossing no longer depends on it, since the chains end
   on eight flops named in `flow/config.tcl`.
-- Release 1.1 from a clean checkout with an empty build folder has not been
-  made; `doc/integration.rst` and `doc/release_notes.rst` still describe
-  earlier runs.
-- The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,775 logic cells in r18 and r19).
+- The design takes 1.58 times the planned cell count at one hypothesis per
+  cycle, after the demodulator changes (59,963 logic cells in r22).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench
   over 40 s slows gatesim and mutants.
 - Two mutants survive. One is equivalent to the design, and the other only

@@ -3,7 +3,7 @@
   "files": [
     "rtl/ulrx_pkg.sv",
     "rtl/ulrx_sync.sv",
-    "rtl/ulrx_icg.sv",
+    "rtl/ulrx_clkgate.sv",
     "rtl/ulrx_clkmux.sv",
     "rtl/ulrx_clkor.sv",
     "rtl/ulrx_sram_512x32.sv",

@@ -6,8 +6,8 @@ source $constraints/clocks.tcl
 
 # Open the pll_clk gate and shut the ref_clk gate, so that only pll_clk reaches the core. Both sources keep
 # clocking their own halves of the multiplexer.
-set_case_analysis 1 [get_pins u_clkrst.u_pll_gate.u_cell/GATE]
-set_case_analysis 0 [get_pins u_clkrst.u_ref_gate.u_cell/GATE]
+set_case_analysis 1 [get_pins u_clkrst.u_pll_gate.u_cell/B]
+set_case_analysis 0 [get_pins u_clkrst.u_ref_gate.u_cell/B]
 
 # Hold scan off, so the scan multiplexers pass the functional clocks and resets.
 set_case_analysis 0 [get_ports scan_mode]

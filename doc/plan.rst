@@ -124,7 +124,7 @@ Samples flow from west to east through five units.
 
 Clocks, resets and the multiplexer are in ``ulrx_clkrst``. SRAMs, clock gates
 and synchronizers sit behind wrappers (``ulrx_sram_512x32``,
-``ulrx_sram_256x32``, ``ulrx_icg``, ``ulrx_sync``).
+``ulrx_sram_256x32``, ``ulrx_clkgate``, ``ulrx_sync``).
 
 Subframe timing
 ---------------

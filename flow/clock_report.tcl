@@ -132,10 +132,10 @@ switch $mode {
         break
       }
     }
-    set inverter [expr {$source eq "pll" ? "u_inv1" : "u_inv0"}]
+    set join_pin [expr {$source eq "pll" ? "B" : "A"}]
     set marks [list \
-      gate u_clkrst.u_${source}_gate.u_cell/CLK \
-      or u_clkrst.u_core_or.$inverter/A \
+      gate u_clkrst.u_${source}_gate.u_cell/A \
+      or u_clkrst.u_core_or.u_nand/$join_pin \
       scan_mux u_clkrst.u_core_scan_mux.u_pick0/A \
       trunk_end $trunk_end \
       leaf $latest]

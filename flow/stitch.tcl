@@ -10,7 +10,8 @@ set port_buffer_cell sky130_fd_sc_hd__buf_2
 # Flops of the clock multiplexer run on pll_clk or ref_clk in every mode, so they stay off the chains
 set unscanned_patterns {
   u_clkrst.u_ref_reset_sync.* u_clkrst.u_pll_reset_sync.* u_clkrst.u_ref_enable_sync.* u_clkrst.u_pll_enable_sync.*
-  u_clkrst.ref_reset_n* u_clkrst.pll_reset_n* u_clkrst.ref_on* u_clkrst.pll_on* u_clkrst.reset_age* u_clkrst.pll_clear_n*
+  u_clkrst.ref_reset_n* u_clkrst.pll_reset_n* u_clkrst.ref_on* u_clkrst.pll_on* u_clkrst.ref_gate_on* u_clkrst.pll_gate_on*
+  u_clkrst.reset_age* u_clkrst.pll_clear_n*
 }
 
 proc master {name} {

@@ -32,10 +32,12 @@ module ulrx_clkrst
   logic pll_on_early;
   logic ref_on;
   logic pll_on;
+  logic ref_gate_on;
+  logic pll_gate_on;
   logic ref_busy;
   logic pll_busy;
-  logic ref_gclk;
-  logic pll_gclk;
+  logic ref_gclk_n;
+  logic pll_gclk_n;
   logic source_clk;
   logic core_reset_sync_n;
   logic smp_reset_sync_n;
@@ -103,22 +105,37 @@ module ulrx_clkrst
 
   assign clk_status = {pll_on, ref_on};
 
+  // Retime each enable to its source's falling edge, so that it changes only while the source is low and a NAND
+  // gates the source without a latch. The PLL half's flop clears with pll_on, since a stopped pll_clk never
+  // brings the cleared enable through.
+  always_ff @(negedge ref_clk) begin
+    ref_gate_on <= ref_on;
+  end
+
+  always_ff @(negedge pll_clk or negedge pll_clear_n) begin
+    if (!pll_clear_n) begin
+      pll_gate_on <= 1'b0;
+    end else begin
+      pll_gate_on <= pll_on;
+    end
+  end
+
   // Gated sources
-  ulrx_icg u_ref_gate (
+  ulrx_clkgate u_ref_gate (
     .clk    (ref_clk),
-    .enable (ref_on),
-    .gclk   (ref_gclk)
+    .enable (ref_gate_on),
+    .gclk_n (ref_gclk_n)
   );
 
-  ulrx_icg u_pll_gate (
+  ulrx_clkgate u_pll_gate (
     .clk    (pll_clk),
-    .enable (pll_on),
-    .gclk   (pll_gclk)
+    .enable (pll_gate_on),
+    .gclk_n (pll_gclk_n)
   );
 
   ulrx_clkor u_core_or (
-    .clk0    (ref_gclk),
-    .clk1    (pll_gclk),
+    .clk0_n  (ref_gclk_n),
+    .clk1_n  (pll_gclk_n),
     .clk_out (source_clk)
   );
 

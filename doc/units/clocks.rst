@@ -9,18 +9,29 @@ scan_clk replaces all three clocks and every reset follows its pin.
 Multiplexer
 ~~~~~~~~~~~
 
-Each source has its own half: a clock gate (``ulrx_icg``, a
-``sky130_fd_sc_hd__dlclkp_4``) whose enable (``ref_on``, ``pll_on``) is a flop
-behind a two-flop synchronizer, all clocked by that source. The synchronizer
-output is ``ref_on_early`` or ``pll_on_early``, one cycle ahead of the enable.
-A half counts as busy while either of these two flops is 1. The synchronizer
-input of the ref_clk half is ``~clk_sel`` and that of the pll_clk half is
-``clk_sel``, each ANDed with the other half's busy signal inverted, so each
-half opens only after the other half has been idle for two cycles of its own
-source. The gated clocks are ORed (``u_core_or``) and pass the core scan
-multiplexer (``u_core_scan_mux``, select scan_mode) to become ``clk``. smp_clk
-and apb_clk pass scan multiplexers of their own. The multiplexer's flops run
-on pll_clk and ref_clk and must be left out of the scan chains.
+Each source has its own half: a NAND gate (``ulrx_clkgate``, a
+``sky130_fd_sc_hd__nand2_4``) whose enable (``ref_gate_on``, ``pll_gate_on``)
+is a flop on the falling edge of that source. It takes ``ref_on`` or
+``pll_on``, a flop on the rising edge behind a two-flop synchronizer, all
+clocked by that source. The falling-edge flop does what the latch of a clock
+gate cell would do, so the enable changes only while its source is low and
+the NAND passes whole high phases. The synchronizer output is
+``ref_on_early`` or ``pll_on_early``, one cycle ahead of ``ref_on`` or
+``pll_on``. A half counts as busy while either of these two flops is 1. The
+synchronizer input of the ref_clk half is ``~clk_sel`` and that of the pll_clk
+half is ``clk_sel``, each ANDed with the other half's busy signal inverted, so
+each half opens only after the other half has been idle for two cycles of its
+own source. The two NAND outputs are the inverted gated clocks, and one NAND
+(``u_core_or``) joins them into the selected source. It then passes the core
+scan multiplexer (``u_core_scan_mux``, select scan_mode) to become ``clk``.
+smp_clk and apb_clk pass scan multiplexers of their own. The multiplexer's
+flops run on pll_clk and ref_clk and must be left out of the scan chains.
+
+A first version took the NAND's enable from a falling-edge flop in place of
+``ref_on`` and ``pll_on``, one cycle earlier than the latch had. The unit
+testbench's mixed events (tests/unit/clkrst) then showed a low phase of
+0.537 ns when the select returned before a switch had finished, so the extra
+flop stays.
 
 The busy signal covers the flop ahead of the enable because the enable alone
 can fall for one cycle while a 1 is still on its way through the
@@ -38,7 +49,9 @@ period of the faster one.
 The kit has no clock OR or clock multiplexer. The one-cell OR2 and MUX2 fall
 much more slowly than they rise at the slow corner, which would shorten the
 high phase at the far end of the core tree. Both functions are therefore built
-from inverting cells whose edges balance over the two stages.
+from inverting cells whose edges balance over two stages. From a source port
+to ``clk`` the path has four NAND stages: the source gate, the join, and the
+two stages of the scan multiplexer.
 
 .. list-table:: Delay from clock input to output, ss_100C_1v60, 0.2 ns input slew, 10 fF load
    :header-rows: 1
@@ -51,10 +64,6 @@ from inverting cells whose edges balance over the two stages.
      - or2_4
      - 0.278
      - 0.545
-   * - OR, as used (``ulrx_clkor``)
-     - clkinv_4 on each input, nand2_4
-     - 0.224
-     - 0.213
    * - multiplexer, one cell
      - mux2_4
      - 0.360
@@ -72,12 +81,12 @@ which is acceptable because scan_mode is static in every mode.
 
    * - Pin
      - Function
-   * - ``u_clkrst.u_pll_gate.u_cell/GATE``
+   * - ``u_clkrst.u_pll_gate.u_cell/B``
      - pll_clk gate enable
-   * - ``u_clkrst.u_ref_gate.u_cell/GATE``
+   * - ``u_clkrst.u_ref_gate.u_cell/B``
      - ref_clk gate enable
    * - ``u_clkrst.u_core_or.u_nand/Y``
-     - OR of the gated clocks
+     - join of the gated clocks
    * - ``u_clkrst.u_core_scan_mux.u_out/Y``
      - ``clk``, root of the core tree
    * - ``u_clkrst.u_core_scan_mux.u_pick1/B``, ``u_clkrst.u_core_scan_mux.u_sel_inv/A``
@@ -87,7 +96,7 @@ which is acceptable because scan_mode is static in every mode.
    * - ``u_clkrst.u_apb_scan_mux.u_pick1/B``, ``u_clkrst.u_apb_scan_mux.u_sel_inv/A``
      - apb_clk scan multiplexer select
 
-The cells inside ``ulrx_clkor`` and ``ulrx_clkmux`` must not be resized or
+The cells inside ``ulrx_clkgate``, ``ulrx_clkor`` and ``ulrx_clkmux`` must not be resized or
 restructured by synthesis, because their balance depends on the pairing.
 
 .. list-table:: Case analysis per mode

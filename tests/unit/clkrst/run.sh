@@ -10,7 +10,7 @@ mkdir -p "$build"
 echo "compiling clkrst bench into $build"
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s tb_clkrst -o "$build/tb_clkrst.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  "$root/rtl/ulrx_pkg.sv" "$root/rtl/ulrx_sync.sv" "$root/rtl/ulrx_icg.sv" \
+  "$root/rtl/ulrx_pkg.sv" "$root/rtl/ulrx_sync.sv" "$root/rtl/ulrx_clkgate.sv" \
   "$root/rtl/ulrx_clkor.sv" "$root/rtl/ulrx_clkmux.sv" "$root/rtl/ulrx_clkrst.sv" \
   "$root/tests/unit/clkrst/tb_clkrst.sv"
 

@@ -87,8 +87,8 @@ module tb_clkrst;
     last_edge = $realtime;
   end
 
-  always @(dut.pll_gclk or dut.ref_gclk) begin
-    if (dut.pll_gclk === 1'b1 && dut.ref_gclk === 1'b1)
+  always @(dut.pll_gclk_n or dut.ref_gclk_n) begin
+    if (dut.pll_gclk_n === 1'b0 && dut.ref_gclk_n === 1'b0)
       overlaps++;
   end
 

@@ -122,30 +122,6 @@ $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb
 	@mv $(FLOW)/final/ulrx.stream.gds $@
 	@echo "gds: $@"
 
-# Trial of the budget clock tree (flow/cts_budget.tcl) beside the chain, judged after the tree and at global route
-TRIAL := $(FLOW)/trial
-.PHONY: tree-trial
-
-tree-trial: $(TRIAL)/cts/clock_report/clock_report.txt $(TRIAL)/grt/clock_report/clock_report.txt
-
-$(TRIAL)/cts/ulrx.odb: $(FLOW)/stitch/ulrx.odb flow/cts_budget.tcl flow/balance.tcl $(BACKEND_TCL)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD_RUN) flow/cts_budget.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
-
-$(TRIAL)/hold/ulrx.odb: $(TRIAL)/cts/ulrx.odb flow/hold.tcl $(BACKEND_TCL)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD_RUN) flow/hold.tcl > $(@D)/hold.log 2>&1 || { tail -20 $(@D)/hold.log; exit 1; }
-
-$(TRIAL)/grt/ulrx.odb: $(TRIAL)/hold/ulrx.odb flow/route.tcl flow/routed.tcl flow/sram_pins.tcl $(BACKEND_TCL)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	ROUTE_STEP=global STAGE_DIR=$(@D) INPUT_DB=$< $(OPENROAD_RUN) flow/route.tcl > $(@D)/grt.log 2>&1 || \
-	  { tail -20 $(@D)/grt.log; exit 1; }
-
-# The report stays when a limit is missed, since a trial is read, not passed
-$(TRIAL)/%/clock_report/clock_report.txt: $(TRIAL)/%/ulrx.odb flow/clock_report.tcl flow/clock_arrival.tcl scripts/clock_report.py
-	-$(PYTHON) scripts/clock_report.py $< --out $(@D)
-	@test -s $@
-
 # Pictures of the final layout for the documents: routed layout, clock nets by level, cells by unit
 .PHONY: pictures
 pictures: $(FLOW)/final/ulrx.odb

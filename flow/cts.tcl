@@ -95,22 +95,6 @@ detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_design
 
-set trunk_master [[ord::get_db] findMaster $cts_root_buffer]
-set trunk_nets {}
-proc trunk_buffer {name x y input} {
-  global trunk_master trunk_nets
-  set inst [odb::dbInst_create [block] $trunk_master $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  # Name the net apart from its driver, since a netlist reader takes a shared name as a clash
-  set net [odb::dbNet_create [block] ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  lappend trunk_nets $net
-  return $net
-}
-
 # Give the scan multiplexer its own root net. The old net keeps the llr_clk port and every core sink.
 set mux_pin [[[block] findInst u_clkrst.u_core_scan_mux.u_out] findITerm Y]
 set port_net [$mux_pin getNet]
@@ -157,324 +141,397 @@ proc centre {items} {
   return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
 }
 
-# Sort the core sinks: registers and SRAM pins, narrow clock gates, and wide gates whose own trees are one
-# stage deeper
-set wide_gate 80
-set free {}
-set gates {}
-set wide_gates {}
-set sram_pins {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set item [list $iterm [um $x] [um $y]]
-  set inst [$iterm getInst]
-  if {[$inst isBlock]} {
-    lappend sram_pins $item
-    continue
-  }
-  if {![string match *clkp_* [[$inst getMaster] getName]]} {
-    lappend free $item
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL" && [llength [$gated getITerms]] > $wide_gate} {
-    lappend wide_gates $item
-  } else {
-    lappend gates $item
-  }
-}
-
-# Plan the tree from the leaves up. Free sinks go in groups of about 40 on a buffer that stands in for the gate
-# stage, gates and groups in clusters of about 10 on a tap, taps in fours on a branch buffer, and the branch
-# buffers west and east of the gap on the two arms of the trunk.
-set group_size 40
-set tap_size 10
-set branch_size 4
-set groups [cut $free [expr {max(1, round([llength $free] / double($group_size)))}]]
-
-# Give each SRAM clock pin a group of its own, with the group buffer outside the macro next to the pin. Grouped with
-# registers, the long wire to a pin at the macro's far corner slowed the clock edge at every register of the group.
-set sram_clearance 12.0
-foreach item $sram_pins {
-  lassign $item iterm x y
-  set box [[$iterm getInst] getBBox]
-  set sides [list [list [expr {$x - [um [$box xMin]]}] [expr {[um [$box xMin]] - $sram_clearance}] $y] \
-                  [list [expr {[um [$box xMax]] - $x}] [expr {[um [$box xMax]] + $sram_clearance}] $y] \
-                  [list [expr {$y - [um [$box yMin]]}] $x [expr {[um [$box yMin]] - $sram_clearance}]] \
-                  [list [expr {[um [$box yMax]] - $y}] $x [expr {[um [$box yMax]] + $sram_clearance}]]]
-  lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
-  lappend groups [list [list $iterm $x $y]]
-}
-set loads $gates
-set index 0
-foreach group $groups {
-  lappend loads [list [list group $index] {*}[centre $group]]
-  incr index
-}
-set tap_plan [cut $loads [expr {int(ceil([llength $loads] / double($tap_size)))}]]
-set branch_loads $wide_gates
-set index 0
-foreach tap $tap_plan {
-  lappend branch_loads [list [list tap $index] {*}[centre $tap]]
-  incr index
-}
-set taps_count [llength $tap_plan]
-set branch_plan [cut $branch_loads [expr {int(ceil(($taps_count + [llength $wide_gates]) / double($branch_size + 1)))}]]
-set middle_x [um $mux_x]
-set arms {}
-foreach branch $branch_plan {
-  lassign [centre $branch] x y
-  dict lappend arms [expr {$x < $middle_x ? "west" : "east"}] $branch
-}
-puts "Clock plan: [llength $groups] groups, [llength $tap_plan] taps, [llength $branch_plan] branches"
-
-# Build the trunk top down from the clock gap. A repeater at the height of the arms splits the run north from the gap
-# from the two arms, since one buffer driving all three wires gave a 0.6 ns edge at the slow corner.
-set arm_heights [lmap branch $branch_plan {lindex [centre $branch] 1}]
-set arm_y [expr {[tcl::mathfunc::min {*}$arm_heights] / 2.0 + [tcl::mathfunc::max {*}$arm_heights] / 2.0}]
-set gap_net [trunk_buffer clk_trunk [um $mux_x] [expr {[um $mux_y] + 10.0}] $root_net]
-set trunk_net [trunk_buffer clk_trunk_middle [um $mux_x] $arm_y $gap_net]
-set upper_nets [list $gap_net $trunk_net]
-set group_nets {}
-set tap_nets {}
-foreach arm {west east} {
-  if {![dict exists $arms $arm]} {
-    continue
-  }
-  set arm_branches [dict get $arms $arm]
-  set arm_items [lmap branch $arm_branches {list $branch {*}[centre $branch]}]
-  set arm_net [trunk_buffer clk_trunk_$arm {*}[centre $arm_items] $trunk_net]
-  lappend upper_nets $arm_net
-  set branch_index 0
-  foreach branch $arm_branches {
-    set branch_net [trunk_buffer clk_trunk_${arm}_$branch_index {*}[centre $branch] $arm_net]
-    lappend upper_nets $branch_net
-    foreach load $branch {
-      lassign $load what x y
-      if {[lindex $what 0] ne "tap"} {
-        $what disconnect
-        $what connect $branch_net
-        continue
-      }
-      set tap_index [lindex $what 1]
-      set tap [lindex $tap_plan $tap_index]
-      set tap_net [trunk_buffer clk_tap_$tap_index {*}[centre $tap] $branch_net]
-      lappend tap_nets $tap_net
-      foreach item $tap {
-        lassign $item what x y
-        if {[lindex $what 0] ne "group"} {
-          $what disconnect
-          $what connect $tap_net
-          continue
-        }
-        set group_index [lindex $what 1]
-        set group [lindex $groups $group_index]
-        set group_net [trunk_buffer clk_group_$group_index {*}[centre $group] $tap_net]
-        lappend group_nets $group_net
-        foreach sink $group {
-          set iterm [lindex $sink 0]
-          $iterm disconnect
-          $iterm connect $group_net
+# Estimate the load on a driver at the centre of items: pins and a rectilinear spanning tree at clock-layer
+# capacitance
+set wire_cap 0.00016
+proc part_load {items pin_cap} {
+  lassign [centre $items] x y
+  set nodes [concat [list [list {} $x $y]] $items]
+  set reached [list [lindex $nodes 0]]
+  set waiting [lrange $nodes 1 end]
+  set length 0.0
+  while {[llength $waiting] > 0} {
+    set best Inf
+    set best_index 0
+    set index 0
+    foreach node $waiting {
+      foreach done $reached {
+        set distance [expr {abs([lindex $node 1] - [lindex $done 1]) + abs([lindex $node 2] - [lindex $done 2])}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
         }
       }
+      incr index
     }
-    incr branch_index
+    set length [expr {$length + $best}]
+    lappend reached [lindex $waiting $best_index]
+    set waiting [lreplace $waiting $best_index $best_index]
+  }
+  return [expr {$length * $::wire_cap + [llength $items] * $pin_cap}]
+}
+
+# Cut items into the fewest compact parts of at most count items whose driver sees at most the load limit (pF)
+proc compact_parts {items count limit pin_cap} {
+  if {[llength $items] == 0} {
+    return {}
+  }
+  set result {}
+  foreach part [cut $items [expr {max(1, int(ceil([llength $items] / double($count))))}]] {
+    if {[llength $part] == 1 || ([llength $part] <= $count && [part_load $part $pin_cap] <= $limit)} {
+      lappend result $part
+      continue
+    }
+    set halves [cut $part 2]
+    if {[llength $halves] < 2} {
+      set middle [expr {[llength $part] / 2}]
+      set halves [list [lrange $part 0 [expr {$middle - 1}]] [lrange $part $middle end]]
+    }
+    foreach half $halves {
+      lappend result {*}[compact_parts $half $count $limit $pin_cap]
+    }
+  }
+  return $result
+}
+
+# Place a clock buffer and give it an output net; the input is connected later where it is still open
+set tree_master [[ord::get_db] findMaster $cts_root_buffer]
+set trunk_nets {}
+proc tree_buffer {name level x y input} {
+  global tree_master trunk_nets
+  set inst [odb::dbInst_create [block] $tree_master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  if {$level ne "leaf"} {
+    lappend trunk_nets $net
+  }
+  return [list $inst $net [list $x $y]]
+}
+
+proc move_sinks {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-puts "Clock trunk: [llength $upper_nets] trunk buffers, [llength $tap_nets] taps, [llength $group_nets] groups"
 
-# Carry the sample and APB clocks from their scan multiplexers in the gap to the middle of their registers, and plan
-# each as the core is planned: groups of free sinks beside the gates, on taps of about 10, so that every sink sits
-# one gate stage below a tap and the taps' loads can be balanced.
-set domain_nets {}
-set domain_taps {}
+proc drive {loads net} {
+  foreach load $loads {
+    set what [lindex $load 0]
+    if {[lindex $what 0] eq "pin"} {
+      set iterm [lindex $what 1]
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      [[lindex $what 1] findITerm A] connect $net
+    }
+  }
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm [um $x] [um $y]]
+    }
+  }
+  return $pins
+}
+
+# Copy a clock gate onto the same enable, test enable and clock nets, with an output net of its own
+proc clone_gate {gate name x y} {
+  set clone [odb::dbInst_create [block] [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
+      continue
+    }
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  set net [odb::dbNet_create [block] ${name}_gclk]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  $clone setLocation [dbu $x] [dbu $y]
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+# Put a buffer at the centre of each part, connect the part to its output and number the buffers from a counter
+proc buffer_parts {parts name level counter connect} {
+  upvar $counter index
+  set made {}
+  foreach part $parts {
+    lassign [tree_buffer ${name}_$index $level {*}[centre $part] ""] inst net where
+    $connect $part $net
+    lappend made [list [list buffer $inst] {*}$where]
+    incr index
+  }
+  return $made
+}
+
+# Sinks of one tree: registers, SRAM pins and clock gates on the tree's root net
+proc tree_sinks {net} {
+  set free {}
+  set gates {}
+  set srams {}
+  foreach item [input_pins $net] {
+    set inst [[lindex $item 0] getInst]
+    if {[$inst isBlock]} {
+      lappend srams $item
+    } elseif {[string match *clkp_* [[$inst getMaster] getName]]} {
+      lappend gates $item
+    } else {
+      lappend free $item
+    }
+  }
+  return [list $free $gates $srams]
+}
+
+# Build one tree below a root pin. Every sink sits the same number of stages below the root: a spoke beside the root
+# and its repeaters, a region buffer, a tap, a point (a clock gate or a buffer in its place) and a leaf beside the
+# sinks. Each stage's load is bounded by its estimate; a gate whose leaves exceed a point's load is copied, one copy
+# for each part of its leaves.
+set sink_cap 0.0017
+set buffer_cap 0.0075
+set gate_cap 0.0046
+set leaf_size 24
+set leaf_load 0.07
+set point_size 10
+set point_load 0.10
+set tap_size 8
+set tap_load 0.15
+set region_size 8
+set region_load 0.25
+set spoke_reach 4000.0
+set sram_clearance 12.0
+set gate_copies 0
+proc build_tree {prefix tap_prefix region_prefix net root_x} {
+  global sink_cap buffer_cap gate_cap leaf_size leaf_load point_size point_load tap_size tap_load region_size \
+    region_load spoke_reach sram_clearance upper_nets gate_copies
+  lassign [tree_sinks $net] free gates srams
+  set index 0
+  set points {}
+
+  # Leaves of the free registers, gathered on points
+  set leaves [buffer_parts [compact_parts $free $leaf_size $leaf_load $sink_cap] ${prefix}_leaf leaf index move_sinks]
+  set point_index 0
+  set points [buffer_parts [compact_parts $leaves $point_size $point_load $buffer_cap] ${prefix}_point point \
+    point_index drive]
+
+  # Each SRAM clock pin on a leaf outside the macro, the leaves of one macro on a point
+  set by_macro [dict create]
+  foreach item $srams {
+    lassign $item iterm x y
+    set box [[$iterm getInst] getBBox]
+    set sides [list [list [expr {$x - [um [$box xMin]]}] [expr {[um [$box xMin]] - $sram_clearance}] $y] \
+                    [list [expr {[um [$box xMax]] - $x}] [expr {[um [$box xMax]] + $sram_clearance}] $y] \
+                    [list [expr {$y - [um [$box yMin]]}] $x [expr {[um [$box yMin]] - $sram_clearance}]] \
+                    [list [expr {[um [$box yMax]] - $y}] $x [expr {[um [$box yMax]] + $sram_clearance}]]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+    lassign [tree_buffer ${prefix}_leaf_$index leaf $x $y ""] inst leaf_net where
+    move_sinks [list $item] $leaf_net
+    dict lappend by_macro [[$iterm getInst] getName] [list [list buffer $inst] {*}$where]
+    incr index
+  }
+  dict for {macro macro_leaves} $by_macro {
+    lassign [tree_buffer ${prefix}_point_$point_index point {*}[centre $macro_leaves] ""] inst point_net where
+    drive $macro_leaves $point_net
+    lappend points [list [list buffer $inst] {*}$where]
+    incr point_index
+  }
+
+  # Leaves of each gate; the gate and its copies move to the middle of their leaves
+  set copied 0
+  foreach gate $gates {
+    set gate_inst [[lindex $gate 0] getInst]
+    set gated_net [[$gate_inst findITerm GCLK] getNet]
+    set gate_leaves [buffer_parts [compact_parts [input_pins $gated_net] $leaf_size $leaf_load $sink_cap] \
+      ${prefix}_leaf leaf index move_sinks]
+    set copy 0
+    foreach part [compact_parts $gate_leaves $point_size $point_load $buffer_cap] {
+      lassign [centre $part] x y
+      if {$copy == 0} {
+        set inst $gate_inst
+        $inst setLocation [dbu $x] [dbu $y]
+        set output $gated_net
+      } else {
+        set inst [clone_gate $gate_inst [$gate_inst getName]_copy_$copy $x $y]
+        set output [[$inst findITerm GCLK] getNet]
+        incr copied
+      }
+      drive $part $output
+      lappend points [list [list pin [$inst findITerm CLK]] $x $y]
+      incr copy
+    }
+  }
+  incr gate_copies $copied
+
+  # Taps over the points, regions over the taps
+  set tap_index 0
+  set taps [buffer_parts [compact_parts $points $tap_size $tap_load $buffer_cap] $tap_prefix tap tap_index drive]
+  set region_index 0
+  set regions {}
+  foreach part [compact_parts $taps $region_size $region_load $buffer_cap] {
+    lassign [centre $part] x y
+    set side [expr {$x < $root_x ? "west" : "east"}]
+    lassign [tree_buffer ${region_prefix}_${side}_$region_index region $x $y ""] inst region_net where
+    drive $part $region_net
+    lappend upper_nets $region_net
+    lappend regions [list $inst $x $y]
+    incr region_index
+  }
+
+  puts "Clock $prefix: $index leaves, $point_index points, [llength $gates] gates with $copied copies, $tap_index taps,\
+    $region_index regions"
+  return $regions
+}
+
+# Repeaters on each spoke: enough for the farthest region of the core at the spoke reach
+proc spoke_repeaters {regions root_x root_y} {
+  set farthest 0.0
+  foreach region $regions {
+    set farthest [expr {max($farthest, abs([lindex $region 1] - $root_x) + abs([lindex $region 2] - $root_y))}]
+  }
+  return [expr {max(0, int(ceil($farthest / $::spoke_reach)) - 1)}]
+}
+
+# One spoke from beside the root to each region, cut by repeaters into equal steps. Every spoke of every tree has
+# the same number of repeaters, so that all sinks sit at the same depth. The multiplexer drives the spokes through
+# roots beside it, at most root_size spokes each: in the first trial its nand2_4 drove 35 spokes directly (0.32 pF,
+# a 1.43 ns edge and 1.14 ns of delay).
+set root_size 10
+proc build_spokes {prefix net root_x root_y regions repeaters} {
+  global upper_nets root_size
+  set roots {}
+  for {set index 0} {$index < int(ceil([llength $regions] / double($root_size)))} {incr index} {
+    lassign [tree_buffer ${prefix}_root_$index spoke [expr {$root_x + 6.0 * $index}] [expr {$root_y + 6.0}] $net] \
+      inst root_net
+    lappend upper_nets $root_net
+    lappend roots $root_net
+  }
+  set spoke_index 0
+  foreach region $regions {
+    lassign $region region_inst x y
+    set start_x [expr {$root_x + 6.0 * $spoke_index}]
+    set start_y [expr {$root_y + 16.0}]
+    set root_net [lindex $roots [expr {$spoke_index * [llength $roots] / [llength $regions]}]]
+    lassign [tree_buffer ${prefix}_spoke_$spoke_index spoke $start_x $start_y $root_net] inst spoke_net
+    lappend upper_nets $spoke_net
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set share [expr {double($step) / ($repeaters + 1)}]
+      lassign [tree_buffer ${prefix}_spoke_${spoke_index}_$step spoke [expr {$start_x + ($x - $start_x) * $share}] \
+        [expr {$start_y + ($y - $start_y) * $share}] $spoke_net] inst spoke_net
+      lappend upper_nets $spoke_net
+    }
+    [$region_inst findITerm A] connect $spoke_net
+    incr spoke_index
+  }
+  puts "Clock $prefix: [llength $roots] roots, $spoke_index spokes of $repeaters repeaters"
+}
+
+# Core tree from the scan multiplexer's own root net; the old net keeps the llr_clk port
+set upper_nets {}
+foreach pin [input_pins $port_net] {
+  [lindex $pin 0] disconnect
+  [lindex $pin 0] connect $root_net
+}
+set core_regions [build_tree clk_core clk_tap clk_trunk $root_net [um $mux_x]]
+set repeaters [spoke_repeaters $core_regions [um $mux_x] [um $mux_y]]
+build_spokes clk_core $root_net [um $mux_x] [um $mux_y] $core_regions $repeaters
+
+# Sample and APB trees from their scan multiplexers, as deep as the core's
 foreach {domain mux} {smp u_clkrst.u_smp_scan_mux.u_out apb u_clkrst.u_apb_scan_mux.u_out} {
   set mux_pin [[[block] findInst $mux] findITerm Y]
   set domain_net [$mux_pin getNet]
-  set domain_free {}
-  set domain_loads {}
-  foreach iterm [$domain_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set item [list $iterm [um $x] [um $y]]
-    if {[string match *clkp_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend domain_loads $item
-    } else {
-      lappend domain_free $item
-    }
-  }
   set source_net [odb::dbNet_create [block] clk_${domain}_root]
   $source_net setSigType CLOCK
   $mux_pin disconnect
   $mux_pin connect $source_net
+  foreach pin [input_pins $domain_net] {
+    [lindex $pin 0] disconnect
+    [lindex $pin 0] connect $source_net
+  }
   lassign [$mux_pin getAvgXY] found x y
-  set near_net [trunk_buffer clk_${domain}_trunk [um $x] [expr {[um $y] + 10.0}] $source_net]
-  lappend upper_nets $source_net $near_net
-
-  set domain_groups [cut $domain_free [expr {max(1, round([llength $domain_free] / double($group_size)))}]]
-  set index 0
-  foreach group $domain_groups {
-    lappend domain_loads [list [list group $index] {*}[centre $group]]
-    incr index
-  }
-  set taps [cut $domain_loads [expr {int(ceil([llength $domain_loads] / double($tap_size)))}]]
-  set centre_net [trunk_buffer clk_${domain}_centre {*}[centre [lmap tap $taps {list $tap {*}[centre $tap]}]] $near_net]
-  lappend upper_nets $centre_net
-  set tap_index 0
-  foreach tap $taps {
-    set tap_net [trunk_buffer clk_${domain}_tap_$tap_index {*}[centre $tap] $centre_net]
-    lappend domain_taps $tap_net
-    foreach item $tap {
-      lassign $item what x y
-      if {[lindex $what 0] ne "group"} {
-        $what disconnect
-        $what connect $tap_net
-        continue
-      }
-      set group [lindex $domain_groups [lindex $what 1]]
-      set group_net [trunk_buffer clk_${domain}_group_[lindex $what 1] {*}[centre $group] $tap_net]
-      lappend domain_nets $group_net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-    }
-    incr tap_index
-  }
-  puts "Clock $domain: [llength $domain_groups] groups, [llength $taps] taps"
+  set regions [build_tree clk_$domain clk_${domain}_tap clk_${domain}_region $source_net [um $x]]
+  build_spokes clk_$domain $source_net [um $x] [um $y] $regions $repeaters
+  lappend upper_nets $source_net
 }
+puts "Clock gates copied: $gate_copies"
 
-# Route the trunk at double spacing on met4 and met5. Double width on met5 added capacitance and no speed, since
-# the layer's resistance is already low.
+# Route the spokes and regions at double spacing on met4 and met5
 create_ndr -name clock_trunk -width {met4 0.3 met5 1.6} -spacing {met4 0.6 met5 3.2}
 foreach net [concat [list $root_net] $upper_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# List the leaf nets: groups, the core gates, and the other domains with their gates
-set leaf_nets [concat $group_nets $domain_nets]
-set gate_inputs [concat $trunk_nets $domain_taps]
-foreach inst [[block] getInsts] {
-  if {![string match *clkp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL" && [[$inst findITerm CLK] getNet] in $gate_inputs} {
-    lappend leaf_nets $gated
-  }
-}
-puts "Leaf nets: [llength $leaf_nets]"
-
-# Build the leaves. Clusters of at most 16 sinks within 60 um keep the clock edge at the registers fast enough
-# for the clock-pin slew limit on the signal layers that the leaves are routed on.
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -no_insertion_delay \
-  -apply_ndr none -dont_use_dummy_load
-
-# Gather each leaf of the built tree on its sinks. The tree builder puts a leaf buffer on a point of its own small
-# H-tree over the group, which on groups spread along the macro edges lay far from the sinks it drives (r16:
-# clknet_2_0_0_clk_group_87_net, buffer at 126.5,1557.1 um, its ten registers at 44 to 70, 1946 to 1979 um) or gave
-# one buffer sinks 500 um apart. A leaf net drives register clock pins, so the global router keeps it on the signal
-# layers, and r16 signed off 230 clock pins over the 150 ps limit at tt, all on 27 such leaves. A leaf whose sinks
-# spread over leaf_span (half perimeter) is cut into compact parts, each driven by a copy of its buffer on the same
-# input net, and each buffer moves to the middle of its part. The wire from the parent buffer to the copies drives
-# no register, so it gets the clock layers. The balance below sees the copies as part of their gate or group.
-set leaf_span 150.0
-proc span_of {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
-                [tcl::mathfunc::min {*}$ys]}]
-}
-proc compact_leaves {span} {
-  set moved 0
-  set copies 0
-  set leaves 0
-  set mixed 0
-  foreach net [[block] getNets] {
-    if {![string match clknet_* [$net getName]] || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {clkbuf} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
-        incr buffers
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm [um $x] [um $y]]
-    }
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    incr leaves
-    set parts 1
-    set plan [list $sinks]
-    while {$parts < [llength $sinks] && [tcl::mathfunc::max {*}[lmap part $plan {span_of $part}]] > $span} {
-      incr parts
-      set plan [cut $sinks $parts]
-    }
-    set buffer [$driver getInst]
-    set input [[$buffer findITerm A] getNet]
-    # On a net that also drives leaf buffers (the builder hangs a few sinks on an upper level), every part of the
-    # sinks gets a copy, so that the net keeps buffers alone and reaches the clock layers. The first trial of this
-    # step passed over such nets: on its first detailed route, 4 of the 6 clock pins over 150 ps at tt (nominal
-    # rules, scratch timing) hung on clknet_1_0__leaf__049681_, which drives 7 leaf buffers and 4 registers.
-    set index [expr {$buffers > 0 ? 1 : 0}]
-    if {$buffers > 0} {
-      incr mixed
-    }
-    foreach part $plan {
-      lassign [centre $part] x y
-      if {$index == 0} {
-        lassign [$buffer getLocation] old_x old_y
-        if {abs([um $old_x] - $x) + abs([um $old_y] - $y) > $span / 2.0} {
-          incr moved
-        }
-        $buffer setLocation [dbu $x] [dbu $y]
-      } else {
-        set name [$buffer getName]_part_$index
-        set copy [odb::dbInst_create [block] [$buffer getMaster] $name]
-        $copy setLocation [dbu $x] [dbu $y]
-        $copy setPlacementStatus PLACED
-        [$copy findITerm A] connect $input
-        set part_net [odb::dbNet_create [block] [$net getName]_part_$index]
-        $part_net setSigType CLOCK
-        [$copy findITerm X] connect $part_net
-        foreach item $part {
-          set iterm [lindex $item 0]
-          $iterm disconnect
-          $iterm connect $part_net
-        }
-        incr copies
-      }
-      incr index
-    }
-  }
-  puts "Clock leaves: $leaves nets with sinks ($mixed of them with leaf buffers too), $copies buffer copies,\
-    $moved buffers moved to their sinks"
-}
-compact_leaves $leaf_span
-
 # Legalize the leaves, then balance the gates and groups below each tap on placement estimates
 detailed_placement -max_displacement {1000 400}
 set_propagated_clock [all_clocks]
 balance_clock {estimate_parasitics -placement}
+
+# Line the sample and APB trees up with the core for the tester. In scan_shift scan_clk drives all three trees
+# through the same multiplexer cells, and each tree is balanced from its own multiplexer, so one pad at each domain's
+# root, ahead of its spokes and shared by all its points, brings the domain to the core's latency. Each tree is timed
+# from its multiplexer's functional input in high_rate, since the scan_shift constraints cannot be read before the
+# high_rate ones in one session.
+proc tree_latest {mux} {
+  set start [late_arrival $mux.u_pick0/A]
+  set queue [list [[[[block] findInst $mux.u_out] findITerm Y] getNet]]
+  set latest 0.0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *__diode_* $master]} {
+        continue
+      } elseif {[regexp {clkbuf|clkdlybuf|clkinv} $master]} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      } elseif {[string match *clkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } else {
+        set latest [expr {max($latest, [late_arrival [iterm_name $iterm]] - $start)}]
+      }
+    }
+  }
+  return $latest
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set core_latest [tree_latest u_clkrst.u_core_scan_mux]
+lassign $balance_cells coarse coarse_step fine fine_step
+foreach domain {smp apb} {
+  set short [expr {$core_latest - [tree_latest u_clkrst.u_${domain}_scan_mux]}]
+  set coarse_count [expr {max(0, int(floor($short / $coarse_step)))}]
+  set fine_count [expr {max(0, int(round(($short - $coarse_count * $coarse_step) / $fine_step)))}]
+  set mux_inst [[block] findInst u_clkrst.u_${domain}_scan_mux.u_out]
+  set spokes {}
+  foreach iterm [[[$mux_inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend spokes [iterm_name $iterm]
+    }
+  }
+  lassign [$mux_inst getLocation] x y
+  for {set index 0} {$index < $coarse_count + $fine_count} {incr index} {
+    set name [clock_delay_name]
+    insert_buffer -buffer_cell [expr {$index < $coarse_count ? $coarse : $fine}] -load_pins $spokes \
+      -location [list [um $x] [expr {[um $y] + 10.0}]] -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "Clock %s root pad: %.3f ns short of the core, %d coarse and %d fine delay cells" $domain $short \
+    $coarse_count $fine_count]
+}
 
 # Keep the non-default rule on the trunk alone. A delay cell put on a trunk net passes the rule to its own net.
 foreach net [[block] getNets] {

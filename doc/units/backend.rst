@@ -37,9 +37,6 @@ with a hash of its inputs, as for the earlier stages.
    * - ``make eco``
      - ``flow/fix.tcl`` (extraction), ``flow/eco.tcl``
      - ``build/flow/eco/ulrx.odb``, ``antenna.rpt``, ``drc_eco.rpt``
-   * - ``make tree-trial``
-     - ``flow/cts_budget.tcl``, then ``flow/hold.tcl``, ``flow/route.tcl`` (global step)
-     - ``build/flow/trial/{cts,hold,grt}/ulrx.odb``, each with ``clock_report/clock_report.txt``
    * - ``make pictures``
      - ``scripts/layout_picture.py``, ``scripts/tree_pictures.py``
      - ``doc/layout_routed.png``, ``doc/clock_tree.png``, ``doc/placement_units.png``
@@ -214,13 +211,13 @@ together, then legalizes the repair cells.
 Budget tree
 ~~~~~~~~~~~
 
-On the layout of r21 the planned tree above misses the insertion limit by
-3.2 ns (6.685 ns from the pll_clk port) and the skew limits by up to 1.9 ns
-(2.393 ns over the three trees in scan_shift). ``flow/cts_budget.tcl`` builds a tree from a budget
-instead. ``make tree-trial`` runs it on the stitched database with the hold and
-global-route stages after it, in ``build/flow/trial``, and writes the clock
-report after each. It is a trial beside the chain: ``make cts`` still runs
-``flow/cts.tcl``.
+Since release 1.1 ``make cts`` builds the tree from a budget
+(``flow/cts.tcl``). The planned tree described above, which releases up to
+1.1 used, missed the insertion limit by 3.2 ns (6.685 ns from the pll_clk
+port on r21) and the skew limits by up to 1.9 ns (2.393 ns over the three
+trees in scan_shift). It has left the chain, and the sections above describe
+it for the record of those releases. The budget tree was first run as trial
+C beside the chain (``runs/r20_tree_trials.rst``).
 
 Every sink sits the same number of stages below its multiplexer, and every
 buffer is a clkbuf_16 placed at the centre of what it drives:
@@ -278,64 +275,72 @@ The table is printed by ``scripts/clock_budget.py doc/units/clock_budget.csv
      - Load (pF)
      - Delay, rise / fall (ns)
      - Sum (ns)
-   * - clock gate
-     - dlclkp_4
-     - 0.011
-     - 0.437 / 0.475
-     - 0.475
-   * - OR (inverter and NAND)
-     - clkinv_4, nand2_4
-     - 0.009, 0.007
-     - 0.087 / 0.093, 0.078 / 0.073
-     - 0.646
+   * - source gate
+     - nand2_4
+     - 0.008
+     - 0.207 / 0.172
+     - 0.207
+   * - join
+     - nand2_4
+     - 0.009
+     - 0.114 / 0.103
+     - 0.320
    * - scan multiplexer (pick and output)
      - nand2_2, nand2_4
      - 0.009, 0.020
-     - 0.107 / 0.109, 0.142 / 0.132
-     - 0.897
+     - 0.114 / 0.115, 0.142 / 0.132
+     - 0.578
    * - root
      - clkbuf_16
      - 0.10
      - 0.336 / 0.351
-     - 1.249
+     - 0.929
    * - spoke, 2 mm to its region
      - clkbuf_16
      - 0.33
      - 0.609 / 0.552
-     - 1.858
+     - 1.538
    * - region
      - clkbuf_16
      - 0.25
      - 0.664 / 0.656
-     - 2.522
+     - 2.202
    * - tap
      - clkbuf_16
      - 0.15
      - 0.512 / 0.528
-     - 3.050
+     - 2.730
    * - point (clock gate)
      - sdlclkp_4
      - 0.10
      - 0.683 / 0.572
-     - 3.733
+     - 3.413
    * - leaf
      - clkbuf_16
      - 0.07
      - 0.456 / 0.501
-     - 4.234
+     - 3.914
 
-The plan sums to 4.234 ns, 4.445 ns with the 5% late derate, with no margin
+The front end of ``u_clkrst`` has four NAND stages from the source port to
+``clk``: the source gate, the join of the two gated clocks, and the two stages
+of the scan multiplexer. It takes 0.578 ns at ss, against 0.897 ns for the
+clock gate cell, the OR of an inverter and a NAND, and the same multiplexer
+that it replaced (the plan of release 1.1). The first stage is the slowest
+because the port's buf_2 driver model gives it a 0.379 ns edge.
+
+The plan sums to 3.914 ns, 4.109 ns with the 5% late derate, with no margin
 left for wire resistance or balance cells. The limit of 3.5 ns cannot be met
-with this front end from the clock gap. A clkbuf_16 costs about
+with this plan from the clock gap. A clkbuf_16 costs about
 0.27 ns + 1.65 ns/pF at this corner, so the wire from the gap to the farthest
 registers (about 3.1 mm, 0.5 pF) costs about 0.8 ns wherever the repeaters
-stand, and the seven cells after the clock gate cost at least 0.27 ns each.
+stand, and the six cells after the front end cost at least 0.27 ns each.
 With the lightest loads that the floorplan allows
 (``doc/units/clock_floor.csv``: root 0.16 pF, spoke 0.33 pF, region 0.15 pF,
-tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same Liberty gives 3.837 ns,
-4.028 ns with the derate. The clock gate and the multiplexer alone take
-0.87 ns from the port to the root, and the 3.5 ns limit would need them under
-about 0.4 ns, a change of the clock cells of ``u_clkrst`` that was not made.
+tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same Liberty gives 3.517 ns,
+3.692 ns with the derate, so the floor of this front end and this tree depth
+is still over the limit. Meeting 3.5 ns would need one buffer level fewer
+after the root, or the register band's clock source moved from the clock gap
+to the band's middle.
 
 The clock report measures insertion from the port. The latest pin's latency
 counts from the clock source, and the port's arrival is taken at the clock

@@ -157,7 +157,6 @@ Other targets:
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global routing (with buffers at the SRAM input pins and antenna repair on the guides) and detailed routing with fill |
 | `make ant` | the antenna round on the routed wires: diodes sized by the kit's rule on the first route's wires, then the whole block routed again on the same guides (`flow/antenna.tcl`) |
 | `make fix` | the final repair round on the antenna round's route: its wires extracted with the kit's rules at ss, tt and ff, hold repaired per mode and corner, slow data nets buffered on the wire, only the changed nets routed again, then rounds of diodes and a buffer at each gate that they leave over the rule (`flow/fix.tcl`, `flow/diodes.tcl`) |
-| `make tree-trial` | the budget clock tree (`flow/cts_budget.tcl`) with the hold stage and global route in `build/flow/trial`, and the clock report after each; a trial beside the chain (`runs/r20_tree_trials.rst`) |
 | `make pictures` | the routed layout, the clock nets by level and the cells by unit from the final database into `doc/` |
 | `make eco` | the ECO on the final repair round's route: extracted again, SRAM outputs near their capacitance limit buffered, the changed nets routed again (`flow/eco.tcl`) |
 | `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the ECO's route |

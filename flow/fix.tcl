@@ -317,9 +317,11 @@ proc legalize_cells {cells} {
   }
 }
 
-# A data net of one to three loads that stays slow: a buffer halfway along, between the driver and the loads' middle,
-# takes the loads. r17 signed off 9 pins over the limit at the SRAM input buffers, at the end of long wires from
-# buf_16 drivers, which the slew repair leaves as they are: its own estimate of those wires is shorter.
+# A data net of one to three loads that stays slow: a buffer takes the loads. Behind a strong buffer it goes halfway
+# along, between the driver and the loads' middle: r17 signed off 9 pins over the limit at the SRAM input buffers, at
+# the end of long wires from buf_16 drivers, which the slew repair leaves as they are, since its own estimate of those
+# wires is shorter. Behind any other cell it goes beside the driver, which could not drive half the wire: in r22 an
+# a22oi_1 drove 105.9 fF at ss (limit 55.86 fF) to a buffer placed 54 um away.
 set fix_wire_buffer sky130_fd_sc_hd__buf_8
 proc wire_buffer {net driver loads} {
   set load_pins {}
@@ -338,8 +340,12 @@ proc wire_buffer {net driver loads} {
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set dbu [expr {double([[block] getDbUnitsPerMicron])}]
-  set x [expr {(($driver_x + [::tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) / $dbu}]
-  set y [expr {(($driver_y + [::tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) / $dbu}]
+  set x [expr {$driver_x / $dbu}]
+  set y [expr {$driver_y / $dbu}]
+  if {[regexp {__buf_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
+    set x [expr {(($driver_x + [::tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) / $dbu}]
+    set y [expr {(($driver_y + [::tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) / $dbu}]
+  }
   insert_buffer -buffer_cell $::fix_wire_buffer -load_pins $load_pins -location [list $x $y] \
     -buffer_name fix_${::step}_wire_$::buffer_count -net_name fix_${::step}_wire_${::buffer_count}_net
   puts "Final repair: [$net getName] buffered at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"

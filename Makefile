@@ -43,7 +43,7 @@ FLOW_TCL := flow/config.tcl flow/setup.tcl
 
 
 .PHONY: reset-xsim signoff signoff-run
-.PHONY: all synth floorplan pdn scan global_place resize placed timing constraints early \
+.PHONY: all synth synth-repeat floorplan pdn scan global_place resize placed timing constraints early \
         check-floorplan flow-selftest ci ci-design clean FORCE
 
 all: placed
@@ -115,11 +115,16 @@ $(FLOW)/synth/ulrx.v: $(FLOW)/synth/inputs.hash
 	$(call run_stage,synth,( \
 	  mkdir -p $(FLOW)/synth/units && \
 	  STAGE_DIR=$(FLOW)/synth/units SYNTH_PART=units $(YOSYS) -q -l $(FLOW)/synth/units/yosys.log -c flow/synth.tcl & \
-	  STAGE_DIR=$(FLOW)/synth SYNTH_PART=flat $(YOSYS) -q -l $(FLOW)/synth/yosys.log -c flow/synth.tcl; \
+	  { STAGE_DIR=$(FLOW)/synth SYNTH_PART=read $(YOSYS) -q -l $(FLOW)/synth/read.log -c flow/synth.tcl && \
+	    STAGE_DIR=$(FLOW)/synth SYNTH_PART=flat $(YOSYS) -q -l $(FLOW)/synth/yosys.log -c flow/synth.tcl; }; \
 	  flat=$$?; wait $$!; units=$$?; [ $$flat -eq 0 ] && [ $$units -eq 0 ] && \
 	  $(PYTHON) scripts/cell_report.py $(FLOW)/synth/units/units_stat.txt $(FLOW)/synth/stat.txt > $(FLOW)/synth/cells.rpt ))
 
 $(FLOW)/synth/cells.rpt: $(FLOW)/synth/ulrx.v
+
+# Synthesize twice from empty folders and compare the two netlists
+synth-repeat:
+	MAKE="$(MAKE)" scripts/synth_repeat.sh $(FLOW)/repeat
 
 # Floorplan: outline, macros, rows, taps and pins
 FLOORPLAN_INPUTS := $(FLOW)/synth/ulrx.v $(FLOW_TCL) flow/floorplan.tcl $(SRAM_LEFS)

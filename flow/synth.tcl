@@ -94,8 +94,16 @@ if {$units_only} {
   exit
 }
 
+# Read the flat design and write it sorted for a fresh process to map. Yosys visits objects in the order of their
+# addresses, which differ from run to run after read_slang, so mapping in this process gives a new netlist each time.
+if {$::env(SYNTH_PART) eq "read"} {
+  read_design $design_top [list PRACH_HYPOTHESES=$::env(PRACH_HYPOTHESES)]
+  write_rtlil -sort $out/read.il
+  exit
+}
+
 # Map the flat design for the flow, with state machines left in their RTL encoding
-read_design $design_top [list PRACH_HYPOTHESES=$::env(PRACH_HYPOTHESES)]
+read_rtlil $out/read.il
 synth -top $design_top -flatten -nofsm -run :fine
 map_cells $abc_args
 insbuf -buf sky130_fd_sc_hd__buf_4 A X

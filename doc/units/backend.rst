@@ -60,29 +60,47 @@ the thread count nor the timing-driven step makes the placement differ on one
 machine. The stitch of the previous machine's placement (r18 and r19, the same
 scripts up to global placement, 12 threads) ended its chains on other flops than
 the old stitch script gives on this machine's placement, so the placements of
-r11, r12, r14, r15 and r18 differ; since synthesis does not repeat (next
-paragraph but one), each machine's own synthesis explains that, but the
-netlists of those runs were not compared. What follows from a new
+r11, r12, r14, r15 and r18 differ. Synthesis did not repeat at the time (see
+below), so each machine's own synthesis explains that, but the netlists of
+those runs were not compared. What follows from a new
 placement no longer needs an edit: the chains end on eight flops named in
 ``flow/config.tcl`` (``chain_end_flops``), so the scan_out crossing of
 ``signoff/ulrx.toml`` names the same flops on every placement.
 
-Synthesis does not repeat. On this machine, in the same checkout, two runs of
-``make synth`` with an empty cache gave two netlists (sha256 b31160d6... and
-0e3a5002...; ABC mapped 48,611 and 48,451 gates), and the release run's
-synthesis a third. The Yosys logs first differ in ``opt_expr`` after
-``memory_map`` inside ``synth -run fine:`` (823 against 824 folded cells).
-``YOSYS_MAX_THREADS=1`` alone did not change that, and neither did
-``read_slang --threads 1``. With address-space randomization off as well
-(``setarch -R``, one thread), the designs written after ``read_slang``, after
-``synth -run :fine`` and after ``synth -run fine: -noabc`` were the same in
-two runs, but the netlist handed to ABC still differed (the numbering of
-Yosys's automatic names, and so the order of the netlist), and with it ABC's
-mapping. The cause inside Yosys 0.69 was not found. So every build from an
-empty cache has its own netlist and so its own placement, while placement
-itself repeats on one netlist (above). A rebuild of a
-release therefore gives a layout of its own, whose views differ from the
-committed ones; the stage cache keeps one netlist for one set of inputs.
+Synthesis repeats from the same inputs. Before, two runs of ``make synth``
+with an empty cache gave two netlists (sha256 b31160d6... and 0e3a5002...,
+and in a later pair af5e9d71... and 4a50413a... with 61,737 and 62,023 cells).
+The design that ``read_slang`` builds was the same in every run, but the
+first ``splitnets`` added its new wires in an order that changed from run to
+run. Later passes, ``techmap`` first, number their automatic names in the
+order in which they visit the cells, and ABC maps the netlist in the order
+that it is handed. As far as the runs show, Yosys visits these objects in the
+order of their memory addresses, which change with address-space
+randomization, the front end's threads and the lengths of the paths in the
+environment. This is why one thread and ``setarch -R`` did not help between
+two build folders.
+
+A design read from an RTLIL file by a fresh Yosys process maps the same way
+every time. The flat synthesis therefore runs in two processes.
+``SYNTH_PART=read`` reads the RTL and writes the sorted design to
+``build/flow/synth/read.il``, and ``SYNTH_PART=flat`` reads that file and maps
+it. A reload inside one process (``design -reset`` and ``read_rtlil``) is not
+enough, because the new design reuses the freed memory of the old one.
+
+To check that synthesis repeats, run ``make synth-repeat``. It synthesizes
+twice without the cache in two empty folders under ``build/flow/repeat``,
+prints the sha256 of both netlists and fails if they differ or if one is
+missing. On the flow before the change it failed (824014041f1b22ec... and
+862163ea1e629aff...). On the new flow, four runs in four folders, two of them
+by ``make synth-repeat``, gave the same netlist, sha256
+1620946fa790f405cc3fea7014178d70beb673da5868ef2808c4c6367b101192, with 61,883
+cells and 478,414 um2 (the last netlist of the old flow has 62,055
+cells and 477,778 um2). The cell report by unit
+(``SYNTH_PART=units``) still reads the RTL in the process that maps it, so its
+counts may differ between runs. The netlist does not depend on it.
+
+A rebuild of a release made before this change gives a netlist and a layout of
+its own, whose views differ from the committed ones.
 
 Global placement gives the same database on 4 and on 8 threads, and the
 detailed routes are pinned to 12 threads. That ``NUM_THREADS`` changes no other

@@ -89,9 +89,10 @@ $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb) && \
 	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/split.odb $(FLOW)/fix/ports.odb $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
-# ECO on the final repair round's route: its wires extracted again, drivers over their capacitance limit at ss buffered
+# ECO on the final repair round's route: its wires extracted again, pins near their slew or capacitance limit at ss,
+# tt and ff mended by a stronger driver or a buffer at the driver
 ECO_RUN = STAGE_DIR=$(FLOW)/eco TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) FIX_STEP=$(1) \
-  FIX_MODE=high_rate FIX_CORNERS=ss INPUT_DB=$(FLOW)/fix/ulrx.odb DB_OUT=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) $(2)
+  FIX_MODE=high_rate FIX_CORNERS="ss tt ff" INPUT_DB=$(FLOW)/fix/ulrx.odb DB_OUT=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) $(2)
 $(FLOW)/eco/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
 	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/eco.tcl flow/fix.tcl flow/diodes.tcl flow/routed.tcl \
 	  $(TYP_LIB) $(FAST_LIB) $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) \

@@ -3,132 +3,254 @@
 # Procedures and settings of the final repair round; FIX_STEP=eco runs none of its sessions
 source flow/fix.tcl
 
-# Time the route on its extracted wires
+# Check the session's corners and wires
+set loaded [lmap {corner lib rules} $fix_corners {set corner}]
+foreach corner {ss tt ff} {
+  if {$corner ni $loaded} {
+    utl::error FLW 55 "eco: corner $corner not loaded (FIX_CORNERS is $::env(FIX_CORNERS))"
+  }
+  if {![file exists $stage_dir/$corner.spef] || [file size $stage_dir/$corner.spef] == 0} {
+    utl::error FLW 56 "eco: no extracted wires for $corner in $stage_dir/$corner.spef"
+  }
+}
+
+# Time the route on its extracted wires at ss, tt and ff
 set before [net_signatures]
 time_on_wires $mode
 report_corners "eco before"
 
-# Read each output pin's capacitance limit from the Liberty views of the three corners and keep the smallest
-proc read_capacitance_limits {files} {
+# Read each corner's pin limits from its Liberty files: the pin's own max_transition and max_capacitance, or the
+# library's default_max_transition
+proc read_limits {files} {
   set limits [dict create]
   foreach file $files {
     set handle [open $file]
+    set default {}
     set cell {}
     set pin {}
+    set count 0
     while {[gets $handle line] >= 0} {
-      if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+      if {[regexp {^\s*default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
         set pin {}
-      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([A-Za-z0-9_\[\]]+)"?\s*\)} $line -> pin]} {
-      } elseif {$pin ne {} && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-        set key $cell/$pin
-        if {![dict exists $limits $key] || $value < [dict get $limits $key]} {
-          dict set limits $key $value
-        }
+        dict set limits $cell {} max_transition $default
+        incr count
+      } elseif {$cell ne {} && [regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        dict set limits $cell $pin max_transition [dict get $limits $cell {} max_transition]
+      } elseif {$pin ne {} && [regexp {^\s*(max_transition|max_capacitance)\s*:\s*([0-9.eE+-]+)} $line -> key value]} {
+        dict set limits $cell $pin $key $value
       }
     }
     close $handle
-  }
-  if {[dict size $limits] == 0} {
-    utl::error FLW 55 "eco: no capacitance limit in $files"
+    if {$count == 0 || $default eq {}} {
+      utl::error FLW 57 "eco: no cells or no default_max_transition read from $file"
+    }
   }
   return $limits
 }
 
-# Total capacitance of a net on the loaded parasitics, from report_net
-proc net_capacitance {net} {
-  utl::teeStringBegin
-  report_net -digits 5 [$net getName]
-  set text [utl::teeStringEnd]
-  if {![regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $text -> total] &&
-      ![regexp {Total capacitance:\s+([0-9.]+)} $text -> total]} {
-    utl::error FLW 52 "eco: no total capacitance for [$net getName]"
+# Limit of a pin from those tables, in ns or pF; a bus bit takes its bus's limit
+proc pin_limit {limits cell pin key} {
+  foreach name [list $pin [regsub {\[[0-9]+\]$} $pin {}]] {
+    if {[dict exists $limits $cell $name $key]} {
+      return [dict get $limits $cell $name $key]
+    }
   }
-  return $total
+  utl::error FLW 58 "eco: no $key for $cell/$pin in the Liberty files"
 }
 
-# Mend every driver within this margin of its limits, so that the sign-off's extraction, which differs a little from
-# this session's, still finds it inside them
-set eco_margin 0.05
-set capacitance_limits [read_capacitance_limits [concat $::env(SLOW_LIB) $::env(TYP_LIB) $::env(FAST_LIB) \
-  $::env(SRAM_LIBS)]]
-set slew_limit [expr {0.75 * (1.0 - $eco_margin)}]
+set corner_limits [dict create]
+foreach {corner lib rules} $fix_corners {
+  dict set corner_limits $corner [read_limits [concat $lib $::env(SRAM_LIBS)]]
+}
 
-# Find the drivers near their capacitance limit. The timer's own check (report_check_types -max_capacitance) passed
-# over u_acc1.u_macro/dout1[23] at 28.2 fF in r21's session, where sign-off failed it at 28.16 fF, so each net's
-# total is read from report_net. The session's wires are those of ss, the largest of the three corners, and each
-# pin's limit is the smallest of the three corners.
-set near [dict create]
-set read 0
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Pins within eco_margin of their limit are mended. The SDC's 0.75 ns holds where the Liberty limit is looser. The
+# SRAM outputs keep the views' 27.56 fF, which the timer's own check passed over in r21 (28.2 fF where sign-off
+# failed it at 28.16), so every limit here is read from the Liberty text and every figure from the net.
+set eco_margin 0.05
+set design_slew_limit 0.75
+set sram_output_limit 0.02756
+
+# Limit of a cell pin at a corner: max_transition or max_capacitance
+proc corner_limit {corner inst mterm key} {
+  global corner_limits design_slew_limit sram_output_limit
+  set cell [[$inst getMaster] getName]
+  if {$key eq "max_capacitance" && [[$inst getMaster] isBlock]} {
+    return $sram_output_limit
+  }
+  set limit [pin_limit [dict get $corner_limits $corner] $cell [$mterm getName] $key]
+  if {$key eq "max_transition"} {
+    set limit [expr {min($limit, $design_slew_limit)}]
+  }
+  return $limit
+}
+
+# Worst slew of a pin over the loaded corners, in ns
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [expr {max($slew, 1e9 * [$vertex slew $rf max])}]
+    }
+  }
+  return $slew
+}
+
+# Near-limit figures of one net's driver and pins: a list of {kind corner pin value limit}
+proc net_findings {net} {
+  global fix_corners eco_margin
+  set findings {}
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net eq ""} {
+    utl::error FLW 59 "eco: net [$net getName] is not in the timer"
   }
   set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set mterm [$iterm getMTerm]
+    set name "[$inst getName]/[$mterm getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 60 "eco: pin $name is not in the timer"
+    }
+    set slew [pin_slew $pin]
+    set worst_limit 1e30
+    foreach {corner lib rules} $fix_corners {
+      set worst_limit [expr {min($worst_limit, [corner_limit $corner $inst $mterm max_transition])}]
+    }
+    if {$slew > (1.0 - $eco_margin) * $worst_limit} {
+      lappend findings [list slew all $name $slew $worst_limit]
+    }
+  }
   if {$driver eq "NULL"} {
-    continue
+    return $findings
   }
-  set key "[[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]"
-  if {![dict exists $capacitance_limits $key]} {
-    regsub {\[[0-9]+\]$} $key {} key
+  set inst [$driver getInst]
+  set mterm [$driver getMTerm]
+  set name "[$inst getName]/[$mterm getName]"
+  foreach {corner lib rules} $fix_corners {
+    set scene [sta::find_scene $corner]
+    if {[$net getWire] ne "NULL" && [$sta_net wire_capacitance $scene max] <= 0.0} {
+      utl::error FLW 61 "eco: routed net [$net getName] has no extracted wire at $corner"
+    }
+    set total [expr {1e12 * [$sta_net capacitance $scene max]}]
+    set limit [corner_limit $corner $inst $mterm max_capacitance]
+    if {$total > (1.0 - $eco_margin) * $limit} {
+      lappend findings [list capacitance $corner $name $total $limit]
+    }
   }
-  if {![dict exists $capacitance_limits $key]} {
-    utl::error FLW 56 "eco: no capacitance limit for $key, the driver of [$net getName]"
-  }
-  set limit [dict get $capacitance_limits $key]
-  set total [net_capacitance $net]
-  incr read
-  if {$total > $limit * (1.0 - $eco_margin)} {
-    dict set near [$net getName] [format "capacitance %.4f of %.4f pF" $total $limit]
-  }
+  return $findings
 }
-set capacitance_count [dict size $near]
 
-# Add the nets whose input pins see an edge near the slew limit
-foreach name [slow_nets $slew_limit] {
-  if {![dict exists $near $name]} {
-    dict set near $name [format "slew over %.3f ns" $slew_limit]
+# Signal nets of the block with their findings
+proc all_findings {} {
+  set found [dict create]
+  set ::pins_read 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    incr ::pins_read [llength [$net getITerms]]
+    set findings [net_findings $net]
+    if {[llength $findings] > 0} {
+      dict set found [$net getName] $findings
+    }
   }
+  return $found
 }
-puts "ECO: $read driven nets read, $capacitance_count near their capacitance limit,\
-  [expr {[dict size $near] - $capacitance_count}] more near the slew limit"
 
-# Give each such net a buffer beside its driver that takes every load, so that the driver sees only the short wire to
-# it. r22 signed off _083405_/Y (a22oi_1) at 105.9 fF against 55.86 fF at ss: the final repair round had put its
-# buffer halfway along the wire, and the route to it ran long. A net that a strong buffer already drives gets its
-# buffer halfway along the wire instead, since a second buffer beside the first adds nothing. The diodes go with the
-# loads, whose gates they protect: in r21 a diode left 90 um away on u_fft_bank1.u_macro/dout1[0] raised that SRAM
-# output to 31.63 fF. Clock nets are listed and left to the tree.
-set mended [dict create driver 0 wire 0 clock 0]
-if {[dict size $near] > 0} {
+# Print the counts by corner and kind
+proc report_findings {tag found} {
+  set counts [dict create]
+  dict for {name findings} $found {
+    foreach finding $findings {
+      lassign $finding kind corner pin value limit
+      dict incr counts "$kind $corner"
+      puts [format "ECO %s: %s %s %s %.4f of %.4f on %s" $tag $kind $corner $pin $value $limit $name]
+    }
+  }
+  puts "ECO $tag: $::pins_read pins read on signal nets, [dict size $found] nets near a limit,\
+    by kind and corner: [lsort -stride 2 -index 0 $counts]"
+}
+
+set found [all_findings]
+report_findings before $found
+
+# Stronger sizes of the same cell: the kit's names differ only in the drive suffix
+proc stronger_sizes {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> size] || $size <= $drive} {
+        continue
+      }
+      if {[llength [lmap pattern $::dont_use_cells {expr {[string match $pattern $name] ? 1 : [continue]}}]] == 0} {
+        lappend sizes [list $size $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}]
+}
+
+# Mend each net: the driver a size up while that clears every finding, else a buffer at the driver that takes every
+# load. A resized driver that still leaves a finding goes back to its own size before it is buffered.
+if {[dict size $found] > 0} {
   begin_changes
   set names [cell_names]
-  dict for {name reason} $near {
+  set resized {}
+  set actions [dict create resized 0 buffered 0 left 0]
+  dict for {name findings} $found {
     set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 53 "eco: net $name is not in the database"
-    }
     set driver [$net getFirstOutput]
-    set master [[[$driver getInst] getMaster] getName]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {![[$driver getInst] isBlock] && [sta::is_clock $driver_pin]} {
-      puts "ECO: clock net $name ($reason), left"
-      dict incr mended clock
-    } elseif {[regexp {__buf_(8|12|16)$} $master]} {
-      puts "ECO: $name ($reason), driven by $master, buffered on the wire"
-      wire_buffer $net $driver $loads
-      dict incr mended wire
-    } else {
-      puts "ECO: $name ($reason), driven by $master, buffered at the driver"
-      driver_buffer $net $driver $loads
-      dict incr mended driver
+    if {$driver eq "NULL"} {
+      puts "ECO: $name is driven by a port, left"
+      dict incr actions left
+      continue
     }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set sizes {}
+    } else {
+      set sizes [stronger_sizes $master]
+    }
+    set done 0
+    foreach size $sizes {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$size] 0]
+      if {[llength [net_findings $net]] == 0} {
+        puts "ECO: $name mended by [$master getName] to $size at [$inst getName]"
+        lappend resized $inst
+        dict incr actions resized
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      continue
+    }
+    if {[llength $sizes] > 0} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+    }
+    set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+    if {[sta::is_clock $pin]} {
+      puts "ECO: $name is a clock net with no stronger size that clears it, left"
+      dict incr actions left
+      continue
+    }
+    driver_buffer $net $driver [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    dict incr actions buffered
   }
-  end_changes [new_cells $names] $before eco
+  puts "ECO: [dict get $actions resized] drivers sized up, [dict get $actions buffered] buffered at the driver,\
+    [dict get $actions left] left"
+  end_changes [concat [new_cells $names] $resized] $before eco
   check_supplies
 }
-puts "ECO: [dict get $mended driver] nets buffered at the driver, [dict get $mended wire] on the wire,\
-  [dict get $mended clock] clock nets left"
+
 set left [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$left > 0} {
   utl::error FLW 54 "eco: $left nets over the antenna rule after the ECO route"

@@ -161,14 +161,24 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set tree [clock_tree [pin_net $inst CLK]]
   set listed 0
   foreach pattern $unscanned_patterns {
     if {[string match $pattern $name]} {
       set listed 1
     }
   }
-  if {$listed || [string match port:* $tree]} {
+
+  # Leave listed flops before the trace, since the falling-edge enable flops of the clock multiplexer clock on CLK_N
+  if {$listed} {
+    lappend unscanned $inst
+    continue
+  }
+  set clock_net [pin_net $inst CLK]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 33 "scan flop $name ([$cell getName]) has no net on a CLK pin"
+  }
+  set tree [clock_tree $clock_net]
+  if {[string match port:* $tree]} {
     lappend unscanned $inst
   } else {
     dict lappend trees $tree $inst

@@ -211,8 +211,7 @@ Release 1.1 is **not signed off**. The release run r22 gives SIGNOFF FAIL:
 Release 1.0
 -----------
 
-Release 1.0 of ``ulrx`` is the layout of run r10 at commit e607ed8, tagged
-``v1.0``. It is **not signed off**: ``make signoff`` on a clean checkout of
+Release 1.0 of ``ulrx`` is the layout of run r10 at commit e607ed8. It is **not signed off**: ``make signoff`` on a clean checkout of
 that commit gave SIGNOFF OPEN: 24 checks pass; open (all on the pending list): rtl, antenna, slack, clocks, electrical, and each miss stands in ``signoff/pending`` with
 its figure and cause. The block is released from its best routed database, the
 detailed route of r10, so that chip integration can start on real views; the

@@ -624,17 +624,34 @@ ECO on the final repair round's route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` extracts the final repair round's route again with the kit's rules
-(the round's own extraction session) and reads every SRAM output's net at ss.
-The repair round sizes and buffers for slew, and the SRAM outputs' limit is a
-capacitance: the views give their outputs a max_capacitance of 27.56 fF. An
-output over 95% of it gets a buf_8 beside it that takes every load, and only the
-changed nets are routed again. The stage stops when a route leaves a violation,
-a net has no wire, or a net is over the antenna rule afterwards. On this
-machine's first layout sign-off failed ``u_acc1.u_macro/dout1[23]`` at 28.16 fF,
-and the stage found that output and ``u_fft_bank1.u_macro/dout1[0]``. The
-timer's own check (``report_check_types -max_capacitance``) passed over both
-in the stage's session, so the stage reads each net's total from
-``report_net``. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
+(the round's own extraction session) and reads every signal pin at ss, tt and
+ff. Each pin's limits come from that corner's Liberty text: max_transition (or
+the library default), held to the constraints' 0.75 ns where that is tighter,
+and max_capacitance, with the SRAM outputs held to the views' 27.56 fF. Slew is
+the worst of the three corners at each pin, and capacitance is each net's
+extracted total at each corner. A pin within 5% of a limit is mended: its
+driver goes one size up in its own family when that clears every corner, or
+else a buf_8 beside the driver takes every load. Clock nets and nets that a
+port drives are listed and left. Only the changed nets are routed again. The
+stage stops when a corner, a SPEF file, a pin's limit or a net's extracted
+wire is missing, when a route leaves a violation, or when a net is over the
+antenna rule afterwards.
+
+The timer's own check (``report_check_types -max_capacitance``) passed over
+``u_acc1.u_macro/dout1[23]`` at 28.2 fF in r21's session, where sign-off
+failed it at 28.16 fF, so the stage reads the limits and totals itself. On the
+routed build of this machine before release 1.2 (the final repair round of
+commit 9256116's flow) the stage read 244,810 pins, found the same two SRAM
+outputs as the earlier SRAM-only stage (28.2 fF and 27.0 fF at ss), and left
+one clock pin at 0.732 ns; electrical and slack gave the same verdicts before
+and after. The stage stopped with FLW-0056 when one corner's SPEF was missing.
+
+The cause of r22's two electrical misses lay in the final repair round: it put
+the buf_8 of a slow net of one to three loads halfway between the driver and
+the loads, and an a22oi_1 then drove 105.9 fF of route at ss (limit 55.86 fF)
+to a buffer 54 um away. That buffer now goes beside the driver, except behind
+a buf_8 or larger, where halfway still splits a long wire that the driver
+can carry. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
 
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

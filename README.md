@@ -43,7 +43,7 @@ run and the commit that made them.
 | bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r22 sign-off | 9256116 |
 | line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r22 sign-off | 9256116 |
 | mutants caught, all and control | 85%, 70% | 93%, 100% | r22 sign-off | 9256116 |
-| logic cells | about 38,000 (ceiling 114,000) | 59,963 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r22 sign-off | 9256116 |
+| logic cells | about 38,000 (ceiling 76,000) | 59,963 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r22 sign-off | 9256116 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
 | die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.36% utilization at the floorplan, 50.23% with the tree, repairs, buffers, diodes and taps (729,809 um2 of cells and taps, and the SRAMs) | r22 sign-off | 9256116 |
 | netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r22 sign-off | 9256116 |
@@ -116,7 +116,7 @@ stopped on overlapping cells, which ca0df89 fixed before the run went on in the
 same build folder, and its views were committed after it had built them
 (9256116); the run record says how each step ran.
 
-Release 1.0 is the layout of r10 at commit e607ed8 (tag `v1.0`), not signed
+Release 1.0 is the layout of r10 at commit e607ed8, not signed
 off either.
 
 ## RTL freeze
@@ -152,13 +152,14 @@ Other targets:
 
 | Command | What it does |
 |---|---|
+| `make synth-repeat` | two syntheses without the cache in empty folders, compared by the sha256 of their netlists |
 | `make placed` | synthesis, floorplan, power grid, scan substitution, placement and timing in three modes |
 | `make stitch` | eight scan chains on the placed design |
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global routing (with buffers at the SRAM input pins and antenna repair on the guides) and detailed routing with fill |
 | `make ant` | the antenna round on the routed wires: diodes sized by the kit's rule on the first route's wires, then the whole block routed again on the same guides (`flow/antenna.tcl`) |
 | `make fix` | the final repair round on the antenna round's route: its wires extracted with the kit's rules at ss, tt and ff, hold repaired per mode and corner, slow data nets buffered on the wire, only the changed nets routed again, then rounds of diodes and a buffer at each gate that they leave over the rule (`flow/fix.tcl`, `flow/diodes.tcl`) |
 | `make pictures` | the routed layout, the clock nets by level and the cells by unit from the final database into `doc/` |
-| `make eco` | the ECO on the final repair round's route: extracted again, SRAM outputs near their capacitance limit buffered, the changed nets routed again (`flow/eco.tcl`) |
+| `make eco` | the ECO on the final repair round's route: extracted again at ss, tt and ff, every pin within 5% of its slew or capacitance limit mended by a stronger driver or a buffer at the driver, the changed nets routed again (`flow/eco.tcl`) |
 | `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the ECO's route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make views-update` | copies the built LEF abstract, Liberty models, SDC files and clock reports over the committed ones in `views/` |

@@ -132,19 +132,20 @@ switch $mode {
         break
       }
     }
+    # The source gate inverts, so the core clock's rising edge reaches the join as a fall
     set join_pin [expr {$source eq "pll" ? "B" : "A"}]
     set marks [list \
-      gate u_clkrst.u_${source}_gate.u_cell/A \
-      or u_clkrst.u_core_or.u_nand/$join_pin \
-      scan_mux u_clkrst.u_core_scan_mux.u_pick0/A \
-      trunk_end $trunk_end \
-      leaf $latest]
-    foreach {mark pin} $marks {
+      gate u_clkrst.u_${source}_gate.u_cell/A rise \
+      or u_clkrst.u_core_or.u_nand/$join_pin fall \
+      scan_mux u_clkrst.u_core_scan_mux.u_pick0/A rise \
+      trunk_end $trunk_end rise \
+      leaf $latest rise]
+    foreach {mark pin edge} $marks {
       if {$pin eq ""} {
         puts "MISSING mark $mark"
         continue
       }
-      set time [arrival $pin rise max]
+      set time [arrival $pin $edge max]
       puts [format "FIGURE at_%s %s %s" $mark [expr {$time eq "" ? "none" : [format %.4f $time]}] $pin]
     }
 

@@ -234,6 +234,17 @@ means the stage was not reached.
      - router 0; DRC: pass (0 markers); LVS: pass
      - 45.36% at the floorplan, 50.23% placed
 
+   * - `r23 <r23_front_end.rst>`_
+     - bbf20e5
+     - grt: four-NAND clock front end and the budget tree in the chain; two chains in two folders gave the same files
+       from synthesis to global route
+     - -0.216 / +4.399 / +4.399 (global route)
+     - -0.718
+     - +0.025 (worst, ff)
+     - 0
+     - \-
+     - \-
+
 The sign-off's own record of figures, ``signoff.csv``, was written by the
 sign-off run of r22 (``make signoff SIGNOFF_ARGS=--record CACHE_DIR=`` on
 9256116, in the release run's build folder).

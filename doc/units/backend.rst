@@ -99,6 +99,18 @@ cells and 477,778 um2). The cell report by unit
 (``SYNTH_PART=units``) still reads the RTL in the process that maps it, so its
 counts may differ between runs. The netlist does not depend on it.
 
+After the clock front end changed (commit bbf20e5's inputs), three syntheses
+in three empty folders (``build/flow`` by ``make grt``, and the two of
+``make synth-repeat``) gave the same netlist, sha256 8a2853e73580b7f9...,
+with 59,970 logic cells. Two chains from synthesis to global route in two empty
+folders, one without the stage cache, both on the Makefile's 8 threads, gave
+the same databases byte for byte through placement: floorplan e47f7f56...,
+power grid 06f85671..., scan 86724b89..., global placement bda1ddab...,
+resize 7fd654ca... and placed d11f48c9..., and so on through the stitch
+(8c0357e8...), the clock tree (c906ec31...), hold (98d98800...) and the global
+route (f0acd524...) (``runs/r23_front_end.rst``). The detailed route, pinned
+to 12 threads, was not run twice, so its repeat is not shown.
+
 A rebuild of a release made before this change gives a netlist and a layout of
 its own, whose views differ from the committed ones.
 

@@ -49,9 +49,9 @@ run and the commit that made them.
 | netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r22 sign-off | 9256116 |
 | setup, every mode, ss / tt / ff | no negative slack | high_rate +0.509 / +4.046 / +4.858; low_rate +7.071 / +8.896 / +9.113; scan_shift +7.269 / +9.838 / +10.950 ns | r22 sign-off | 9256116 |
 | hold, every mode and corner | no negative slack | high_rate +0.206 / +0.066 / +0.050; low_rate +0.206 / +0.066 / +0.050; scan_shift +0.097 / +0.043 / +0.050 ns | r22 sign-off | 9256116 |
-| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.481 / 6.481 ns (not met; latency from the source 6.768 / 6.808 ns); budget tree C 4.767 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
-| core skew, routed | at most 0.6 ns | 1.315 / 1.315 ns (not met); budget tree C 0.441 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.611 / 1.576 / 2.666 ns (smp_clk and apb_clk and scan_clk not met); budget tree C 0.255 / 0.333 / 0.441 ns at global route | r22 clock report; r20 | 9256116; a43dd3e |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.481 / 6.481 ns (not met; latency from the source 6.768 / 6.808 ns); budget tree with the four-NAND front end 4.404 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
+| core skew, routed | at most 0.6 ns | 1.315 / 1.315 ns (not met); budget tree 0.424 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.611 / 1.576 / 2.666 ns (smp_clk and apb_clk and scan_clk not met); budget tree 0.237 / 0.299 / 0.424 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
 | clock-pin slew at tt | at most 150 ps | met in every mode, worst 140.3 ps | r22 sign-off | 9256116 |
 | port-register skew | as the limits give per clock | met; worst 0.899 ns (scan_clk, at most 1.2); 0.234 ns at pll_clk (at most 0.5) | r22 sign-off | 9256116 |
 | eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r22 `make signoff` (scan-check) | 9256116 |
@@ -229,51 +229,29 @@ Release 1.1 (r22) is not signed off. Each item below is a row of
   ff in each mode, and `_083405_/Y` (a22oi_1) at 105.9 fF at ss (limit
   55.86 fF) and `_082873_/Y` (o21ai_0) at 29.69 fF (26.56). Each drives a
   buf_8 that the final repair round put on its wire, and the route to the
-  buffer came out long (54 um apart, 105.9 fF of wire for the first). The ECO
-  stage checks only SRAM outputs; the remedy (size the driver up or move the
-  buffer to it in the ECO stage) is not made, and it needs a new release.
-- Synthesis does not repeat (`doc/units/backend.rst`, Repeating a build): two
-  runs of `make synth` from the same inputs give two netlists, with one Yosys
-  thread and address-space randomization off too. Every build from an empty
-  cache therefore gets its own layout, and a rebuild of 9256116 gives views
-  that differ from `views/` (`[[rebuilt]]` then fails).
+  buffer came out long (54 um apart, 105.9 fF of wire for the first). The
+  remedy is now in the flow (below) and needs a new release.
 - Clocks, r22 (`make clock-report-final`, ss): insertion from the port 6.481 ns
-  from pll_clk and from ref_clk (limit 3.5); core skew 1.315 ns (limit 0.6);
-  skew in smp_clk 0.611 ns, in apb_clk 1.576 ns and across the three trees in
-  scan_shift 2.666 ns (limit 0.5). On r21's layout: insertion from the port
-  was 6.685 ns from pll_clk and 6.677 ns from
-  ref_clk against 3.5 ns; core skew is 1.388 ns (limit 0.6), skew in apb_clk
-  1.329 ns and across the three trees in scan_shift 2.393 ns (limit 0.5);
-  smp_clk's 0.386 ns is met. The layout keeps the planned tree of
-  `flow/cts.tcl` (16 levels of clock nets, 1,605 delay cells). Three trees
-  built from a budget by `flow/cts_budget.tcl` ran beside the chain
-  (`runs/r20_tree_trials.rst`); the third (C: roots beside the multiplexer,
-  direct spokes, loads bounded by estimate, copies of wide clock gates) met
-  core skew and every tree's skew at global route (0.441, 0.255, 0.333 and
-  0.441 ns) with 4.767 ns of insertion. It was not routed, because its
-  insertion missed. The kit's ss Liberty puts the floor of a tree from the
-  clock gap with this clock gate and multiplexer at 3.837 ns with the lightest
-  loads that the floorplan allows (`doc/units/backend.rst`, Budget tree), so
-  the limit needs a faster front end in `u_clkrst`, which was not changed.
-  Sign-off's own clock checks (clock-pin slew, worst 142.2 ps at tt;
-  port-register skew) pass.
-- The final repair round still splits two clock nets of the planned tree
-  (`clk_tap_5_net`, `clknet_0_clk_group_89_net`) and buffers 20 slow data
-  nets on this layout; it moved no port register. Tree C's counts in that
-  round are not known, since it was not routed.
-- The chain now ends with an ECO stage (`make eco`) that buffers SRAM outputs
-  near their capacitance limit; other drivers' capacitance is left to the
-  earlier repairs.
-- `flow/cts_budget.tcl` repeats the set-up and closing steps of
-  `flow/cts.tcl`, and its tree walk repeats those of `flow/balance.tcl` and
-  `flow/clock_report.tcl` (which differ in which cells they pass through), as
-  the duplicate-code scan shows. `flow/cts.tcl` is an input of the layout of
-  record, so folding them waits for the change that adopts one tree. The scan
-  also pairs the core and domain planning loops in `flow/cts.tcl`.
-- Global placement gives the same database on 4 and 8 threads and on repeated
-  runs on one netlist, but each build synthesizes its own netlist (above), so
-  r18, r21 and r22 differ; the scan_out crossing no longer depends on it, since the chains end
-  on eight flops named in `flow/config.tcl`.
+  from pll_clk and ref_clk (limit 3.5); core skew 1.315 ns (limit 0.6); skew
+  in smp_clk 0.611 ns, in apb_clk 1.576 ns and across the three trees in
+  scan_shift 2.666 ns (limit 0.5). The r22 layout has the planned tree, which
+  has since left the chain. With the four-NAND front end of `u_clkrst` and the
+  budget tree that `make cts` now builds, r23 read at global route core skew
+  0.424 ns, skew 0.237, 0.299 and 0.424 ns, and insertion 4.404 ns from
+  pll_clk, against a floor of 3.517 ns for this front end and tree depth
+  (`runs/r23_front_end.rst`, `doc/units/backend.rst` Budget tree). r23 was not
+  routed in detail, so no signed-off layout has the new tree yet. Its balance
+  took 957 delay cells.
+- Synthesis, placement, the tree and the global route now repeat: two chains
+  of r23 in two empty folders gave the same file at every stage, and
+  `make synth-repeat` passes (`doc/units/backend.rst`, Repeating a build).
+  Detailed routing was not repeated. Release 1.1 (9256116) was built before
+  this change, so a rebuild of it still gives another layout.
+- The ECO stage now mends every pin within 5% of its slew or capacitance limit
+  at ss, tt and ff, and the final repair round buffers a slow net beside its
+  driver. Neither has run on a layout of the new flow.
+- The scan_out crossing names the eight flops of `chain_end_flops` in
+  `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.58 times the planned cell count at one hypothesis per
   cycle, after the demodulator changes (59,963 logic cells in r22).
 - The sign-off bench's check took 86 s in r15, and signoff notes that a bench

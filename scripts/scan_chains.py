@@ -278,6 +278,9 @@ def source_of(netlist, net, through_gates=False):
 
 
 def clock_tree(netlist, inst, pin, cache):
+    # Falling-edge flops (dfrtn, sdfrtn) clock on CLK_N
+    if pin == "CLK" and "CLK" not in netlist.pins[inst]:
+        pin = "CLK_N"
     net = netlist.pins[inst].get(pin)
     if net not in cache:
         (kind, name, _), _ = source_of(netlist, net, through_gates=True)

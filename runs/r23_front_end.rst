@@ -105,6 +105,19 @@ Global route ended without overflow. Setup at ss was -0.216 ns in high_rate
 ff, the worst of the three corners. The low_rate and scan_shift setup slack is
 about 2 ns below trial C's, and the paths behind it were not read.
 
+Checks on r23's netlist and stitched database
+---------------------------------------------
+
+``make reset-xsim`` passed on r23's netlist. ``make scan-check`` on the stitched
+database first failed, because the chain check traced the new dfrtn enable
+flop's clock from a CLK pin that it does not have and took it for an unchained
+flop on a scan tree. With the trace taken from CLK_N it passed (eight chains
+of 1,364 to 1,365 flops, three lockup latches). ``make scan-sim
+SCAN_DESIGN=build/flow/stitch/ulrx.odb`` shifted all eight chains in 190 s
+and caught the cut connection of its self-test. That was the stitched
+database, not a final layout. The sign-off's rtl, crossings, structure and
+equiv checks read the final database and could not run on r23.
+
 What was not run
 ----------------
 

@@ -21,6 +21,9 @@ CLOCK_MASTERS = r"clkbuf|clkinv|clkdlybuf|dlygate|dlclkp|sdlclkp"
 CLKRST_MASTERS = r"__(nand2|inv)_"
 MUX_OUTPUT = re.compile(r"^u_clkrst\.u_\w+_scan_mux\.u_out$")
 CLOCK_PORT = r"clk"
+# Pins that take a clock: flops, the lockup latches, the SRAMs
+CLOCK_PINS = {"CLK", "CLK_N", "GATE_N", "clk0", "clk1"}
+SEQUENTIAL_MASTERS = re.compile(r"__(s?df|s?edf|dlx)")
 SKIPPED_MASTERS = re.compile(r"tapvpwrvgnd|fill|decap")
 UNIT_NAME = re.compile(r"^(u_\w+)\.")
 TOP_REGISTER_NAME = re.compile(r"^[^.]+_reg$")
@@ -265,6 +268,12 @@ def is_clock_cell(instance):
     return instance.name.startswith("u_clkrst.") and re.search(CLKRST_MASTERS, instance.master) is not None
 
 
+def passes_clock(instance, outputs):
+    """A cell carries the clock on if it is a clock-type cell, or if the database marks a net that it drives as a
+    clock (the falling-edge enable flops of u_clkrst take their clock through a plain inverter from synthesis)."""
+    return is_clock_cell(instance) or any(net.sig_type == "CLOCK" for net in outputs)
+
+
 def assign_levels(design):
     driven = collections.defaultdict(list)
     roots = []
@@ -285,7 +294,7 @@ def assign_levels(design):
         for net in frontier:
             for name, _, _, _ in net.loads:
                 instance = design.instances.get(name)
-                if instance is None or not is_clock_cell(instance):
+                if instance is None or not passes_clock(instance, driven[name]):
                     continue
                 for output in driven[name]:
                     if output.level is None:
@@ -783,21 +792,36 @@ def level_colour(level, deepest):
 def clock_picture(design, drawer, width, dots, off_tree, odb_name):
     trees = [net for net in design.nets if net.level is not None or net.sig_type == "CLOCK"]
     stray = [net for net in design.nets if net.level is None and net.sig_type != "CLOCK"]
+    # A net that no root reaches is a data net through a clock-type cell (a hold delay cell or a repair buffer on a
+    # data path) unless it reaches a clock pin; then the walk has missed a clock net and the picture would be wrong
+    missed = [net.name for net in stray for name, pin, _, _ in net.loads if pin in CLOCK_PINS]
+    if missed:
+        raise Failure(f"{len(missed)} nets reach a clock pin but no clock root reaches them: {' '.join(missed[:10])}")
     drawn = trees + stray if off_tree else trees
     levels = collections.Counter(net.level for net in drawn)
     pins = []
     for net in trees:
-        for name, _, x, y in net.loads:
+        for name, pin, x, y in net.loads:
             instance = design.instances.get(name)
-            if instance is not None and not is_clock_cell(instance):
+            if instance is not None and not is_clock_cell(instance) and pin in CLOCK_PINS:
                 pins.append((x, y, net.level))
+    # Every register, latch and SRAM clock pin must hang on a drawn net
+    reached = collections.Counter(name for net in trees if net.level is not None for name, pin, _, _ in net.loads
+                                  if pin in CLOCK_PINS)
+    unreached = [instance.name for instance in design.instances.values()
+                 if reached[instance.name] < (2 if instance.block else 1 if SEQUENTIAL_MASTERS.search(instance.master)
+                                               else 0)]
+    if unreached:
+        raise Failure(f"{len(unreached)} registers, latches or SRAMs have a clock pin that no drawn net reaches: "
+                      f"{' '.join(unreached[:10])}")
     ordered = sorted((level for level in levels if level is not None))
     deepest = ordered[-1] if ordered else 0
     entries = [(level_colour(level, deepest), "line", f"level {level}: {levels[level]} nets") for level in ordered]
     if None in levels:
         entries.append((GREY, "line", f"nets no clock root reaches: {levels[None]}"))
     if stray and not off_tree:
-        entries.append(("#ffffff", "dot", f"left out: {len(stray)} clock-cell nets with no root"))
+        entries.append(("#ffffff", "dot", f"not drawn: {len(stray)} data nets through clock-type cells "
+                                          "(no clock pin among their loads)"))
     if dots:
         entries.append(("#000000", "dot", f"register and SRAM clock pins: {len(pins)}"))
     else:
@@ -936,8 +960,9 @@ def main():
             name = "no root" if level is None else f"level {level}"
             print(f"tree_pictures: {name}: {levels[level]} nets", flush=True)
         stray = sum(1 for net in design.nets if net.level is None and net.sig_type != "CLOCK")
-        print(f"tree_pictures: {pins} register and SRAM clock pins; {stray} nets of clock-type cells that no root "
-              f"reaches{' drawn in grey' if args.off_tree else ' left out'}", flush=True)
+        print(f"tree_pictures: {pins} register and SRAM clock pins; {stray} data nets through clock-type cells, "
+              f"none with a clock pin among its loads,{' drawn in grey' if args.off_tree else ' not drawn'}",
+              flush=True)
 
         print("tree_pictures: giving cells the unit of their nets", flush=True)
         units = assign_units(design, args.small_unit, args.pin_limit)

@@ -100,6 +100,72 @@ proc spread {name sinks} {
   return $times
 }
 
+# Each level of a tree: the largest load that one of its drivers carries and the slowest edge at their inputs.
+# A level is known by its cells' names (flow/cts.tcl); a clock gate or its copy is a point; other cells on the
+# tree (repair buffers, delay cells) are listed by kind
+proc tree_level {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  foreach {pattern level} {
+    {^clk_\w+_root_} root {^clk_\w+_spoke_} spoke {^clk_(trunk_|\w+_region_)} region {^clk_(\w+_)?tap_} tap
+    {^clk_\w+_point_} point {^clk_\w+_leaf_} leaf {^clk_delay_} balance
+  } {
+    if {[regexp $pattern $name]} {
+      return $level
+    }
+  }
+  if {[string match *clkp_* $master]} {
+    return point
+  }
+  return other
+}
+
+proc report_levels {tree driver} {
+  lassign [split $driver /] inst_name pin_name
+  set queue [list [[[[block] findInst $inst_name] findITerm $pin_name] getNet]]
+  set worst [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate [string match *clkp_* $master]
+      if {!([regexp {clkbuf|clkdlybuf|clkinv} $master] || ($gate && [[$iterm getMTerm] getName] eq "CLK"))} {
+        continue
+      }
+      set output [expr {$gate ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
+      set out_net [$output getNet]
+      lappend queue $out_net
+      set level [tree_level $inst]
+      set in_pin [get_pins [iterm_name $iterm]]
+      set slew [expr {max([get_property $in_pin slew_max_rise], [get_property $in_pin slew_max_fall])}]
+      set load [expr {1e12 * [[sta::find_net [$out_net getName]] capacitance [sta::cmd_scene] max]}]
+      if {![dict exists $worst $level]} {
+        dict set worst $level [list 0 0.0 {} 0.0 {}]
+      }
+      lassign [dict get $worst $level] count max_load load_inst max_slew slew_inst
+      incr count
+      if {$load > $max_load} {
+        set max_load $load
+        set load_inst [$inst getName]
+      }
+      if {$slew > $max_slew} {
+        set max_slew $slew
+        set slew_inst [$inst getName]
+      }
+      dict set worst $level [list $count $max_load $load_inst $max_slew $slew_inst]
+    }
+  }
+  dict for {level figures} $worst {
+    lassign $figures count max_load load_inst max_slew slew_inst
+    puts [format "FIGURE level_%s_%s %d %.4f %s %.4f %s" $tree $level $count $max_load $load_inst $max_slew $slew_inst]
+  }
+}
+
 set core_root u_clkrst.u_core_scan_mux.u_out/Y
 set core_sinks [sinks_below $core_root]
 
@@ -108,6 +174,9 @@ switch $mode {
   low_rate {
     set source [expr {$mode eq "high_rate" ? "pll" : "ref"}]
     set core_times [spread core $core_sinks]
+    report_levels core $core_root
+    report_levels smp u_clkrst.u_smp_scan_mux.u_out/Y
+    report_levels apb u_clkrst.u_apb_scan_mux.u_out/Y
     spread smp_clk [sinks_below u_clkrst.u_smp_scan_mux.u_out/Y]
     spread apb_clk [sinks_below u_clkrst.u_apb_scan_mux.u_out/Y]
 
@@ -134,7 +203,16 @@ switch $mode {
     }
     # The source gate inverts, so the core clock's rising edge reaches the join as a fall
     set join_pin [expr {$source eq "pll" ? "B" : "A"}]
+    # The port's arrival is taken at the first pin on the port's net: the port buffer of the stitch stage where
+    # there is one, else the gate
+    set port_pin u_clkrst.u_${source}_gate.u_cell/A
+    foreach iterm [[[[block] findBTerm ${source}_clk] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match port_buffer_* [[$iterm getInst] getName]]} {
+        set port_pin [iterm_name $iterm]
+      }
+    }
     set marks [list \
+      port $port_pin rise \
       gate u_clkrst.u_${source}_gate.u_cell/A rise \
       or u_clkrst.u_core_or.u_nand/$join_pin fall \
       scan_mux u_clkrst.u_core_scan_mux.u_pick0/A rise \

@@ -71,6 +71,23 @@ def lookup(table, slew, load):
     return low + (high - low) * fs
 
 
+def plan_stages(plan, text, slew):
+    """Stages of a plan CSV with each stage's input slew taken from the stage above: a list of dicts."""
+    stages, total = [], 0.0
+    with plan.open() as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            tables, _ = read_arc(text, row["cell"], row["output"], row["input"])
+            load = float(row["load_pf"])
+            rise = lookup(tables["cell_rise"], slew, load)
+            fall = lookup(tables["cell_fall"], slew, load)
+            out = max(lookup(tables["rise_transition"], slew, load), lookup(tables["fall_transition"], slew, load))
+            total += max(rise, fall)
+            stages.append(dict(segment=row["segment"], cell=row["cell"], load=load, slew=slew, rise=rise, fall=fall,
+                               out=out, total=total))
+            slew = out
+    return stages
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("plan", type=Path, help="CSV: segment,cell,input,output,load_pf (slew from the stage above)")
@@ -88,18 +105,11 @@ def main():
     print(f"clock_budget: {args.plan} at {args.corner}")
     print(f"| Segment | Cell | Load (pF) | Input slew (ns) | Rise (ns) | Fall (ns) | Output slew (ns) | Sum (ns) |")
     print(f"|---|---|---|---|---|---|---|---|")
-    slew, total = args.slew, 0.0
-    with args.plan.open() as handle:
-        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
-            tables, _ = read_arc(text, row["cell"], row["output"], row["input"])
-            load = float(row["load_pf"])
-            rise = lookup(tables["cell_rise"], slew, load)
-            fall = lookup(tables["cell_fall"], slew, load)
-            out = max(lookup(tables["rise_transition"], slew, load), lookup(tables["fall_transition"], slew, load))
-            total += max(rise, fall)
-            print(f"| {row['segment']} | {row['cell'].split('__')[-1]} | {load:.3f} | {slew:.3f} | {rise:.3f} | "
-                  f"{fall:.3f} | {out:.3f} | {total:.3f} |")
-            slew = out
+    stages = plan_stages(args.plan, text, args.slew)
+    for stage in stages:
+        print(f"| {stage['segment']} | {stage['cell'].split('__')[-1]} | {stage['load']:.3f} | {stage['slew']:.3f} | "
+              f"{stage['rise']:.3f} | {stage['fall']:.3f} | {stage['out']:.3f} | {stage['total']:.3f} |")
+    total = stages[-1]["total"] if stages else 0.0
     print(f"clock_budget: {total:.3f} ns, {total * (1 + args.derate):.3f} ns with the {args.derate:.0%} late derate")
     return 0
 

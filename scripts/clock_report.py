@@ -8,6 +8,9 @@ import pathlib
 import subprocess
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import clock_budget  # noqa: E402
+
 PDK_LIB = "{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"
 SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
 
@@ -15,9 +18,16 @@ SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
 SESSIONS = [("high_rate", SLOW), ("low_rate", SLOW), ("scan_shift", SLOW),
             ("high_rate", TYPICAL), ("high_rate", FAST), ("low_rate", FAST), ("scan_shift", FAST)]
 
-# Insertion budget by segment at the slow corner, in ns
-BUDGET = [("port to scan multiplexer output", 1.27), ("scan multiplexer to trunk end", 1.36),
-          ("trunk end to leaf pin", 0.38)]
+# Insertion budget by segment at the slow corner, in ns, from the plan of doc/units/clock_budget.csv (scripts/
+# clock_budget.py): source gate and join; the multiplexer's two stages and root to tap; point and leaf. The plan has
+# no port buffer: the port's arrival is the first pin on the port's net, so a port buffer counts in the first segment
+BUDGET = [("port to scan multiplexer input", 0.320), ("scan multiplexer input to trunk end", 2.410),
+          ("trunk end to leaf pin", 1.184)]
+
+# Levels of each tree that the plan bounds, and the order of the report
+LEVELS = ["root", "spoke", "region", "tap", "point", "leaf"]
+EXTRA_LEVELS = ["balance", "other"]
+TREES = [("core", "core clock"), ("smp", "smp_clk"), ("apb", "apb_clk")]
 
 
 class Missing(Exception):
@@ -64,10 +74,25 @@ def main():
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--plan", type=pathlib.Path, default=pathlib.Path("doc/units/clock_budget.csv"),
+                        help="planned stages: the load of each level and, through the Liberty, its input slew")
+    parser.add_argument("--plan-slew", type=float, default=0.379, help="input slew of the plan's first stage, ns")
     args = parser.parse_args()
 
     if not args.odb.exists():
         print(f"clock_report: FAIL, {args.odb} does not exist")
+        return 1
+    lib = pathlib.Path(PDK_LIB.format(pdk=args.pdk_root, corner=SLOW))
+    if not lib.exists() or not args.plan.exists():
+        print(f"clock_report: FAIL, {lib if not lib.exists() else args.plan} does not exist")
+        return 1
+    plan = {}
+    for stage in clock_budget.plan_stages(args.plan, lib.read_text(), args.plan_slew):
+        level = stage["segment"].split()[0]
+        if level in LEVELS:
+            plan[level] = stage
+    if sorted(plan) != sorted(LEVELS):
+        print(f"clock_report: FAIL, {args.plan} plans {sorted(plan)}, not the levels {LEVELS}")
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
     print(f"clock_report: {len(SESSIONS)} sessions on {args.odb}")
@@ -100,14 +125,15 @@ def main():
                 raise Missing(f"{where}: session failed")
             if not figures.get("parasitics"):
                 raise Missing(f"{where}: no parasitics line")
-            # The clock's arrival at the port is taken at the gate pin on the port net: the buf_2 driver model of
-            # the constraints and the port wire
-            port = number(figures, "at_gate", where)
+            # The clock's arrival at the port is taken at the first pin on the port net (the port buffer, else the
+            # gate): the buf_2 driver model of the constraints and the port wire
+            port = number(figures, "at_port", where)
             marks = [number(figures, f"at_{mark}", where) - port for mark in ("gate", "or", "scan_mux", "trunk_end", "leaf")]
             lines.append(f"Insertion from {source} ({mode}, {SLOW}, {figures['parasitics'][0]} parasitics), "
                          f"latest pin {figures['at_leaf'][1]}")
             lines.append(f"  {'latency at the latest pin from the source':<44} {marks[4] + port:8.3f} ns")
-            lines.append(f"  {'arrival at the port (buf_2 driver and wire)':<44} {port:8.3f} ns")
+            lines.append(f"  {'arrival at the port (buf_2 driver and wire)':<44} {port:8.3f} ns  at {figures['at_port'][1]}")
+            lines.append(f"  {'port to gate (port buffer and its wire)':<44} {marks[0]:8.3f} ns")
             lines.append(f"  {'gate to OR':<44} {marks[1] - marks[0]:8.3f} ns")
             lines.append(f"  {'OR to scan multiplexer':<44} {marks[2] - marks[1]:8.3f} ns")
             segments = [marks[2], marks[3] - marks[2], marks[4] - marks[3]]
@@ -148,6 +174,26 @@ def main():
                     raise Missing(f"{where}: {name} has no split of its loss")
                 lines.append(f"  {name.replace('_', ' ')} loss: on-chip variation {float(figures[name][2]):.3f} ns, "
                              f"rise against fall latency {float(figures[name][3]):.3f} ns, at {figures[name][1]}")
+        # Largest load and slowest input edge at each level of each tree, beside the plan (high_rate, ss)
+        where = f"high_rate at {SLOW}"
+        figures = results.get(("high_rate", SLOW), {})
+        lines.append(f"Levels at {SLOW} (high_rate): largest load on one driver and slowest edge at a driver's input, "
+                     f"against the plan of {args.plan} (input slew {args.plan_slew:.3f} ns at the port)")
+        lines.append(f"  {'tree':<10} {'level':<8} {'cells':>6} {'load pF':>8} {'plan':>6} {'slew ns':>8} {'plan':>6}  "
+                     f"largest load at / slowest edge at")
+        for tree, label in TREES:
+            for level in LEVELS + EXTRA_LEVELS:
+                name = f"level_{tree}_{level}"
+                if name not in figures:
+                    if level in LEVELS:
+                        raise Missing(f"{where}: no figure {name}")
+                    continue
+                count, load, load_at, slew, slew_at = figures[name][:5]
+                planned = plan.get(level)
+                plan_load = f"{planned['load']:6.3f}" if planned else f"{'-':>6}"
+                plan_slew = f"{planned['slew']:6.3f}" if planned else f"{'-':>6}"
+                lines.append(f"  {label:<10} {level:<8} {int(count):6d} {float(load):8.3f} {plan_load} "
+                             f"{float(slew):8.3f} {plan_slew}  {load_at} / {slew_at}")
         # Slack in each session, for the record
         lines.append(f"{'Slack (ns)':<24} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}")
         for mode, corner in SESSIONS:

@@ -410,7 +410,27 @@ close $report
 close $listing
 
 # Put a buffer at each input port that meets logic. buffer_ports skips inputs under case analysis and the resets,
-# so each one is inserted here, next to its pin.
+# so each one is inserted here, next to its pin. A source clock's gate (the first NAND of u_clkrst) and an inverter
+# that only clocks falling-edge flops are clock stages, not logic: a buffer there would add a stage to every clock
+# path from the port (0.46 ns from pll_clk at ss on r23's global route).
+proc clock_stage {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {^u_clkrst\.u_(pll|ref)_gate\.u_cell$} [$inst getName]]} {
+    return 1
+  }
+  if {![string match *__inv_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[[$load getMTerm] getSigType] ne "CLOCK"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
 set port_inputs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -423,7 +443,7 @@ foreach bterm [$block getBTerms] {
   }]
   set logic [lmap iterm $loads {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {__(clk)?buf_|__s?dlclkp_} $master] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    if {[regexp {__(clk)?buf_|__s?dlclkp_} $master] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [clock_stage $iterm]} continue
     set iterm
   }]
   if {[llength $logic] == 0} {

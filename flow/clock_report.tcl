@@ -201,6 +201,38 @@ switch $mode {
         break
       }
     }
+    # Every stage of the latest core path from the multiplexer output down: the cell's delay and the delay of the
+    # wire to the next stage's pin, rising edges (each stage below the multiplexer is non-inverting)
+    lassign [split $latest /] inst_name pin_name
+    set load [[[block] findInst $inst_name] findITerm $pin_name]
+    set stages {}
+    while {1} {
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set input [$inst findITerm [expr {[string match *clkp_* $master] ? "CLK" : "A"}]]
+      if {[$inst getName] eq "u_clkrst.u_core_scan_mux.u_out" || $input eq "NULL"} {
+        set stages [linsert $stages 0 [list [$inst getName] $master "" [iterm_name $driver] [iterm_name $load]]]
+        break
+      }
+      set stages [linsert $stages 0 [list [$inst getName] $master [iterm_name $input] [iterm_name $driver] \
+        [iterm_name $load]]]
+      set load $input
+    }
+    set index 0
+    foreach stage $stages {
+      lassign $stage name master input output load
+      set times [lmap pin [list $input $output $load] {
+        expr {$pin eq "" ? "none" : [format %.4f [arrival $pin rise max]]}
+      }]
+      puts [format "FIGURE stage_%02d %s %s %s %s %s %s" $index $name [string map {sky130_fd_sc_hd__ {}} $master] \
+        {*}$times $load]
+      incr index
+    }
+
     # The source gate inverts, so the core clock's rising edge reaches the join as a fall
     set join_pin [expr {$source eq "pll" ? "B" : "A"}]
     # The port's arrival is taken at the first pin on the port's net: the port buffer of the stitch stage where

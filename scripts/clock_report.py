@@ -147,6 +147,23 @@ def main():
                 registers = number(figures, "llr_registers", where)
                 lines.append(f"  {'llr_clk port less LLR registers':<44} {port - registers:8.3f} ns")
 
+        # The latest core path stage by stage from the multiplexer output (from pll_clk), for the record of the
+        # balance's estimates against the routed wires
+        where = f"high_rate at {SLOW}"
+        figures = results.get(("high_rate", SLOW), {})
+        stages = sorted(name for name in figures if name.startswith("stage_"))
+        if not stages:
+            raise Missing(f"{where}: no stage figures")
+        lines.append(f"Latest core path from the multiplexer output (high_rate, {SLOW}, rising edges, ns)")
+        lines.append(f"  {'cell':<32} {'master':<16} {'in cell':>8} {'to next':>8} {'at next':>8}  next pin")
+        for name in stages:
+            cell, master, at_in, at_out, at_load, load = figures[name][:6]
+            if "none" in (at_out, at_load):
+                raise Missing(f"{where}: no arrival at {cell}")
+            in_cell = "-" if at_in == "none" else f"{float(at_out) - float(at_in):8.3f}"
+            lines.append(f"  {cell:<32} {master:<16} {in_cell:>8} {float(at_load) - float(at_out):8.3f} "
+                         f"{float(at_load):8.3f}  {load}")
+
         # Other domains
         figures = results.get(("high_rate", SLOW), {})
         for domain in ("smp_clk", "apb_clk"):

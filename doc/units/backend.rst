@@ -122,132 +122,114 @@ thread count out, and the record is made with the Makefile's default of 8.
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-The core tree starts at ``u_clkrst.u_core_scan_mux.u_out/Y`` in the clock gap.
-``flow/cts.tcl`` builds its upper part itself and hands only the leaves to
-``clock_tree_synthesis``. The tree is planned from the leaves up, so that every
-buffer of one stage drives a similar load:
+``make cts`` (``flow/cts.tcl``) builds the core tree below
+``u_clkrst.u_core_scan_mux.u_out/Y`` in the clock gap from a budget: every
+sink sits the same number of stages below the multiplexer, and each stage's
+load is bounded (the table in the next section). The tree is built from the
+sinks up:
 
-1. Registers that no clock gate drives are cut into groups of about 40
-   (``clk_group_<n>``). Each group gets a clkbuf_16 at its centre, which stands
-   in for the gate stage that the gated registers pass. Each SRAM clock pin
-   gets a group of its own, with its buffer 12 um outside the macro next to
-   the pin. In r09 an SRAM pin shared a group with registers, and the long
-   wire to the pin slowed the clock edge at every register of that group
-   (426.5 ps at tt against the 150 ps limit).
-2. Clock gates and groups are cut into clusters of about 10, each driven by a
-   tap (``clk_tap_<n>``).
-3. Taps are cut into clusters of about four, each driven by a branch buffer
-   (``clk_trunk_west_<n>``, ``clk_trunk_east_<n>``). Clock gates that drive more
-   than 80 registers hang on a branch instead of a tap, because
-   ``clock_tree_synthesis`` gives them one stage more than the others.
-4. The branches west and east of the gap hang on the two arms
-   (``clk_trunk_west``, ``clk_trunk_east``), and both arms on ``clk_trunk``
-   beside the scan multiplexer.
+1. The registers that no clock gate drives are cut into leaves of at most 24
+   sinks and 0.07 pF, each driven by a clkbuf_16 at its centre
+   (``clk_core_leaf_<n>``); the leaves are cut into points of at most 10
+   leaves and 0.10 pF, each a clkbuf_16 (``clk_core_point_<n>``) that stands
+   in for the clock gate that gated registers pass.
+2. Each SRAM clock pin gets a leaf of its own 12 um outside the macro, next to
+   the pin, and the leaves of one macro share a point.
+3. Each clock gate's registers are cut into leaves in the same way. A gate
+   whose leaves exceed a point's bound is copied onto the same enable, test
+   enable and clock, one copy for each part of its leaves, and each gate and
+   copy moves to the middle of its leaves (155 core gates gave 46 copies in
+   r23).
+4. Points are cut into taps of at most 8 points and 0.15 pF
+   (``clk_tap_<n>``), taps into regions of at most 8 taps and 0.25 pF
+   (``clk_trunk_west_<n>`` and ``clk_trunk_east_<n>``, by the side of the
+   multiplexer they stand on).
+5. Each region is driven by a spoke: a clkbuf_16 beside the multiplexer
+   (``clk_core_spoke_<n>``) that drives one wire to its region. Spokes longer
+   than 4 mm would get repeaters, the same number on every spoke of every
+   tree; this floorplan needs none. The multiplexer drives the spokes through
+   roots beside it (``clk_core_root_<n>``), at most 10 spokes each: in the
+   first trial its nand2_4 drove 35 spokes directly (0.32 pF, a 1.43 ns edge).
 
-Every buffer down to the taps is a clkbuf_16 placed by the script. The cuts are
-strips along y and then along x with equal counts, which keeps each cluster
-compact without an iterative clustering. ``clock_tree_synthesis -clk_nets``
-then builds a root buffer and leaf buffers below every group and every clock
-gate, with sink clusters of at most 16 pins and 60 um.
+A load is the pins plus a rectilinear spanning tree from the driver's place at
+0.16 fF/um. A part is cut into strips along y and then along x with equal
+counts, and halved until it meets both bounds. The roots, spokes and regions
+carry the non-default rule ``clock_trunk`` (met4 0.3 um wide at 0.6 um
+spacing, met5 1.6 um at 3.2 um), which the global router keeps on met4 and
+met5; every other clock net routes as a signal.
 
-The tree builder does not keep to those clusters. It puts each leaf buffer on
-a point of its own small H-tree over the group, which on groups spread along
-the macro edges lay far from the sinks it drives (r16:
-``clknet_2_0_0_clk_group_87_net``, its buffer at 126.5, 1557.1 um and its ten
-registers at 44 to 70, 1946 to 1979 um), gives one buffer sinks 500 um apart,
-or hangs a few registers on an upper net beside the leaf buffers. A net with a
-register clock pin stays on the signal layers in the global router
-(``GlobalRouter::getNetLayerRange``), so these wires ran on met1 and met2, and
-r16 signed off 230 clock pins over the 150 ps limit at tt, all on 27 such
-nets. Since r17 the script gathers the leaves on their sinks before the
-balance (``compact_leaves``): the sinks of each net (registers, gates and
-SRAM pins) are cut, with the same strips, into the fewest parts whose pin
-spread (half perimeter) is at most 150 um; each part gets a copy of the net's
-buffer at its middle, on the same input net, and the buffer itself moves to
-the middle of the first part. On a net that also drives leaf buffers every
-part gets a copy, so that the net keeps buffers alone. The wire from the
-parent buffer to the copies then drives no register and gets the clock
-layers. The balance below sees the copies as part of their gate or group.
-On r17's first sign-off (its first trial, which passed over nets that drive
-leaf buffers too) 4 of 10,938 clock pins stayed over the limit at tt, all on
-``clknet_1_0__leaf__049681_``, which drives 7 leaf buffers and 4 registers;
-230 in r16. The copies load the parent nets: ``clknet_0_clk_group_1_net``
-drives 18 buffers over about 1 mm and reads 0.848 ns at its loads at ss on
-the global route of r17, over the 0.75 ns slew limit. The groups themselves
-are cut by count, not by spread, and a sparse group (group 1 spreads over
-987 um) ends up so; cutting the groups by spread is the next step.
+After the leaves are legalized, ``flow/balance.tcl`` balances the points on
+placement estimates. Every load of a tap net (a clock gate, its copy, or a
+point buffer) is a balance point. The script measures the latest sink below
+each point from the tree's multiplexer and puts delay cells
+(``clk_delay_<n>``) ahead of the early points: in the first round the
+clkdlybuf4s25_1 and clkbuf_2 cells that the shortfall calls for (taken at 0.55
+and 0.22 ns, a little above their delay at the slow corner, so that the first
+round falls short rather than overshoots), then one clkbuf_2 a round wherever a
+point is still short by more than 0.11 ns, for up to eight rounds. On r23's
+placement the 368 points spread over 1.414 ns before the balance and 0.184 ns
+after four rounds, with 957 delay cells. The spokes all start beside the
+multiplexer in the clock gap and reach their regions 465 to 2,512 um away
+(Manhattan), but the delay cells follow that length only loosely: 12 to 96
+under each region, 50 under the nearest and 18 under the farthest. Much of
+the spread therefore lies between the points of one tap. One cause is in the
+plan itself: a point is either a clock gate (sdlclkp_4, 0.683 ns at the plan's
+load at ss) or a clkbuf_16 in its place (0.391 ns on r23's latest path), so
+every free branch waits about 0.3 ns for the gated ones. The points were not
+split by kind to measure how much of the spread this explains. The clock
+report's path table shows the cost: r23's latest pin sits under three delay
+cells (1.105 ns) between its tap and its point. Points of one kind (a gate
+cell in place of each point buffer, or a delay of the gate's size built into
+the free branches) and equal spokes from a root in the middle of the register
+band would remove most of these cells. Neither has been built.
 
-The tree's hold repair (both corners, placement estimates) has a margin of
-0.1 ns since r17 (0.05 before, the placement margin of ``config.tcl``): with
-0.05, the first global route of r17's second trial read 0.000 ns at ff on an
-APB scan hop (``u_regs.shadow[478]_reg/SCD``); with 0.1 it read +0.054 ns
-(2,284 hold buffers in the tree stage, 989 before).
+The strips between the macro rows and the core edge, and every channel
+narrower than 100 um between neighbouring macros of a row, are blocked while
+the tree is built, so that the placer's cells leave them before the clock
+wires go in (logic in a channel's mouth made global routing detour nets by up
+to 2 mm).
 
-The nets from the scan multiplexer down to the branches use the non-default
-rule ``clock_trunk`` (3.2 um wide with 3.2 um spacing on met5, 0.6 um on met4).
-Global routing keeps the nets that carry this rule on met4 and met5, so the
-trunk runs on met5 along the band and on met4 up from the gap. Every other
-clock net is routed as a signal, because the router would otherwise hold the
-short nets of the delay cells and leaf roots on those layers too.
-
-After the leaves exist, ``flow/balance.tcl`` balances the gate stage. Every
-load of a tap or branch net (a clock gate or a group buffer) is a balance
-point. The script measures the latest sink below each point, counted from the
-tree's scan multiplexer, and puts delay cells (``clk_delay_<n>``) ahead of the
-early points: in the first round the clkdlybuf4s25_1 and clkbuf_2 cells that
-the shortfall calls for (taken at 0.55 and 0.22 ns, a little above their delay
-at the slow corner, so that the first round falls short rather than
-overshoots), then one clkbuf_2 a round wherever a point is still short by more
-than 0.11 ns, for up to eight rounds. On the r09 netlist the spread of the
-points fell from 2.03 ns to 0.17 ns on placement estimates. The repair stage
-balances again on the extracted wires (below).
-
-Note that the placer may leave cells in the strips between the macro rows and
-the core edge, and in the 60 um channels between neighbouring macros. Every net
-to the SRAMs' port-0 pins already has to pass there, and the cells in them made
-global routing detour nets by up to 2 mm. So the script blocks both strips over
-the whole width of the core, the gaps included, and every channel narrower
-than 100 um from the core edge to the far side of its row, legalizes the cells
-out of them before the tree is built, and removes the blockages again before
-the final check.
-
-The clock multiplexer's own registers on the pll_clk and ref_clk sides (5 and
-14) hang on the ports. Each group gets a clkbuf_4 (``clk_pll_clk_regs``,
-``clk_ref_clk_regs``), so that a tree stands between each port and its
-registers.
+The clock multiplexer's own registers on the pll_clk and ref_clk sides (6 and
+14, the enable flops and the reset and enable synchronizers) hang on the
+ports. Each group gets a clkbuf_4 (``clk_pll_clk_regs``,
+``clk_ref_clk_regs``), so that a buffer stands between each port and its
+registers. The ports themselves carry no port buffer: the stitch stage leaves
+a port alone when its only logic loads are the source's NAND gate and the
+inverter that clocks a falling-edge flop. In r23 it buffered both ports, since
+the new gate is no clock cell, and the clkbuf_4 and its wire took 0.464 ns
+from pll_clk at ss on the global route.
 
 Other trees and llr_clk
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-smp_clk and apb_clk leave their scan multiplexers in the clock gap through a
-clkbuf_16 (``clk_smp_trunk``, ``clk_apb_trunk``) to a second one at the centre
-of their registers (``clk_smp_centre``, ``clk_apb_centre``). Below it each tree
-is planned like the core: free registers in groups of about 40, groups and
-clock gates on taps of about 10 (``clk_smp_tap_<n>``, ``clk_apb_tap_<n>``), and
-the gates and groups of the taps are balance points of their own. The scan_clk
-port only feeds the three scan multiplexers, so its tree is the union of the
-three trees.
+smp_clk and apb_clk are built by the same procedure from their own scan
+multiplexers, with one spoke each, so that all three trees have the same
+depth. In scan_shift scan_clk drives all three through the multiplexers. After
+the balance, a pad of delay cells at each domain's root can bring the domain
+to the core's latency from the multiplexer input; on r23's placement the
+sample tree was 0.055 ns and the APB tree 0.033 ns short, and neither got a
+cell. The scan_clk port only feeds the three scan multiplexers, so its tree is
+the union of the three trees.
 
-The llr_clk port is driven by ``llr_clk_driver`` (clkbuf_8). Its input is
-taken one stage above the leaf buffer that clocks the register behind
-llr_tvalid, so the port edge comes slightly ahead of the LLR output registers
-and the output hold check keeps a margin at the fast corner.
+The llr_clk port is driven by ``llr_clk_driver`` (clkbuf_8) beside the leaf
+that clocks the register behind llr_tvalid, fed one stage above that leaf, so
+the port edge comes slightly ahead of the LLR output registers and the output
+hold check keeps a margin at the fast corner.
 
 After the tree the script sets ``::clock_tree_built``, reads the high_rate
 constraints again so that the port budgets count from the built tree, and
-repairs setup and then hold (margin 0.05 ns) at the slow and the fast corner
+repairs setup and then hold (margin 0.1 ns) at the slow and the fast corner
 together, then legalizes the repair cells.
 
-Budget tree
-~~~~~~~~~~~
+Releases up to 1.1 used a planned tree (groups of about 40 registers, taps of
+about 10, branch buffers and two arms from one trunk buffer, with the leaves
+built by ``clock_tree_synthesis``). It missed the insertion limit by 3.2 ns
+and the skew limits by up to 1.9 ns (``runs/r21_signoff.rst``,
+``runs/r22_release.rst``) and has left the chain; the three budget-tree trials
+that replaced it are in ``runs/r20_tree_trials.rst``.
 
-Since release 1.1 ``make cts`` builds the tree from a budget
-(``flow/cts.tcl``). The planned tree described above, which releases up to
-1.1 used, missed the insertion limit by 3.2 ns (6.685 ns from the pll_clk
-port on r21) and the skew limits by up to 1.9 ns (2.393 ns over the three
-trees in scan_shift). It has left the chain, and the sections above describe
-it for the record of those releases. The budget tree was first run as trial
-C beside the chain (``runs/r20_tree_trials.rst``).
+Budget of the tree
+~~~~~~~~~~~~~~~~~~
 
 Every sink sits the same number of stages below its multiplexer, and every
 buffer is a clkbuf_16 placed at the centre of what it drives:
@@ -729,9 +711,29 @@ is the late arrival of the rising edge with the 5% derate of the constraints.
      - every session
      - reported
 
-The segments are port to gate, gate to OR, OR to scan multiplexer, scan
-multiplexer to the tap above the latest pin, and tap to that pin. The budget of
-the three last segments is 1.27, 1.36 and 0.38 ns. The script exits with 1 when
+The port's arrival is taken at the first pin on the source port's net (a port
+buffer where the stitch stage put one, else the source gate), and it holds
+the constraints' buf_2 driver model and the port wire; insertion counts from
+there. The segments are port to gate, gate to join (the OR of the two gated
+clocks), join to the scan multiplexer's input, the multiplexer input to the
+tap above the latest pin, and that tap to the pin. The budgets of the last
+three come from the plan (``doc/units/clock_budget.csv``): 0.320 ns for the
+source gate and the join, 2.410 ns for the multiplexer's two stages and the
+root, spoke, region and tap, and 1.184 ns for the point and the leaf. Up to
+r23 the port's arrival was taken at the gate, which left r23's port buffers
+out (0.464 ns from pll_clk, 0.536 ns from ref_clk on its global route).
+
+Two tables follow, both from the high_rate session at ss. The first lists
+every stage of the latest core path from the multiplexer output: the cell's
+delay and that of its wire to the next pin. Run on the hold stage (placement
+estimates, as the balance saw the tree) and on the final database (extracted
+wires), it gives the balance's delays against the routed ones. The second
+gives each level of each tree (root, spoke, region, tap, point, leaf, and the
+balance and other cells): the number of cells, the largest load on one driver
+and the slowest edge at a driver's input, beside the plan's load and the
+input slew that the plan's Liberty chain gives. A plan without one of the six
+levels, or a tree without one, stops the report.
+The script exits with 1 when
 a limit is missed or a figure cannot be computed (a session that stops, a pin
 without an arrival). Run it from the project root with the Makefile's
 environment (``make clock-report``). You can tighten a limit to check that it

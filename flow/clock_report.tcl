@@ -166,6 +166,31 @@ proc report_levels {tree driver} {
   }
 }
 
+# The stages from the core multiplexer's output down to a clock pin: {cell master input output load} each, the first
+# (the multiplexer's output cell) without an input
+proc path_stages {pin} {
+  lassign [split $pin /] inst_name pin_name
+  set load [[[block] findInst $inst_name] findITerm $pin_name]
+  set stages {}
+  while {1} {
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match *clkp_* $master] ? "CLK" : "A"}]]
+    if {[$inst getName] eq "u_clkrst.u_core_scan_mux.u_out" || $input eq "NULL"} {
+      set stages [linsert $stages 0 [list [$inst getName] $master "" [iterm_name $driver] [iterm_name $load]]]
+      break
+    }
+    set stages [linsert $stages 0 [list [$inst getName] $master [iterm_name $input] [iterm_name $driver] \
+      [iterm_name $load]]]
+    set load $input
+  }
+  return $stages
+}
+
 set core_root u_clkrst.u_core_scan_mux.u_out/Y
 set core_sinks [sinks_below $core_root]
 
@@ -203,27 +228,8 @@ switch $mode {
     }
     # Every stage of the latest core path from the multiplexer output down: the cell's delay and the delay of the
     # wire to the next stage's pin, rising edges (each stage below the multiplexer is non-inverting)
-    lassign [split $latest /] inst_name pin_name
-    set load [[[block] findInst $inst_name] findITerm $pin_name]
-    set stages {}
-    while {1} {
-      set driver [[$load getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set input [$inst findITerm [expr {[string match *clkp_* $master] ? "CLK" : "A"}]]
-      if {[$inst getName] eq "u_clkrst.u_core_scan_mux.u_out" || $input eq "NULL"} {
-        set stages [linsert $stages 0 [list [$inst getName] $master "" [iterm_name $driver] [iterm_name $load]]]
-        break
-      }
-      set stages [linsert $stages 0 [list [$inst getName] $master [iterm_name $input] [iterm_name $driver] \
-        [iterm_name $load]]]
-      set load $input
-    }
     set index 0
-    foreach stage $stages {
+    foreach stage [path_stages $latest] {
       lassign $stage name master input output load
       set times [lmap pin [list $input $output $load] {
         expr {$pin eq "" ? "none" : [format %.4f [arrival $pin rise max]]}
@@ -292,6 +298,30 @@ switch $mode {
       }
     }
     puts [format "FIGURE period %.4f" $period]
+
+    # Rise against fall latency along the path of the SRAM pin with the shortest high phase: late arrivals of the
+    # edge that the port's rise gives and of the edge that its fall gives, at each mark of the front end and at
+    # each stage's output below the multiplexer (the source gate and the join invert, the multiplexer's two NANDs
+    # cancel)
+    if {$high ne ""} {
+      set sram_pin [lindex $high 1]
+      set points [list port $port_pin rise fall gate_out u_clkrst.u_core_or.u_nand/$join_pin fall rise \
+        join_out u_clkrst.u_core_scan_mux.u_pick0/A rise fall]
+      foreach stage [path_stages $sram_pin] {
+        lassign $stage name master input output load
+        lappend points $name $output rise fall
+      }
+      lappend points pin $sram_pin rise fall
+      set index 0
+      foreach {name pin from_rise from_fall} $points {
+        set rise_time [arrival $pin $from_rise max]
+        set fall_time [arrival $pin $from_fall max]
+        puts [format "FIGURE edges_%02d %s %s %s %s" $index $name $pin \
+          [expr {$rise_time eq "" ? "none" : [format %.4f $rise_time]}] \
+          [expr {$fall_time eq "" ? "none" : [format %.4f $fall_time]}]]
+        incr index
+      }
+    }
     if {$high ne ""} {
       puts [format "FIGURE high_phase %.4f %s %.4f %.4f" {*}$high]
       puts [format "FIGURE low_phase %.4f %s %.4f %.4f" {*}$low]

@@ -133,7 +133,8 @@ def main():
                          f"latest pin {figures['at_leaf'][1]}")
             lines.append(f"  {'latency at the latest pin from the source':<44} {marks[4] + port:8.3f} ns")
             lines.append(f"  {'arrival at the port (buf_2 driver and wire)':<44} {port:8.3f} ns  at {figures['at_port'][1]}")
-            lines.append(f"  {'port to gate (port buffer and its wire)':<44} {marks[0]:8.3f} ns")
+            if marks[0] > 0.0:
+                lines.append(f"  {'port to gate (port buffer and its wire)':<44} {marks[0]:8.3f} ns")
             lines.append(f"  {'gate to OR':<44} {marks[1] - marks[0]:8.3f} ns")
             lines.append(f"  {'OR to scan multiplexer':<44} {marks[2] - marks[1]:8.3f} ns")
             segments = [marks[2], marks[3] - marks[2], marks[4] - marks[3]]
@@ -211,6 +212,26 @@ def main():
                 plan_slew = f"{planned['slew']:6.3f}" if planned else f"{'-':>6}"
                 lines.append(f"  {label:<10} {level:<8} {int(count):6d} {float(load):8.3f} {plan_load} "
                              f"{float(slew):8.3f} {plan_slew}  {load_at} / {slew_at}")
+        # Rise against fall latency along the path of the SRAM pin with the shortest high phase, at ss
+        where = f"high_rate at {SLOW}"
+        figures = results.get(("high_rate", SLOW), {})
+        edges = sorted(name for name in figures if name.startswith("edges_"))
+        if not edges:
+            raise Missing(f"{where}: no edge figures")
+        half = number(figures, "period", where) / 2.0
+        lines.append(f"Rise against fall latency on the path of {figures['high_phase'][1]} (high_rate, {SLOW}, late "
+                     f"arrivals of the edges from the port's rise and fall; r - f is the rise's arrival less the "
+                     f"fall's less half a period, ns)")
+        lines.append(f"  {'point':<32} {'from rise':>9} {'from fall':>9} {'r - f':>7} {'step':>7}  pin")
+        before = None
+        for name in edges:
+            point, pin, rise, fall = figures[name][:4]
+            if "none" in (rise, fall):
+                raise Missing(f"{where}: no arrival of both edges at {pin}")
+            difference = float(rise) - float(fall) + half
+            step = "" if before is None else f"{difference - before:7.3f}"
+            lines.append(f"  {point:<32} {float(rise):9.3f} {float(fall):9.3f} {difference:7.3f} {step:>7}  {pin}")
+            before = difference
         # Slack in each session, for the record
         lines.append(f"{'Slack (ns)':<24} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}")
         for mode, corner in SESSIONS:

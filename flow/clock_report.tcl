@@ -50,11 +50,13 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Collect the clock pins below a driver pin, through clock buffers, inverters and gates
-proc sinks_below {driver} {
+# Walk a tree below a driver pin, through clock buffers, inverters and gates: the clock cells as {input iterm, output
+# net} and the sinks as {pin, is macro}
+proc tree_walk {driver} {
   lassign [split $driver /] inst_name pin_name
   set queue [list [[[[block] findInst $inst_name] findITerm $pin_name] getNet]]
-  set found {}
+  set cells {}
+  set sinks {}
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -68,15 +70,23 @@ proc sinks_below {driver} {
         # An antenna diode on a clock net is no sink
         continue
       } elseif {[regexp {clkbuf|clkdlybuf|clkinv} $master]} {
-        lappend queue [[$inst getFirstOutput] getNet]
+        set output [[$inst getFirstOutput] getNet]
       } elseif {[string match *clkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
+        set output [[$inst findITerm GCLK] getNet]
       } else {
-        lappend found [list [iterm_name $iterm] [$inst isBlock]]
+        lappend sinks [list [iterm_name $iterm] [$inst isBlock]]
+        continue
       }
+      lappend queue $output
+      lappend cells [list $iterm $output]
     }
   }
-  return $found
+  return [list $cells $sinks]
+}
+
+# The clock pins below a driver pin
+proc sinks_below {driver} {
+  return [lindex [tree_walk $driver] 1]
 }
 
 # Report the spread of rising-edge arrivals over a set of clock pins
@@ -121,44 +131,28 @@ proc tree_level {inst} {
 }
 
 proc report_levels {tree driver} {
-  lassign [split $driver /] inst_name pin_name
-  set queue [list [[[[block] findInst $inst_name] findITerm $pin_name] getNet]]
   set worst [dict create]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set gate [string match *clkp_* $master]
-      if {!([regexp {clkbuf|clkdlybuf|clkinv} $master] || ($gate && [[$iterm getMTerm] getName] eq "CLK"))} {
-        continue
-      }
-      set output [expr {$gate ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
-      set out_net [$output getNet]
-      lappend queue $out_net
-      set level [tree_level $inst]
-      set in_pin [get_pins [iterm_name $iterm]]
-      set slew [expr {max([get_property $in_pin slew_max_rise], [get_property $in_pin slew_max_fall])}]
-      set load [expr {1e12 * [[sta::find_net [$out_net getName]] capacitance [sta::cmd_scene] max]}]
-      if {![dict exists $worst $level]} {
-        dict set worst $level [list 0 0.0 {} 0.0 {}]
-      }
-      lassign [dict get $worst $level] count max_load load_inst max_slew slew_inst
-      incr count
-      if {$load > $max_load} {
-        set max_load $load
-        set load_inst [$inst getName]
-      }
-      if {$slew > $max_slew} {
-        set max_slew $slew
-        set slew_inst [$inst getName]
-      }
-      dict set worst $level [list $count $max_load $load_inst $max_slew $slew_inst]
+  foreach cell [lindex [tree_walk $driver] 0] {
+    lassign $cell iterm out_net
+    set inst [$iterm getInst]
+    set level [tree_level $inst]
+    set in_pin [get_pins [iterm_name $iterm]]
+    set slew [expr {max([get_property $in_pin slew_max_rise], [get_property $in_pin slew_max_fall])}]
+    set load [expr {1e12 * [[sta::find_net [$out_net getName]] capacitance [sta::cmd_scene] max]}]
+    if {![dict exists $worst $level]} {
+      dict set worst $level [list 0 0.0 {} 0.0 {}]
     }
+    lassign [dict get $worst $level] count max_load load_inst max_slew slew_inst
+    incr count
+    if {$load > $max_load} {
+      set max_load $load
+      set load_inst [$inst getName]
+    }
+    if {$slew > $max_slew} {
+      set max_slew $slew
+      set slew_inst [$inst getName]
+    }
+    dict set worst $level [list $count $max_load $load_inst $max_slew $slew_inst]
   }
   dict for {level figures} $worst {
     lassign $figures count max_load load_inst max_slew slew_inst

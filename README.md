@@ -122,15 +122,17 @@ off either.
 ## RTL freeze
 
 The RTL was frozen at commit 6ed6081 (the files that `design.json` lists, with
-PRACH_HYPOTHESES at 1). Three changes to the demodulator followed under the
-freeze's rule, each for a defect that a bench run or the rtl check showed, and
-each commit names its reason:
+PRACH_HYPOTHESES at 1). Three changes to the demodulator and one to the clock
+front end followed under the freeze's rule, each for a defect that a bench
+run, the rtl check or the clock report showed, and each commit names its
+reason:
 
 | Commit | Defect | Shown by |
 |---|---|---|
 | a9aaf18 | the continuous-phase term of 3GPP TS 36.211, section 10.1.5 was not removed, so single-tone NPUSCH from a terminal did not demodulate | `single_tone` (448 wrong bits on 6ed6081) |
 | 58f56bb | the single-tone DMRS beyond the 16 programmed slots did not follow section 10.1.4.1.1 (review finding S1) | `single_tone_long` (170 wrong bits on 966bc60), the demodulator's unit bench |
 | fd7de33 | the equalizer stored the always-odd single-tone phase step's bit 0 without a reset, and synthesis tied it to 1 | the sign-off's rtl check (8 registers differ in r10) |
+| 5db2098 | the clock front end of `u_clkrst` (a latch clock gate, an inverter and NAND for the OR, the scan multiplexer: five stages, 0.897 ns at ss in the plan) left no room for the 3.5 ns insertion limit; each source is now gated by a NAND on an enable flop of that source's falling edge and the two joined by one NAND (0.578 ns in the plan) | the clock report (insertion 6.481 ns in r22) |
 
 The die outline of the frozen netlist is fixed in `flow/config.tcl` as
 numbers, so these changes left it where it was. `doc/plan.rst` states the same.

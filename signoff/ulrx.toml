@@ -73,9 +73,18 @@ reason = "Delayed clear of the PLL half from the ref_clk side, released through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.u_ref_enable_sync.q_reg", "u_clkrst.u_pll_enable_sync.q_reg"]
+from = ["clk_sel_reg", "u_clkrst.pll_on_reg", "u_clkrst.ref_on_reg", "u_clkrst.u_ref_enable_sync.q_reg", "u_clkrst.u_pll_enable_sync.q_reg"]
+to = ["u_clkrst.u_ref_enable_sync.stage1_reg", "u_clkrst.u_pll_enable_sync.stage1_reg"]
+gated_by = ["clk_sel_reg", "u_clkrst.pll_on_reg", "u_clkrst.ref_on_reg"]
 modes = ["high_rate", "low_rate"]
-reason = "Cross-coupled gate enables of the clock multiplexer: each half's early enable is read on the other side only through that side's enable synchronizer"
+reason = "Clock select and the cross-coupled gate enables of the clock multiplexer (rtl/ulrx_clkrst.sv). Each side's enable synchronizer takes clk_sel, the mux's select, and the other side's busy level, the OR of that side's synchronized enable (u_*_enable_sync.q) and its copy one cycle later (*_on); the OR of a level and its own delayed copy changes once per switch, rising with the first and falling with the second, so the one foreign signal is the synchronized enable and the delayed copy only holds it. The unit bench (tests/unit/clkrst) mixes switches, core resets and PLL stops at random times and checks that no core clock phase falls under 6.5 ns."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.pll_on_reg", "u_clkrst.ref_on_reg"]
+to = ["u_regs.u_apb_sync.stage1[*]_reg"]
+modes = ["high_rate", "low_rate"]
+reason = "Clock status: pll_on and ref_on, each a level of its own source's domain, reach the APB status register each through its own bit of the APB synchronizer; software reads them as levels"
 
 [[crossing]]
 scheme = "other"

@@ -73,7 +73,7 @@ KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_s
 FIX_RUN = STAGE_DIR=$(FLOW)/fix TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) FIX_STEP=$(1) \
   FIX_MODE=$(2) FIX_CORNERS="$(3)" INPUT_DB=$(4) DB_OUT=$(5) $(OPENROAD_RUN) flow/fix.tcl
 $(FLOW)/fix/inputs.hash: $(FLOW)/ant/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/ant/ulrx.odb $(BACKEND_TCL) flow/fix.tcl flow/diodes.tcl flow/routed.tcl $(TYP_LIB) $(FAST_LIB) \
+	$(call input_hash,$(FLOW)/ant/ulrx.odb $(BACKEND_TCL) flow/fix.tcl flow/route_check.tcl flow/diodes.tcl flow/routed.tcl $(TYP_LIB) $(FAST_LIB) \
 	  $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) $(KIT_TECH_LEF),)
 
 $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
@@ -94,7 +94,7 @@ $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 ECO_RUN = STAGE_DIR=$(FLOW)/eco TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) FIX_STEP=$(1) \
   FIX_MODE=high_rate FIX_CORNERS="ss tt ff" INPUT_DB=$(FLOW)/fix/ulrx.odb DB_OUT=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) $(2)
 $(FLOW)/eco/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/eco.tcl flow/fix.tcl flow/diodes.tcl flow/routed.tcl \
+	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/eco.tcl flow/fix.tcl flow/route_check.tcl flow/diodes.tcl flow/routed.tcl \
 	  $(TYP_LIB) $(FAST_LIB) $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) $(FIX_RULES:%=%.min.calibre) \
 	  $(KIT_TECH_LEF),)
 

@@ -226,6 +226,27 @@ proc route_changes {tag} {
   }
   set_thread_count $::env(NUM_THREADS)
   set violations [router_violations $stage_dir/drc_$tag.rpt]
+  if {$attempt > 1} {
+    # A route that ran again in this session reports the first attempt's markers with its own (r24: 570 and 129
+    # violations in the split session's report, none from the router in a fresh session on the same database), so
+    # the database is checked in a session of its own
+    write_db $stage_dir/route_check.odb
+    set input $::env(INPUT_DB)
+    set ::env(INPUT_DB) $stage_dir/route_check.odb
+    set ::env(CHECK_DRC) $stage_dir/drc_${tag}_check.rpt
+    file delete $::env(CHECK_DRC)
+    set status [catch {exec openroad -no_init -no_splash -threads 12 -exit flow/route_check.tcl \
+      > $stage_dir/route_check_$tag.log 2>@1} message]
+    set ::env(INPUT_DB) $input
+    file delete $stage_dir/route_check.odb
+    if {$status || ![file exists $::env(CHECK_DRC)]} {
+      utl::error FLW 62 "final repair: the route check of $tag did not run: $message"
+    }
+    lassign [checker_violations $::env(CHECK_DRC)] checked aside
+    puts "Final repair: route $tag ran $attempt times; $violations violations in its own report, $checked in a\
+      fresh check ($aside li1 NS Metal markers in cells set aside)"
+    set violations $checked
+  }
   if {$violations > 0} {
     write_db $stage_dir/failed.odb
     utl::error FLW 44 "final repair: detailed route $tag left $violations violations"

@@ -187,6 +187,28 @@ proc remove_fill {} {
   return $removed
 }
 
+# Violations in a report of drt::check_drc, less the li1 NS Metal markers that it puts inside the kit's cells on every
+# routed database (8 on r24's antenna round, which the router reports clean); li1 is no routing layer here, and the
+# sign-off DRC judges the cells. Returns the count and the markers set aside.
+proc checker_violations {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set counted 0
+  set aside 0
+  foreach {all type layer} [regexp -all -inline -line {^violation type: ([^\n]*)\n[^\n]*\n[^\n]* on Layer (\S+)} $text] {
+    if {$type eq "NS Metal" && $layer eq "li1"} {
+      incr aside
+    } else {
+      incr counted
+    }
+  }
+  if {$counted + $aside != [regexp -all -line {^violation type:} $text]} {
+    utl::error FLW 63 "a marker in $report was not read"
+  }
+  return [list $counted $aside]
+}
+
 # Detailed route of what has no wire or lost it, around the wires that stay. A route can stop with DRT-1231 on a pin
 # whose cell the round did not touch (r16's trials): the wires of every net of that cell then come off and the route
 # runs again.

@@ -244,7 +244,17 @@ means the stage was not reached.
      - 0
      - \-
      - \-
+   * - `r24 <r24_signoff.rst>`_
+     - fc67cb1 (layout inputs of 306e81d)
+     - signoff: the budget tree routed, SIGNOFF FAIL on electrical (slew 0.945 ns on the spoke to the farthest
+       region); clock report misses insertion (4.222 ns), core skew (0.669 ns) and scan_clk skew (0.845 ns)
+     - +0.493 / +4.310 / +4.310
+     - 0
+     - +0.068 (worst, ff)
+     - 0
+     - 0
+     - 688,052 um2, 49.59%
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r22 (``make signoff SIGNOFF_ARGS=--record CACHE_DIR=`` on
-9256116, in the release run's build folder).
+sign-off run of r24 (``make signoff SIGNOFF_ARGS=--record`` on fc67cb1, in the
+run of record's build folder).

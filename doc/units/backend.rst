@@ -111,6 +111,13 @@ resize 7fd654ca... and placed d11f48c9..., and so on through the stitch
 route (f0acd524...) (``runs/r23_front_end.rst``). The detailed route, pinned
 to 12 threads, was not run twice, so its repeat is not shown.
 
+r24 repeated this with the stitch stage of fab008f: a chain without the cache
+and one with it, in two empty folders, gave the same stitch
+(9a40ba0d38df07a4...), clock tree (379f0a1a70fc94bf...), hold
+(09b0fd039b22d489...) and global route (47b226ad37b3a990...), and the same
+netlist and placement as r23 (``runs/r24_signoff.rst``). Its detailed route
+and antenna round ran once.
+
 A rebuild of a release made before this change gives a netlist and a layout of
 its own, whose views differ from the committed ones.
 
@@ -596,6 +603,17 @@ changes, around every wire that stays. It runs nine OpenROAD sessions
    The supplies and the antennas are then checked and
    ``build/flow/fix/ulrx.odb`` written, which ``make eco`` reads.
 
+A route of this round that stops with DRT-1231 and runs again in the same
+session keeps the first attempt's violation markers: in both builds of r24's
+tree the split session's second attempt ended with exactly the violations at
+which the first had stopped (570 and 129), where the router in a fresh session
+found none. After such a retry the round writes the database and counts
+``drt::check_drc``'s markers in an OpenROAD session of its own
+(``flow/route_check.tcl``), less the li1 NS Metal markers that the checker puts
+inside the kit's cells on every routed database (8 on r24's antenna round,
+which the router reports clean). The antenna round's own retry has not been
+changed.
+
 Hold in scan_shift
 ~~~~~~~~~~~~~~~~~~
 
@@ -646,6 +664,12 @@ the loads, and an a22oi_1 then drove 105.9 fF of route at ss (limit 55.86 fF)
 to a buffer 54 um away. That buffer now goes beside the driver, except behind
 a buf_8 or larger, where halfway still splits a long wire that the driver
 can carry. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
+
+On r24 the stage read 238,839 pins and found one near a limit,
+``clk_trunk_west_11/A`` at 0.945 ns of slew at ss on the spoke to the farthest
+region (2,512 um). It is a clock net whose clkbuf_16 driver has no larger size,
+so it was left; a repeater on spokes of that length, which the tree builder
+adds only beyond 4 mm, would mend it.
 
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r21 (`make pictures`, which runs
+The picture shows the routed design of run r24 (`make pictures`, which runs
 `scripts/layout_picture.py` on `build/flow/final/ulrx.odb`): the eight 512x32
 SRAMs in two rows with the APB gap (north) and the clock gap (south) in the
 middle, the 256x32 candidate store in the middle band, and the filled rows
@@ -21,46 +21,44 @@ r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-Release 1.1 is the layout of the release run r22 (`runs/r22_release.rst`,
-release commit 9256116, layout inputs of ca0df89): every stage from synthesis
-built in an empty build folder with the Makefile's defaults. `signoff run`
-gives **SIGNOFF FAIL** on it: 29 checks pass, and electrical fails on 15 items
-(slew and capacitance on two nets that the final repair round buffered on the
-wire), which `signoff/pending` lists; so release 1.1 is not signed off. The
-project's own clock report (`make clock-report-final`) misses seven of its
-limits. The layout of r21 (86708fd, `runs/r21_signoff.rst`) gave SIGNOFF PASS,
-but synthesis does not repeat, so a rebuild gives another layout and r21's is
-not the one released. "What is open" below gives each cause. Figures name the
-run and the commit that made them.
+The layout of main is r24 (`runs/r24_signoff.rst`): the budget clock tree and
+the four-NAND clock front end, routed, with the views of commit fc67cb1.
+`make signoff` on it gives **SIGNOFF FAIL**: 29 checks pass, and electrical fails on the slew of one clock net (and on the stale capacitance row that the run read from `signoff/pending`, which no longer lists it), so it is not signed off, and it is no
+release: its stages were built in three folders (the record says how), not in
+one uninterrupted build from an empty folder. Release 1.1 (r22, 9256116) is
+the last release and is not signed off either. The project's own clock report
+misses five of its limits. "What is open" below gives each cause. Figures name
+the run and the commit that made them; r24's commit is fc67cb1 (layout inputs
+of 306e81d).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r22 sign-off bench (workload) | 9256116 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r22 sign-off bench (latency_hr) | 9256116 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r22 sign-off bench (latency_lr) | 9256116 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r22 sign-off bench (clock_switch) | 9256116 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r24 sign-off bench (workload) | fc67cb1 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r24 sign-off bench (latency_hr) | fc67cb1 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r24 sign-off bench (latency_lr) | fc67cb1 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r24 sign-off bench (clock_switch) | fc67cb1 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r22 sign-off | 9256116 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r22 sign-off | 9256116 |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r22 sign-off | 9256116 |
-| logic cells | about 38,000 (ceiling 76,000) | 59,963 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r22 sign-off | 9256116 |
+| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r24 sign-off | fc67cb1 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r24 sign-off | fc67cb1 |
+| mutants caught, all and control | 85%, 70% | 93%, 100% | r24 sign-off | fc67cb1 |
+| logic cells | about 38,000 (ceiling 76,000) | 59,970 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r24 sign-off | fc67cb1 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 45.36% utilization at the floorplan, 50.23% with the tree, repairs, buffers, diodes and taps (729,809 um2 of cells and taps, and the SRAMs) | r22 sign-off | 9256116 |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r22 sign-off | 9256116 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.509 / +4.046 / +4.858; low_rate +7.071 / +8.896 / +9.113; scan_shift +7.269 / +9.838 / +10.950 ns | r22 sign-off | 9256116 |
-| hold, every mode and corner | no negative slack | high_rate +0.206 / +0.066 / +0.050; low_rate +0.206 / +0.066 / +0.050; scan_shift +0.097 / +0.043 / +0.050 ns | r22 sign-off | 9256116 |
-| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 6.481 / 6.481 ns (not met; latency from the source 6.768 / 6.808 ns); budget tree with the four-NAND front end 4.404 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
-| core skew, routed | at most 0.6 ns | 1.315 / 1.315 ns (not met); budget tree 0.424 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.611 / 1.576 / 2.666 ns (smp_clk and apb_clk and scan_clk not met); budget tree 0.237 / 0.299 / 0.424 ns at global route | r22 clock report; r23 | 9256116; bbf20e5 |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 140.3 ps | r22 sign-off | 9256116 |
-| port-register skew | as the limits give per clock | met; worst 0.899 ns (scan_clk, at most 1.2); 0.234 ns at pll_clk (at most 0.5) | r22 sign-off | 9256116 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r22 `make signoff` (scan-check) | 9256116 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r22 `make signoff` | 9256116 |
-| slew and capacitance | 0.75 ns, the cells' limits | **not met**: 9 / 7 / 2 pins over the slew limit at ss / tt / ff, 2 / 1 / 0 over capacitance, on two nets that the final repair round buffered on the wire (worst 3.481 ns, 105.9 fF against 55.86) | r22 sign-off | 9256116 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r22 sign-off | 9256116 |
-| antenna rule | no net over | none over | r22 sign-off | 9256116 |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r22 sign-off | 9256116 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r22 sign-off | 9256116 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.59% utilization with the tree, repairs, buffers, diodes and taps (688,052 um2 of cells, and the SRAMs) | r24 sign-off | fc67cb1 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r24 sign-off | fc67cb1 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.493 / +3.375 / +4.401; low_rate +4.310 / +5.245 / +5.605; scan_shift +4.310 / +5.245 / +5.605 ns | r24 sign-off | fc67cb1 |
+| hold, every mode and corner | no negative slack | high_rate +0.347 / +0.137 / +0.068; low_rate +0.347 / +0.137 / +0.068; scan_shift +0.237 / +0.095 / +0.049 ns | r24 sign-off | fc67cb1 |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 4.222 / 4.231 ns (not met; plan 3.914 ns, floor 3.517 ns for this front end and tree depth) | r24 clock report | fc67cb1 |
+| core skew, routed | at most 0.6 ns | 0.669 / 0.670 ns (not met; 0.425 ns at global route) | r24 clock report | fc67cb1 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.283 / 0.368 / 0.845 ns (scan_clk not met; 0.425 ns at global route) | r24 clock report | fc67cb1 |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 143.2 ps | r24 sign-off | fc67cb1 |
+| port-register skew | as the limits give per clock | met; worst 0.210 ns (scan_clk, at most 1.2); 0.142 ns at pll_clk (at most 0.5) | r24 sign-off | fc67cb1 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r24 `make signoff` (scan-check) | fc67cb1 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r24 `make signoff` | fc67cb1 |
+| slew and capacitance | 0.75 ns, the cells' limits | **not met**: 9 pins over the slew limit at ss in each mode, all on `clk_core_spoke_11_net` (worst `clk_trunk_west_11/A`, 0.945 ns), the spoke to the farthest region; capacitance met at every corner | r24 sign-off | fc67cb1 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r24 sign-off | fc67cb1 |
+| antenna rule | no net over | none over | r24 sign-off | fc67cb1 |
+| static IR drop per rail | at most 3% | 0.052% (0.931 mV), fed at the met5 pin shapes of each rail | r24 sign-off | fc67cb1 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r24 sign-off | fc67cb1 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -84,16 +82,16 @@ idle. The table above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
 clock pins come from the routed block (`make clock-report-final` on the layout
-of r22, high and low phase in ns, a late rise against an early fall). The loss
+of r24, high and low phase in ns, a late rise against an early fall). The loss
 of the high phase against half a period (6.510 ns) splits into on-chip
 variation (half the late less early spread of both edges) and the rise
 latency against the fall latency:
 
 | Corner | High | Low | High phase loss: variation / rise against fall |
 |---|---|---|---|
-| ss_100C_1v60 | 5.269 | 6.365 | 0.590 / 0.652 |
-| tt_025C_1v80 | 5.819 | 6.441 | 0.333 / 0.358 |
-| ff_n40C_1v95 | 6.079 | 6.437 | 0.228 / 0.204 |
+| ss_100C_1v60 | 5.702 | 6.290 | 0.425 / 0.383 |
+| tt_025C_1v80 | 6.035 | 6.359 | 0.242 / 0.233 |
+| ff_n40C_1v95 | 6.222 | 6.327 | 0.163 / 0.126 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -107,17 +105,11 @@ views' minimum pulse width.
 Release 1.1 is the layout of r22 at commit 9256116 (`doc/release_notes.rst`).
 It is **not signed off**: `make signoff` gave SIGNOFF FAIL (29 checks pass;
 electrical fails on two nets), and the release bars (`signoff run --release`)
-gave SIGNOFF FAIL on electrical and on record (the record then still held
-r21's figures; `runs/signoff.csv` is now r22's). The views of the release are
-committed in `views/`; the release notes give the sizes and sha256 of its GDS,
-SPEF and netlists. `doc/integration.rst` tells the chip team how to use the
-views, with figures from r22 alone. The release run's final repair round first
-stopped on overlapping cells, which ca0df89 fixed before the run went on in the
-same build folder, and its views were committed after it had built them
-(9256116); the run record says how each step ran.
-
-Release 1.0 is the layout of r10 at commit e607ed8, not signed
-off either.
+gave SIGNOFF FAIL on electrical and on record. Its views are no longer in
+`views/`, which now holds r24's; the release notes give the sizes and sha256
+of release 1.1's GDS, SPEF and netlists, and `doc/integration.rst` still
+describes release 1.1. Release 1.0 is the layout of r10 at commit e607ed8, not
+signed off either. Main's layout (r24) has not been released.
 
 ## RTL freeze
 
@@ -224,34 +216,32 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-Release 1.1 (r22) is not signed off. Each item below is a row of
-`signoff/pending` with its figure and cause, or a point of its own:
+The layout of r24 is not signed off and not released. Each item below is a row
+of `signoff/pending` with its figure and cause, or a point of its own
+(`runs/r24_signoff.rst`):
 
-- Electrical, r22: 9 pins over the 0.75 ns slew limit at ss, 7 at tt and 2 at
-  ff in each mode, and `_083405_/Y` (a22oi_1) at 105.9 fF at ss (limit
-  55.86 fF) and `_082873_/Y` (o21ai_0) at 29.69 fF (26.56). Each drives a
-  buf_8 that the final repair round put on its wire, and the route to the
-  buffer came out long (54 um apart, 105.9 fF of wire for the first). The
-  remedy is now in the flow (below) and needs a new release.
-- Clocks, r22 (`make clock-report-final`, ss): insertion from the port 6.481 ns
-  from pll_clk and ref_clk (limit 3.5); core skew 1.315 ns (limit 0.6); skew
-  in smp_clk 0.611 ns, in apb_clk 1.576 ns and across the three trees in
-  scan_shift 2.666 ns (limit 0.5). The r22 layout has the planned tree, which
-  has since left the chain. With the four-NAND front end of `u_clkrst` and the
-  budget tree that `make cts` now builds, r23 read at global route core skew
-  0.424 ns, skew 0.237, 0.299 and 0.424 ns, and insertion 4.404 ns from
-  pll_clk, against a floor of 3.517 ns for this front end and tree depth
-  (`runs/r23_front_end.rst`, `doc/units/backend.rst` Budget tree). r23 was not
-  routed in detail, so no signed-off layout has the new tree yet. Its balance
-  took 957 delay cells.
-- Synthesis, placement, the tree and the global route now repeat: two chains
-  of r23 in two empty folders gave the same file at every stage, and
-  `make synth-repeat` passes (`doc/units/backend.rst`, Repeating a build).
-  Detailed routing was not repeated. Release 1.1 (9256116) was built before
-  this change, so a rebuild of it still gives another layout.
-- The ECO stage now mends every pin within 5% of its slew or capacitance limit
-  at ss, tt and ff, and the final repair round buffers a slow net beside its
-  driver. Neither has run on a layout of the new flow.
+- Electrical, r24: 9 pins over the 0.75 ns slew limit at ss in each mode, all
+  on `clk_core_spoke_11_net`, worst `clk_trunk_west_11/A` at 0.945 ns. The
+  spoke runs 2,512 um from the clock gap to the farthest region on one
+  clkbuf_16, and the tree builder adds repeaters only beyond 4 mm.
+- Clocks, r24 (`make clock-report-final`, ss): insertion from the port
+  4.222 ns from pll_clk and 4.231 ns from ref_clk (limit 3.5), against a plan
+  of 3.914 ns and a floor of 3.517 ns for this front end and tree depth; core
+  skew 0.669 / 0.670 ns (limit 0.6) and skew over the three trees in
+  scan_shift 0.845 ns (limit 0.5), both met at global route (0.425 ns) and
+  lost on the routed wires, which no balance step reads. smp_clk (0.283 ns)
+  and apb_clk (0.368 ns) are met. The balance took 957 delay cells; the
+  latest pin sits under three of them. Not built: equal spokes from a root in
+  the register band, points of one kind (gate or buffer), a balance on the
+  extracted wires, and one tree walk shared by `flow/cts.tcl` and
+  `flow/balance.tcl`.
+- Release 1.2 has not been made: it needs one uninterrupted `make signoff`
+  from an empty folder with the cache off. The synthesis, placement, tree and
+  global route repeat (two chains of r24 in two folders, and `make
+  synth-repeat`); the detailed route ran once.
+- A route that stops with DRT-1231 and runs again in one session keeps the
+  first attempt's markers. The final repair round now checks such a route in
+  a fresh session; the antenna round still retries in its own session.
 - The scan_out crossing names the eight flops of `chain_end_flops` in
   `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.58 times the planned cell count at one hypothesis per

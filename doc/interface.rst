@@ -283,7 +283,8 @@ A beat carries four signed 8-bit LLRs. LLR n of a codeword sum sits in bits
 [8(n mod 4)+7 : 8(n mod 4)], and a positive LLR favours bit 0. llr_tuser is
 the user slot. llr_tlast marks the last beat of a codeword sum, and every sum
 ends with a full beat. A user that combines repetition cycles delivers one sum
-per redundancy version in its last cycle. The order of beats across users is
+per redundancy version in its last cycle, first the sum of rv_start and then
+the other. The order of beats across users is
 free, so you must sort them by llr_tuser. The section "Demodulator" of the
 plan gives the order of the sums and of the LLRs within a user.
 

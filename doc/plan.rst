@@ -244,7 +244,9 @@ Latency counts core cycles from the last sample beat of a subframe to its last
 LLR beat, with the preamble path idle. The MAC's fixed processing time of
 40 us gives 3,072 cycles at 76.8 MHz and 1,536 cycles at 38.4 MHz. Symbols 0 to
 12 are equalized while the last symbols arrive, so only the last symbol's
-transform and equalization remain.
+transform and equalization remain. For a slot that combines repetition cycles
+the limit runs to the last beat of its last sum. Its sum of rv_start leaves at
+the start of the last cycle, so the budget below holds for it too.
 
 .. list-table:: Latency budget (cycles)
    :header-rows: 1

@@ -181,7 +181,17 @@ module ulrx_demod_equalizer
   assign entry           = job_entry_base + rotate_term;
   assign reference_phase = job_phase[5 * entry +: 5];
   assign phase_sum       = {1'b0, reference_phase} + {1'b0, term_phase};
-  assign phase_index     = phase_sum >= 6'd24 ? 5'(phase_sum - 6'd24) : phase_sum[4:0];
+
+  // Reduce the sum fully, since an entry can be up to 31 and the sum up to 54
+  always_comb begin
+    if (phase_sum >= 6'd48) begin
+      phase_index = 5'(phase_sum - 6'd48);
+    end else if (phase_sum >= 6'd24) begin
+      phase_index = 5'(phase_sum - 6'd24);
+    end else begin
+      phase_index = phase_sum[4:0];
+    end
+  end
 
   // Phase term of a single-tone job in steps of 2 pi / 256
   logic [3:0]  first_reference;

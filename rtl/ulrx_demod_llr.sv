@@ -173,7 +173,6 @@ module ulrx_demod_llr
   logic [9:0]  op_addr;
   logic        op_store;
   logic        op_stream;
-  logic        op_readout;
 
   function automatic logic [7:0] add_llr(input logic [7:0] a, input logic [7:0] b);
     logic signed [8:0] sum;
@@ -246,12 +245,17 @@ module ulrx_demod_llr
         default: begin
           if (!ro_valid[3]) begin
             state <= IDLE;
-            if (op_readout) begin
-              readout_pending[op_user] <= 1'b1;
-            end
           end
         end
       endcase
+
+      // Queue the sum of rv_start as its slot enters the last cycle, when no later cycle writes it
+      for (int u = 0; u < 4; u++) begin
+        if (gold_init[u] && user_stream[u] && user_readout[u]) begin
+          readout_pending[u] <= 1'b1;
+        end
+      end
+
       if (!readout_active && readout_pending != 4'd0 && state == IDLE) begin
         readout_active           <= 1'b1;
         readout_pending[ro_pick] <= 1'b0;
@@ -272,7 +276,6 @@ module ulrx_demod_llr
       op_addr    <= word_addr;
       op_store   <= !user_stream[word_user];
       op_stream  <= user_stream[word_user];
-      op_readout <= word_last && user_stream[word_user] && user_readout[word_user];
     end else if (state == READ3) begin
       op_data <= combined;
     end
@@ -377,9 +380,10 @@ module ulrx_demod_llr
   assert property (@(posedge clk) disable iff (!rst_n) !(push_word && !pop && fifo_count == 3'(DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && state != IDLE));
 
-  // Let the equalizer start a job, or a new output, only while the queue has room for what is in flight
-  assign room   = state == IDLE && !word_valid && inflight == 3'd0;
+  // Let the equalizer start a job, or a new output, only while the queue has room for what is in flight. No job
+  // starts while a read-out waits or runs, so that a slot's read-out leaves ahead of its last cycle's words.
+  assign room   = state == IDLE && !word_valid && inflight == 3'd0 && readout_pending == 4'd0 && !readout_active;
   assign credit = {1'b0, fifo_count} + 4'(state != IDLE) + 4'(word_valid) <= 4'd1;
-  assign idle = state == IDLE && !word_valid && readout_pending == 4'd0;
+  assign idle = state == IDLE && !word_valid && readout_pending == 4'd0 && !readout_active;
 
 endmodule

@@ -354,12 +354,18 @@ lies in u_llr0 for A < 512 and in u_llr1 otherwise, at A mod 512.
      - 1, 3, 5 ... (not format 2)
 
 The first cycle of a region writes its LLRs and every later cycle adds to them
-with saturation to -127 and 127. The last cycle does not write. Each of its
-words is added to the stored sum (if there is one) and leaves on the east port
-at once. N_cycles is a power of two, so the last cycle of format 1 uses region
-1 and streams the sum of redundancy version rv_start XOR 1. After the last
-word of that sum, region 0 (the sum of rv_start) is read out. With N_cycles =
-1 nothing is stored and the single sum streams as it is produced.
+with saturation to -127 and 127. N_cycles is a power of two, so the last cycle
+of format 1 uses region 1, and region 0 (the sum of rv_start) is final when
+the last cycle begins. At the start of that cycle region 0 is read out, and no
+equalizer job starts until the read-out has left the LLR stage. The last cycle
+does not write. Each of its words is added to the stored sum (if there is
+one) and leaves on the east port at once, so the sum of redundancy version
+rv_start XOR 1 follows the sum of rv_start. With N_cycles = 1 nothing is
+stored and the single sum streams as it is produced.
+
+A read-out that llr_tready stalls holds the next subframe until its last word
+has left the LLR memory, so a slot that starts again on the same llr_base
+cannot overwrite the sum before it is read.
 
 Every sum ends with llr_tlast on its last beat, and llr_tuser carries the
 slot. The beats of different slots can interleave, because the order across
@@ -421,9 +427,9 @@ Where requests meet
        stage is idle, then the subframe starts. Status bit 5 is set.
    * - Several slots have a symbol ready
      - The lowest slot goes first. Each slot keeps its own order.
-   * - A word is combined while a finished sum is read out
-     - The word goes first. The readout runs only while the equalizer is
-       idle.
+   * - A slot enters its last cycle while another slot's symbols wait
+     - The waiting jobs start after the read-out of region 0. The read-out
+       takes a word a cycle while the queue has room.
    * - llr_tready is low
      - The queue fills and the equalizer waits before its next output. Once
        the equalizer is held long enough, bin_ready falls at the next

@@ -310,7 +310,8 @@ set tap_size 8
 set tap_load 0.15
 set region_size 8
 set region_load 0.25
-set spoke_reach 4000.0
+# A spoke of 2,512 um on one clkbuf_16 gave a 0.945 ns edge at ss (limit 0.75), so spokes past 2 mm get repeaters
+set spoke_reach 2000.0
 set sram_clearance 12.0
 set gate_copies 0
 proc build_tree {prefix tap_prefix region_prefix net root_x} {

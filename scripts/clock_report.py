@@ -21,8 +21,8 @@ SESSIONS = [("high_rate", SLOW), ("low_rate", SLOW), ("scan_shift", SLOW),
 # Insertion budget by segment at the slow corner, in ns, from the plan of doc/units/clock_budget.csv (scripts/
 # clock_budget.py): source gate and join; the multiplexer's two stages and root to tap; point and leaf. The plan has
 # no port buffer: the port's arrival is the first pin on the port's net, so a port buffer counts in the first segment
-BUDGET = [("port to scan multiplexer input", 0.320), ("scan multiplexer input to trunk end", 2.410),
-          ("trunk end to leaf pin", 1.184)]
+BUDGET = [("port to scan multiplexer input", 0.320), ("scan multiplexer input to trunk end", 2.766),
+          ("trunk end to leaf pin", 1.183)]
 
 # Levels of each tree that the plan bounds, and the order of the report
 LEVELS = ["root", "spoke", "region", "tap", "point", "leaf"]

@@ -152,9 +152,12 @@ sinks up:
    (``clk_trunk_west_<n>`` and ``clk_trunk_east_<n>``, by the side of the
    multiplexer they stand on).
 5. Each region is driven by a spoke: a clkbuf_16 beside the multiplexer
-   (``clk_core_spoke_<n>``) that drives one wire to its region. Spokes longer
-   than 4 mm would get repeaters, the same number on every spoke of every
-   tree; this floorplan needs none. The multiplexer drives the spokes through
+   (``clk_core_spoke_<n>``) that drives one wire to its region. Where the
+   farthest region lies more than 2 mm from the multiplexer, every spoke of
+   every tree gets the same number of repeaters (``clk_core_spoke_<n>_<k>``)
+   at equal steps along its way, so that all sinks stay at one depth. This
+   floorplan's farthest region is 2,512 um away, so each spoke has one
+   repeater. The multiplexer drives the spokes through
    roots beside it (``clk_core_root_<n>``), at most 10 spokes each: in the
    first trial its nand2_4 drove 35 spokes directly (0.32 pF, a 1.43 ns edge).
 
@@ -314,31 +317,36 @@ The table is printed by ``scripts/clock_budget.py doc/units/clock_budget.csv
      - 0.10
      - 0.336 / 0.351
      - 0.929
-   * - spoke, 2 mm to its region
+   * - spoke, 1.3 mm to its repeater
      - clkbuf_16
-     - 0.33
-     - 0.609 / 0.552
-     - 1.538
+     - 0.21
+     - 0.485 / 0.470
+     - 1.414
+   * - spoke repeater, 1.3 mm to its region
+     - clkbuf_16
+     - 0.21
+     - 0.551 / 0.545
+     - 1.965
    * - region
      - clkbuf_16
      - 0.25
-     - 0.664 / 0.656
-     - 2.202
+     - 0.593 / 0.573
+     - 2.558
    * - tap
      - clkbuf_16
      - 0.15
-     - 0.512 / 0.528
-     - 2.730
+     - 0.511 / 0.528
+     - 3.086
    * - point (clock gate)
      - sdlclkp_4
      - 0.10
      - 0.683 / 0.572
-     - 3.413
+     - 3.768
    * - leaf
      - clkbuf_16
      - 0.07
      - 0.456 / 0.501
-     - 3.914
+     - 4.269
 
 The front end of ``u_clkrst`` has four NAND stages from the source port to
 ``clk``: the source gate, the join of the two gated clocks, and the two stages
@@ -347,17 +355,19 @@ clock gate cell, the OR of an inverter and a NAND, and the same multiplexer
 that it replaced (the plan of release 1.1). The first stage is the slowest
 because the port's buf_2 driver model gives it a 0.379 ns edge.
 
-The plan sums to 3.914 ns, 4.109 ns with the 5% late derate, with no margin
+The plan sums to 4.269 ns, 4.483 ns with the 5% late derate, with no margin
 left for wire resistance or balance cells. The limit of 3.5 ns cannot be met
 with this plan from the clock gap. A clkbuf_16 costs about
 0.27 ns + 1.65 ns/pF at this corner, so the wire from the gap to the farthest
 registers (about 3.1 mm, 0.5 pF) costs about 0.8 ns wherever the repeaters
 stand, and the six cells after the front end cost at least 0.27 ns each.
 With the lightest loads that the floorplan allows
-(``doc/units/clock_floor.csv``: root 0.16 pF, spoke 0.33 pF, region 0.15 pF,
-tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same Liberty gives 3.517 ns,
-3.692 ns with the derate, so the floor of this front end and this tree depth
-is still over the limit. Meeting 3.5 ns would need one buffer level fewer
+(``doc/units/clock_floor.csv``: root 0.16 pF, spoke and repeater 0.17 pF
+each, region 0.15 pF, tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same
+Liberty gives 3.730 ns, 3.916 ns with the derate, so the floor of this front
+end and this tree depth is still over the limit. The spoke repeater costs
+0.213 ns of that floor. Without it the farthest spoke's edge (0.945 ns at ss
+on r24's routed wires) breaks the 0.75 ns slew limit. Meeting 3.5 ns would need one buffer level fewer
 after the root, or the register band's clock source moved from the clock gap
 to the band's middle.
 
@@ -668,8 +678,8 @@ can carry. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
 On r24 the stage read 238,839 pins and found one near a limit,
 ``clk_trunk_west_11/A`` at 0.945 ns of slew at ss on the spoke to the farthest
 region (2,512 um). It is a clock net whose clkbuf_16 driver has no larger size,
-so it was left; a repeater on spokes of that length, which the tree builder
-adds only beyond 4 mm, would mend it.
+so it was left. The tree builder now puts a repeater on every spoke where
+the farthest region lies beyond 2 mm.
 
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,8 +752,8 @@ there. The segments are port to gate, gate to join (the OR of the two gated
 clocks), join to the scan multiplexer's input, the multiplexer input to the
 tap above the latest pin, and that tap to the pin. The budgets of the last
 three come from the plan (``doc/units/clock_budget.csv``): 0.320 ns for the
-source gate and the join, 2.410 ns for the multiplexer's two stages and the
-root, spoke, region and tap, and 1.184 ns for the point and the leaf. Up to
+source gate and the join, 2.766 ns for the multiplexer's two stages and the
+root, spoke, repeater, region and tap, and 1.183 ns for the point and the leaf. Up to
 r23 the port's arrival was taken at the gate, which left r23's port buffers
 out (0.464 ns from pll_clk, 0.536 ns from ref_clk on its global route).
 

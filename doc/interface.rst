@@ -301,9 +301,10 @@ Undefined bits read as zero and ignore writes. Every access has at least one
 wait state. You may start an access in the first cycle after apb_presetn
 rises. The slave takes any selected cycle outside an access as the start of
 one, so a setup phase that falls before its reset synchronizer has released
-is taken in the access phase, and that access has one more wait state. Accesses that cross to the core take a few cycles more or less
-depending on the phase of the two clocks, and only the time-out is a fixed
-length.
+is taken in the access phase, and that access has one more wait state than
+the table below gives. Accesses that cross to the core take a few cycles more
+or less depending on the phase of the two clocks, and only the time-out is a
+fixed length.
 
 .. list-table:: Access phase length in apb_clk cycles
    :header-rows: 1
@@ -316,13 +317,28 @@ length.
      - 2
    * - write of a core setting
      - 8 to 9
-     - 11 to 12
+     - 10 to 12
    * - read of CORE_STATUS
      - 3 to 8
      - 3 to 11
+   * - access that ends with PSLVERR for ADDRESS, or for CORE_RESET while
+       STATUS.CORE_RESET is 1
+     - 2
+     - 2
+   * - write that ends with PSLVERR for LLR_LIMIT
+     - 3
+     - 3
    * - access that the core does not answer
      - 66
      - 66
+
+The acknowledge of a write arrives in a window one core clock period wide. In
+low_rate that is one ref_clk period (1.3 apb_clk cycles), so three lengths
+occur. A write takes 10 cycles only when the acknowledge falls in the first
+1.9 ns of that 26 ns window, which is about 7% of writes.
+
+An access that is waiting for the core when the core enters reset ends with
+PSLVERR (CORE_RESET) within four apb_clk cycles after core_rst_n falls.
 
 A register is held either on the APB side or in the core. The core registers
 are CTRL, CORE_STATUS, TIMING, CELL_ID, PHASE_STEP, LLR_SHIFT, PRACH_CTRL,
@@ -487,6 +503,8 @@ Control and status
      - FOUR_ANT
      - 1 receives four antennas, 0 receives two
 
+Set FOUR_ANT equal to CLK_SEL. The other two combinations are not supported.
+
 .. list-table:: STATUS (0x014)
    :header-rows: 1
    :widths: 10 15 75
@@ -502,8 +520,9 @@ Control and status
      - the pll_clk gate is open
    * - 2
      - CORE_READY
-     - the crossings to the core are clear and core registers can be
-       accessed
+     - the core is out of reset and the crossings have been cleared since. It
+       stays 1 while the core clock is stopped or a write is outstanding
+       (ERROR.OUTSTANDING).
    * - 3
      - CORE_RESET
      - the core is in reset, or has left it and the crossings are still
@@ -729,9 +748,9 @@ bit 0 enables it. apb_irq is a level, high one apb_clk cycle after both are
 set, and low one cycle after the access that empties the FIFO. There is
 nothing to clear: read reports until REP_COUNT is zero.
 
-When the FIFO is full, one more report waits in the crossing and the
-detector is then held (rep_ready low), so no report is lost. The detector's
-own behaviour while it is held is in the section "Preamble detector".
+When the FIFO is full, one more report waits in the crossing and up to four
+in the detector's own FIFO. A later report is dropped, and CORE_STATUS bit 21
+(preamble status bit 5) is set.
 
 Errors
 ------
@@ -853,8 +872,8 @@ Where accesses meet
        REP_COUNT counts both. If the FIFO was empty when the read began, the
        read returns zero and the new report waits for the next read.
    * - The report FIFO is full
-     - One more report waits in the crossing, then the detector is held. No
-       report is dropped.
+     - Five more reports can wait in the core, and a later one is dropped
+       (see "Preamble reports and interrupt").
    * - APB access during apb_presetn
      - The slave is in reset and apb_pready stays low.
    * - APB access during core_rst_n

@@ -38,7 +38,9 @@ User slots
 A slot starts when the first bin of a subframe arrives with bin_sfn equal to
 its start frame and subframe while its enable bit is set and the slot is idle
 or in its last subframe. All of its settings except enable are latched at that
-moment, so you can rewrite a slot while its transmission runs. cell_id is read
+moment, so you can rewrite a slot while its transmission runs. The enable bit
+(USER_ALLOC.ENABLE) is read only when the slot starts. Clearing it lets a
+running transmission finish. cell_id is read
 at the start of every repetition cycle, and the format 2 cover table follows it
 (see "Single-tone DMRS"). four_ant and llr_shift are read while the unit
 works, so change them only with RUN at 0.
@@ -449,7 +451,9 @@ Status and reset
    * - 3:0
      - slot active, one bit per slot
    * - 4
-     - a weight or an LLR was saturated since RUN was last 0
+     - a weight, a turned weight or a demapped LLR was saturated since RUN
+       was last 0 (a combined bin or combined LLR that saturates does not set
+       it)
    * - 5
      - a subframe had to wait for the equalizer since RUN was last 0
    * - 6

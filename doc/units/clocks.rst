@@ -168,10 +168,12 @@ never reaches it.
      - Effect on clocks and resets
    * - core_rst_n
      - rst_n asserts at once and the register file returns CLK_SEL to 0.
-       Each enable falls within three edges of its own source, so the core
-       clock stops while the reset is held. After release the ref_clk gate
-       passes its first edge on the sixth ref_clk edge and rst_n releases on
-       the second core clock edge, about seven ref_clk cycles in all.
+       Each enable falls within three rising edges of its own source, so at
+       most three core clock pulses follow the assertion, and the core clock
+       then stays stopped while the reset is held. After release the ref_clk
+       gate passes its first edge on the sixth ref_clk edge and rst_n
+       releases on the second core clock edge, about seven ref_clk cycles in
+       all.
    * - smp_aresetn
      - smp_rst_n only. The multiplexer and the other domains are not affected.
    * - apb_presetn

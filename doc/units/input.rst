@@ -174,7 +174,9 @@ when both pointers are back at zero.
        read complete and leave on the outputs. The stage loses framing (status
        bit 4 is set when RUN is 1) and waits for the next subframe marker. That
        subframe is numbered one after the last subframe that was framed, and
-       the phase accumulators and RUN are kept.
+       the phase accumulators and RUN are kept. If the reset comes up to 16
+       beats after a marker, the next subframe takes the number of that
+       marker's subframe or the one after it.
    * - core_rst_n alone
      - The whole core side clears, including the queues and the pipeline, and
        RUN returns to 0 with the register file. Within three smp_clk cycles the

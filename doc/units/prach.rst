@@ -12,8 +12,9 @@ repetition, 64 timing hypotheses are searched for every candidate, and each
 detection is written as a report word to a small FIFO that the register file
 reads.
 
-The parameter ``HYPOTHESES`` (top-level ``PRACH_HYPOTHESES``) sets the number of
-hypotheses searched per cycle. It is 2 by default, and 1 to 4 are accepted.
+The parameter ``HYPOTHESES`` sets the number of hypotheses searched per cycle,
+and 1 to 4 are accepted. The top level passes ``PRACH_HYPOTHESES``, which is 1
+in ``rtl/ulrx.sv`` and in the Makefile. The unit's own default is 2.
 
 Ports
 ~~~~~
@@ -362,7 +363,9 @@ The sticky bits are cleared while ``prach.enable`` is low. Clearing
 
 The core reset ``rst_n`` clears every control flop. The detector returns to
 idle with an empty buffer and an empty report FIFO, and an occasion in progress
-is lost. No other reset acts on the detector.
+is lost. No other reset acts on the detector. An occasion in progress when
+smp_aresetn asserts goes on with the samples that follow, so its reports are
+not defined. The detector then returns to idle as usual.
 
 Timing and size
 ~~~~~~~~~~~~~~~

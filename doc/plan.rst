@@ -290,9 +290,8 @@ Cell budget
 ~~~~~~~~~~~
 
 PRACH_HYPOTHESES sets the number of timing hypotheses that the preamble search
-evaluates per cycle. It is 2 by plan (48 x 64 / 2 = 1,536 cycles per search),
-accepted from 1 to 4, and it is set after the first synthesis to bring the logic
-cells nearest 38,000.
+evaluates per cycle, from 1 to 4. The estimate below assumes 2, and the value
+is set after the first synthesis to bring the logic cells nearest 38,000.
 
 .. list-table:: Planned cells at PRACH_HYPOTHESES = 2
    :header-rows: 1
@@ -318,7 +317,8 @@ counts below. Every unit came out above its estimate, mainly because the
 delay-oriented mapping of the wide adders and multipliers takes many small
 cells. The standard-cell area, 0.49 mm2, is close to the 0.5 mm2 that the
 floorplan assumed. One hypothesis per cycle brings the count nearest 38,000,
-so PRACH_HYPOTHESES is 1 and a search takes 3,072 cycles.
+so PRACH_HYPOTHESES is 1 (its default in ``rtl/ulrx.sv`` and the Makefile), and
+a search takes 48 x 64 + 18 = 3,090 cycles.
 
 .. list-table:: Logic cells after synthesis
    :header-rows: 1

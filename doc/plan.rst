@@ -382,12 +382,12 @@ Floorplan
 ~~~~~~~~~
 
 The core is 1.6 wide to 1 high, with the long side from west to east. Its area
-is set from the synthesized netlist so that the standard cells and the macros
-take 45% of the core, as OpenROAD counts utilization. The macros take
+is sized so that the standard cells and the macros of the frozen netlist take
+45% of the core, as OpenROAD counts utilization. The macros take
 8 x 683.1 x 416.54 + 479.78 x 397.5 = 2,467,000 um2. With about 0.5 mm2 of
-standard cells the core is about 6.6 mm2, near 3,250 x 2,030 um. The floorplan
-script computes the outline from the netlist and reports the utilization it
-gives.
+standard cells the core is about 6.6 mm2, near 3,250 x 2,030 um. The outline
+is fixed in ``flow/config.tcl`` (see "RTL freeze"), and the floorplan script
+reports the utilization that the current netlist gives in it.
 
 .. list-table:: Macro rows
    :header-rows: 1

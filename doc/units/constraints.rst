@@ -29,8 +29,10 @@ All five source clocks are created on their ports in every mode, because the
 halves of the clock multiplexer run on pll_clk and ref_clk whichever of them
 drives the core. No clock is created at the multiplexer output. Both sources
 propagate through it, and case analysis on the gate enables lets exactly one of
-them reach the core tree. OpenSTA carries the constant through the clock gate
-cell, so the shut gate's output is a constant 0 at the OR.
+them reach the core tree. Each gate is a nand2_4 with its enable on pin B, and
+each functional mode file opens one gate and shuts the other. OpenSTA carries
+the constant through the gate, so a shut gate holds 1 into the joining NAND
+(``u_core_or``).
 
 .. list-table:: Case analysis
    :header-rows: 1
@@ -39,11 +41,11 @@ cell, so the shut gate's output is a constant 0 at the OR.
      - high_rate
      - low_rate
      - scan_shift
-   * - ``u_clkrst.u_pll_gate.u_cell/GATE``
+   * - ``u_clkrst.u_pll_gate.u_cell/B``
      - 1
      - 0
      - free
-   * - ``u_clkrst.u_ref_gate.u_cell/GATE``
+   * - ``u_clkrst.u_ref_gate.u_cell/B``
      - 0
      - 1
      - free

@@ -290,9 +290,8 @@ Cell budget
 ~~~~~~~~~~~
 
 PRACH_HYPOTHESES sets the number of timing hypotheses that the preamble search
-evaluates per cycle. It is 2 by plan (48 x 64 / 2 = 1,536 cycles per search),
-accepted from 1 to 4, and it is set after the first synthesis to bring the logic
-cells nearest 38,000.
+evaluates per cycle, from 1 to 4. The estimate below assumes 2, and the value
+is set after the first synthesis to bring the logic cells nearest 38,000.
 
 .. list-table:: Planned cells at PRACH_HYPOTHESES = 2
    :header-rows: 1
@@ -318,7 +317,8 @@ counts below. Every unit came out above its estimate, mainly because the
 delay-oriented mapping of the wide adders and multipliers takes many small
 cells. The standard-cell area, 0.49 mm2, is close to the 0.5 mm2 that the
 floorplan assumed. One hypothesis per cycle brings the count nearest 38,000,
-so PRACH_HYPOTHESES is 1 and a search takes 3,072 cycles.
+so PRACH_HYPOTHESES is 1 (its default in ``rtl/ulrx.sv`` and the Makefile), and
+a search takes 48 x 64 + 18 = 3,090 cycles.
 
 .. list-table:: Logic cells after synthesis
    :header-rows: 1
@@ -382,12 +382,12 @@ Floorplan
 ~~~~~~~~~
 
 The core is 1.6 wide to 1 high, with the long side from west to east. Its area
-is set from the synthesized netlist so that the standard cells and the macros
-take 45% of the core, as OpenROAD counts utilization. The macros take
+is sized so that the standard cells and the macros of the frozen netlist take
+45% of the core, as OpenROAD counts utilization. The macros take
 8 x 683.1 x 416.54 + 479.78 x 397.5 = 2,467,000 um2. With about 0.5 mm2 of
-standard cells the core is about 6.6 mm2, near 3,250 x 2,030 um. The floorplan
-script computes the outline from the netlist and reports the utilization it
-gives.
+standard cells the core is about 6.6 mm2, near 3,250 x 2,030 um. The outline
+is fixed in ``flow/config.tcl`` (see "RTL freeze"), and the floorplan script
+reports the utilization that the current netlist gives in it.
 
 .. list-table:: Macro rows
    :header-rows: 1

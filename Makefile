@@ -254,7 +254,7 @@ flow-selftest: $(FLOW)/floorplan/ulrx.odb $(FLOW)/placed/ulrx.odb
 CI_STEPS := design placed flow-selftest check-floorplan early
 
 ci-design:
-	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(FLOW)/ci_design
+	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(FLOW)/ci_design
 
 ci:
 	@failed=""; \

@@ -265,7 +265,9 @@ ci:
 	      echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
 	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	total=$$(echo $(CI_STEPS) | wc -w); missed=$$(echo $$failed | wc -w); \
 	echo "ci: $$((total - missed)) passed, $$missed failed"; \

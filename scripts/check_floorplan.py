@@ -22,6 +22,12 @@ except ImportError:
 GAP_TOLERANCE = 0.1
 EPSILON = 1e-3
 
+# Targets
+UTILIZATION = 45.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+
 
 def read_config(path):
     """Read the 'set NAME VALUE' lines of a flow settings file into a dict of strings."""
@@ -115,33 +121,46 @@ def pin_centre(block, inst, prefix):
     return (sum(xs) / len(xs), sum(ys) / len(ys)) if xs else None
 
 
+def instance_area(block, inst):
+    master = inst.getMaster()
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def die_area_bounds(limits):
+    goal = next(g for g in limits.get("goal", []) if g.get("figure") == "die_area_um2")
+    return goal["min"], goal["max"]
+
+
 def check(placed_path, floorplan_path, config_path, limits_path):
     settings = read_config(config_path)
+    limits = tomllib.load(open(limits_path, "rb"))
     result = Check()
     number = lambda name: float(settings[name])
 
+    # Utilization of the synthesized netlist in the floorplan. It counts the standard cells and the macros over the
+    # whole core, as OpenROAD's floorplan does. Taps are left out because they are added after the outline is set.
     db = odb.dbDatabase.create()
     odb.read_db(db, floorplan_path)
     block = db.getChip().getBlock()
     core = box_um(block, block.getCoreArea())
-    core_width = core[2] - core[0]
-    core_height = core[3] - core[1]
-
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     print(f"Floorplan {floorplan_path}")
     cell_area = 0.0
+    macro_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() == "CORE_WELLTAP":
             continue
-        cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = 100.0 * cell_area / (core_width * core_height)
-    planned = (number("core_width"), number("core_height"))
-    result.expect(abs(core_width - planned[0]) <= EPSILON and abs(core_height - planned[1]) <= EPSILON,
-                  "core outline", f"core {core_width:.2f} x {core_height:.2f} um, the settings give "
-                  f"{planned[0]:.2f} x {planned[1]:.2f} um")
-    die = box_um(block, block.getDieArea())
-    print(f"  core {core_width:.2f} x {core_height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um "
-          f"({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), utilization {utilization:.2f}% at the floorplan")
+        if master.isBlock():
+            macro_area += instance_area(block, inst)
+        else:
+            cell_area += instance_area(block, inst)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    print(f"  cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, "
+          f"utilization {utilization:.2f}%")
+    result.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                  f"{utilization:.2f}% of the core, the target is {UTILIZATION:.0f}% within "
+                  f"{UTILIZATION_TOLERANCE:.0f} point")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, placed_path)
@@ -150,6 +169,21 @@ def check(placed_path, floorplan_path, config_path, limits_path):
     core = box_um(block, block.getCoreArea())
     die = box_um(block, block.getDieArea())
     print(f"Placed design {placed_path}")
+
+    # Outline
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    aspect = core_width / core_height
+    print(f"  core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.4f}")
+    result.expect(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
+                  f"core {core_width:.2f} x {core_height:.2f} um is {aspect:.4f}:1, the target is {ASPECT}:1 "
+                  f"within {ASPECT_TOLERANCE}")
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    die_area = die_width * die_height
+    low, high = die_area_bounds(limits)
+    print(f"  die {die_width:.2f} x {die_height:.2f} um, {die_area:.0f} um2")
+    result.expect(low <= die_area <= high, "die_area_um2", f"{die_area:.0f} um2, the limits allow {low} to {high}")
 
     # Macros: names, orientation, grid and top edge
     pattern = settings["macro_pattern"]
@@ -275,7 +309,6 @@ def check(placed_path, floorplan_path, config_path, limits_path):
                       f"at ({x0:.2f}, {y0:.2f}), expected on the {edge} edge between {low:.1f} and {high:.1f}")
 
     # Routing layers
-    limits = tomllib.load(open(limits_path, "rb"))
     top_layer = limits["routing"]["top_layer"]
     result.expect(settings["min_routing_layer"] == "met1" and settings["max_routing_layer"] == top_layer,
                   "routing layers", f"{settings['min_routing_layer']} to {settings['max_routing_layer']}, "
@@ -290,11 +323,12 @@ def check(placed_path, floorplan_path, config_path, limits_path):
     return result.failures
 
 
-def plant(fault, placed_path, out_path):
-    """Write a copy of the placed design with one fault in it."""
+def plant(fault, in_path, out_path):
+    """Write a copy of a database with one fault in it."""
     db = odb.dbDatabase.create()
-    odb.read_db(db, placed_path)
+    odb.read_db(db, in_path)
     block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
     macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda i: i.getName())
     if fault == "orientation":
         inst = next(i for i in macros if i.getName().startswith("u_acc0."))
@@ -316,33 +350,45 @@ def plant(fault, placed_path, out_path):
         height = box.yMax() - box.yMin()
         odb.dbBox.destroy(box)
         odb.dbBox.create(pin, layer, 0, y, height, y + width)
+    elif fault == "die":
+        die = block.getDieArea()
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 10 * dbu, die.yMax()))
+    elif fault == "aspect":
+        core = block.getCoreArea()
+        block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax() - 50 * dbu, core.yMax()))
+    elif fault == "utilization":
+        master = db.findMaster("sky130_fd_sc_hd__dfxtp_1")
+        for index in range(8000):
+            odb.dbInst_create(block, master, f"planted_flop_{index}")
     os.makedirs(os.path.dirname(out_path), exist_ok=True)
     odb.write_db(db, out_path)
 
 
 def selftest(args):
-    expected = {"orientation": "u_acc0 orientation", "halo": "cells outside halos", "pin": "pin llr_tvalid",
-                "outline": "core outline"}
+    faults = [
+        ("orientation", "u_acc0 orientation", "u_acc0 mirrored to MX in the placed design"),
+        ("halo", "cells outside halos", "a cell moved into the halo of u_llr0"),
+        ("pin", "pin llr_tvalid east", "llr_tvalid moved to the west edge"),
+        ("die", "die_area_um2", "a die 10 um wider"),
+        ("aspect", "aspect", "a core 50 um narrower"),
+        ("utilization", "utilization", "8,000 more flops in the floorplan's netlist"),
+    ]
     failed = []
-    for fault, item in expected.items():
-        out_path = os.path.join(args.selftest_dir, f"{fault}.odb")
-        config = args.config
-        if fault == "outline":
-            print(f"Selftest: planting a core width 10 um off in {out_path}.tcl")
-            os.makedirs(args.selftest_dir, exist_ok=True)
-            config = out_path + ".tcl"
-            settings = read_config(args.config)
-            with open(config, "w") as handle:
-                handle.write(open(args.config).read())
-                handle.write(f"set core_width {float(settings['core_width']) + 10.0}\n")
-            out_path = args.placed
+    for fault, item, description in faults:
+        paths = {"placed": args.placed, "floorplan": args.floorplan, "config": args.config}
+        out_path = os.path.join(args.selftest_dir, fault)
+        print(f"Selftest: planting {description} in {out_path}")
+        if fault == "utilization":
+            paths["floorplan"] = out_path + ".odb"
+            plant(fault, args.floorplan, paths["floorplan"])
         else:
-            print(f"Selftest: planting a bad {fault} in {out_path}")
-            plant(fault, args.placed, out_path)
-        command = [shutil.which("python3") or "python3", os.path.abspath(__file__), out_path,
-                   "--floorplan", args.floorplan, "--config", config, "--limits", args.limits]
+            paths["placed"] = out_path + ".odb"
+            plant(fault, args.placed, paths["placed"])
+        command = [shutil.which("python3") or "python3", os.path.abspath(__file__), paths["placed"],
+                   "--floorplan", paths["floorplan"], "--config", paths["config"],
+                   "--limits", args.limits]
         run = subprocess.run(command, capture_output=True, text=True)
-        caught = run.returncode == 1 and f"FAIL  {item}" in run.stdout
+        caught = run.returncode == 1 and f"FAIL  {item}:" in run.stdout
         print(f"  {'caught' if caught else 'MISSED'}  {fault} (exit {run.returncode})")
         if not caught:
             failed.append(fault)

@@ -27,6 +27,8 @@ UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
+CHAINS = 8
+CHAIN_BALANCE = 0.10
 
 
 def read_config(path):
@@ -131,8 +133,9 @@ def die_area_bounds(limits):
     return goal["min"], goal["max"]
 
 
-def check(placed_path, floorplan_path, config_path, limits_path):
+def check(placed_path, floorplan_path, config_path, stitch_path, limits_path):
     settings = read_config(config_path)
+    stitch = read_config(stitch_path)
     limits = tomllib.load(open(limits_path, "rb"))
     result = Check()
     number = lambda name: float(settings[name])
@@ -319,6 +322,30 @@ def check(placed_path, floorplan_path, config_path, limits_path):
                  for box in pin.getBoxes() if box.getTechLayer().getRoutingLevel() > top_level]
     result.expect(not high_pins and all(allowed), "pin layers", f"pins above {top_layer}: {high_pins[:5]}")
 
+    # Scan chains: the stitch stage's count, ends and ports
+    count = int(stitch["chain_count"])
+    ends = tcl_words(settings["chain_end_flops"])
+    scan_ports = {direction: sum(1 for bterm in block.getBTerms()
+                                 if re.fullmatch(rf"{direction}\[\d+\]", bterm.getName()))
+                  for direction in ("scan_in", "scan_out")}
+    print(f"  {count} chains, {len(ends)} chain-end flops, {scan_ports['scan_in']} scan_in and "
+          f"{scan_ports['scan_out']} scan_out ports")
+    result.expect(count == CHAINS and len(ends) == CHAINS and set(scan_ports.values()) == {CHAINS}, "chain count",
+                  f"chain_count {count}, {len(ends)} chain-end flops, {scan_ports['scan_in']} scan_in and "
+                  f"{scan_ports['scan_out']} scan_out ports, the target is {CHAINS} chains")
+
+    # Chain lengths as the stitch stage cuts them: the flops without their ends in equal parts, then one end each.
+    # The stitch stage also leaves off any flop clocked straight from a port, which this count does not trace.
+    unscanned = tcl_words(stitch["unscanned_patterns"])
+    flops = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().findMTerm("SCD") and inst.getMaster().findMTerm("SCE")
+             and not any(fnmatch.fnmatchcase(inst.getName(), p) for p in unscanned)]
+    body = len(flops) - len(ends)
+    lengths = [(chain + 1) * body // count - chain * body // count + 1 for chain in range(count)] if count > 0 else [0]
+    print(f"  {len(flops)} chained scan flops, chains of {min(lengths)} to {max(lengths)}")
+    result.expect(min(lengths) > 0 and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths), "chain balance",
+                  f"chains of {min(lengths)} to {max(lengths)} flops, the target is within {CHAIN_BALANCE:.0%}")
+
     print(f"{result.count - len(result.failures)} of {result.count} floorplan checks passed")
     return result.failures
 
@@ -364,7 +391,17 @@ def plant(fault, in_path, out_path):
     odb.write_db(db, out_path)
 
 
+def settings_copy(path, out_path, line):
+    """Write a copy of a settings file with one line added at the end."""
+    os.makedirs(os.path.dirname(out_path), exist_ok=True)
+    with open(out_path, "w") as handle:
+        handle.write(open(path).read())
+        handle.write(line + "\n")
+    return out_path
+
+
 def selftest(args):
+    ends = tcl_words(read_config(args.config)["chain_end_flops"])
     faults = [
         ("orientation", "u_acc0 orientation", "u_acc0 mirrored to MX in the placed design"),
         ("halo", "cells outside halos", "a cell moved into the halo of u_llr0"),
@@ -372,20 +409,27 @@ def selftest(args):
         ("die", "die_area_um2", "a die 10 um wider"),
         ("aspect", "aspect", "a core 50 um narrower"),
         ("utilization", "utilization", "8,000 more flops in the floorplan's netlist"),
+        ("chain_ends", "chain count", "one chain-end flop dropped from the settings"),
+        ("chain_balance", "chain balance", "chain_count 4000 in the stitch stage's settings"),
     ]
     failed = []
     for fault, item, description in faults:
-        paths = {"placed": args.placed, "floorplan": args.floorplan, "config": args.config}
+        paths = {"placed": args.placed, "floorplan": args.floorplan, "config": args.config, "stitch": args.stitch}
         out_path = os.path.join(args.selftest_dir, fault)
         print(f"Selftest: planting {description} in {out_path}")
         if fault == "utilization":
             paths["floorplan"] = out_path + ".odb"
             plant(fault, args.floorplan, paths["floorplan"])
+        elif fault == "chain_ends":
+            paths["config"] = settings_copy(args.config, out_path + ".tcl",
+                                            "set chain_end_flops {" + " ".join(ends[:-1]) + "}")
+        elif fault == "chain_balance":
+            paths["stitch"] = settings_copy(args.stitch, out_path + ".tcl", "set chain_count 4000")
         else:
             paths["placed"] = out_path + ".odb"
             plant(fault, args.placed, paths["placed"])
         command = [shutil.which("python3") or "python3", os.path.abspath(__file__), paths["placed"],
-                   "--floorplan", paths["floorplan"], "--config", paths["config"],
+                   "--floorplan", paths["floorplan"], "--config", paths["config"], "--stitch", paths["stitch"],
                    "--limits", args.limits]
         run = subprocess.run(command, capture_output=True, text=True)
         caught = run.returncode == 1 and f"FAIL  {item}:" in run.stdout
@@ -405,17 +449,18 @@ def main():
     parser.add_argument("placed")
     parser.add_argument("--floorplan", default="build/flow/floorplan/ulrx.odb")
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--stitch", default="flow/stitch.tcl")
     parser.add_argument("--limits", default="signoff/ulrx.limits.toml")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--selftest-dir", default="build/flow/selftest/floorplan")
     args = parser.parse_args()
-    for path in (args.placed, args.floorplan, args.config, args.limits):
+    for path in (args.placed, args.floorplan, args.config, args.stitch, args.limits):
         if not os.path.exists(path):
             print(f"check_floorplan: FAIL: {path} is missing")
             return 1
     if args.selftest:
         return selftest(args)
-    failures = check(args.placed, args.floorplan, args.config, args.limits)
+    failures = check(args.placed, args.floorplan, args.config, args.stitch, args.limits)
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)} items)")
         return 1

@@ -44,6 +44,7 @@ of 306e81d).
 | logic cells | about 38,000 (ceiling 76,000) | 59,970 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r24 sign-off | fc67cb1 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
 | die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.59% utilization with the tree, repairs, buffers, diodes and taps (688,052 um2 of cells, and the SRAMs) | r24 sign-off | fc67cb1 |
+| utilization at the floorplan, core aspect | 45% within one point, 1.6:1 within 0.01 | 45.35% (478,565 um2 of cells and 2,467,020 um2 of SRAMs in a 6,494,610 um2 core), 1.5987 | `make check-floorplan` | cf7dade |
 | netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r24 sign-off | fc67cb1 |
 | setup, every mode, ss / tt / ff | no negative slack | high_rate +0.493 / +3.375 / +4.401; low_rate +4.310 / +5.245 / +5.605; scan_shift +4.310 / +5.245 / +5.605 ns | r24 sign-off | fc67cb1 |
 | hold, every mode and corner | no negative slack | high_rate +0.347 / +0.137 / +0.068; low_rate +0.347 / +0.137 / +0.068; scan_shift +0.237 / +0.095 / +0.049 ns | r24 sign-off | fc67cb1 |
@@ -135,12 +136,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off bench and mutant checks, the flow from synthesis
-through detailed placement, planted-fault self-tests of the flow, the
-floorplan check and the early sign-off on the placed database. From a clean
-copy it takes about 25 minutes, most of it global placement. Finished stages
-are kept in a cache under `/var/cache/ulrx-build` by the content of their
-inputs, so an unchanged stage is restored rather than rerun.
+It runs the sign-off bench, coverage and mutant checks (`make ci-design`),
+the flow from synthesis through detailed placement, planted-fault self-tests
+of the flow, the floorplan check and the early sign-off on the placed
+database, and prints the time of each step. Finished stages are kept in a
+cache under `/var/cache/ulrx-build` by the content of their inputs, so an
+unchanged stage is restored rather than rerun.
+
+The floorplan check holds the floorplan's utilization to 45% within one
+point, counted as OpenROAD's floorplan counts it (the synthesized netlist's
+standard cells and the macros over the whole core, taps left out). It holds
+the core to 1.6:1 within 0.01 and the die to die_area_um2, and checks the
+macros, keep-outs, pin sides and routing layers of the placed design. It also
+checks that the stitch stage's settings give eight chains, whose lengths as
+the stage cuts them lie within 10%. `--selftest` plants a fault for each kind
+of item and fails when one is not caught.
+
+| Step, four threads | Time | Run |
+|---|---|---|
+| `make ci-design` (its `signoff run` command alone) | 698 s (mutants 696 s, coverage 106 s beside them) | clean checkout of cfbfd8c, where the bench passes |
+| `.ci/run`, flow stages restored from the cache | 587 s, with `make ci-design` stopped at 137 s by the failing bench | clean checkout of cf7dade |
+| `.ci/run`, flow stages restored, bench passing | about 19 minutes | estimate from the two rows above, not one run |
+| `make placed` without the cache | 21 minutes, 906 s of it global placement | layout inputs of 286ef9c |
+
+On 286ef9c five bench runs fail (workload, tones, apb, backpressure,
+single_tone_long), so `make ci` fails at its design step and coverage and
+mutants stop at the first failing run.
 
 Other targets:
 
@@ -161,7 +182,7 @@ Other targets:
 | `make clock-report`, `make clock-report-final` | insertion delay by segment, skew and clock phases after the tree and on the routed block |
 | `make reset-xsim` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make scan-check`, `make scan-sim` | chain check and shift simulation through every chain |
-| `make flow-selftest`, `make check-floorplan` | the flow's fault self-tests and the floorplan check |
+| `make flow-selftest`, `make check-floorplan` | the flow's fault self-tests, and the floorplan check with its planted faults |
 | `tb/run.sh [RUN ...]` | the top-level bench in Verilator, outside the sign-off |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` from the models |
 

@@ -254,7 +254,7 @@ flow-selftest: $(FLOW)/floorplan/ulrx.odb $(FLOW)/placed/ulrx.odb
 CI_STEPS := design placed flow-selftest check-floorplan early
 
 ci-design:
-	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(FLOW)/ci_design
+	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(FLOW)/ci_design
 
 ci:
 	@failed=""; \
@@ -265,7 +265,9 @@ ci:
 	      echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
 	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	total=$$(echo $(CI_STEPS) | wc -w); missed=$$(echo $$failed | wc -w); \
 	echo "ci: $$((total - missed)) passed, $$missed failed"; \

@@ -22,6 +22,14 @@ except ImportError:
 GAP_TOLERANCE = 0.1
 EPSILON = 1e-3
 
+# Targets
+UTILIZATION = 45.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+CHAINS = 8
+CHAIN_BALANCE = 0.10
+
 
 def read_config(path):
     """Read the 'set NAME VALUE' lines of a flow settings file into a dict of strings."""
@@ -115,33 +123,47 @@ def pin_centre(block, inst, prefix):
     return (sum(xs) / len(xs), sum(ys) / len(ys)) if xs else None
 
 
-def check(placed_path, floorplan_path, config_path, limits_path):
+def instance_area(block, inst):
+    master = inst.getMaster()
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def die_area_bounds(limits):
+    goal = next(g for g in limits.get("goal", []) if g.get("figure") == "die_area_um2")
+    return goal["min"], goal["max"]
+
+
+def check(placed_path, floorplan_path, config_path, stitch_path, limits_path):
     settings = read_config(config_path)
+    stitch = read_config(stitch_path)
+    limits = tomllib.load(open(limits_path, "rb"))
     result = Check()
     number = lambda name: float(settings[name])
 
+    # Utilization of the synthesized netlist in the floorplan. It counts the standard cells and the macros over the
+    # whole core, as OpenROAD's floorplan does. Taps are left out because they are added after the outline is set.
     db = odb.dbDatabase.create()
     odb.read_db(db, floorplan_path)
     block = db.getChip().getBlock()
     core = box_um(block, block.getCoreArea())
-    core_width = core[2] - core[0]
-    core_height = core[3] - core[1]
-
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     print(f"Floorplan {floorplan_path}")
     cell_area = 0.0
+    macro_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() == "CORE_WELLTAP":
             continue
-        cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = 100.0 * cell_area / (core_width * core_height)
-    planned = (number("core_width"), number("core_height"))
-    result.expect(abs(core_width - planned[0]) <= EPSILON and abs(core_height - planned[1]) <= EPSILON,
-                  "core outline", f"core {core_width:.2f} x {core_height:.2f} um, the settings give "
-                  f"{planned[0]:.2f} x {planned[1]:.2f} um")
-    die = box_um(block, block.getDieArea())
-    print(f"  core {core_width:.2f} x {core_height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um "
-          f"({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), utilization {utilization:.2f}% at the floorplan")
+        if master.isBlock():
+            macro_area += instance_area(block, inst)
+        else:
+            cell_area += instance_area(block, inst)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    print(f"  cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, "
+          f"utilization {utilization:.2f}%")
+    result.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                  f"{utilization:.2f}% of the core, the target is {UTILIZATION:.0f}% within "
+                  f"{UTILIZATION_TOLERANCE:.0f} point")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, placed_path)
@@ -150,6 +172,21 @@ def check(placed_path, floorplan_path, config_path, limits_path):
     core = box_um(block, block.getCoreArea())
     die = box_um(block, block.getDieArea())
     print(f"Placed design {placed_path}")
+
+    # Outline
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    aspect = core_width / core_height
+    print(f"  core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.4f}")
+    result.expect(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
+                  f"core {core_width:.2f} x {core_height:.2f} um is {aspect:.4f}:1, the target is {ASPECT}:1 "
+                  f"within {ASPECT_TOLERANCE}")
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    die_area = die_width * die_height
+    low, high = die_area_bounds(limits)
+    print(f"  die {die_width:.2f} x {die_height:.2f} um, {die_area:.0f} um2")
+    result.expect(low <= die_area <= high, "die_area_um2", f"{die_area:.0f} um2, the limits allow {low} to {high}")
 
     # Macros: names, orientation, grid and top edge
     pattern = settings["macro_pattern"]
@@ -275,7 +312,6 @@ def check(placed_path, floorplan_path, config_path, limits_path):
                       f"at ({x0:.2f}, {y0:.2f}), expected on the {edge} edge between {low:.1f} and {high:.1f}")
 
     # Routing layers
-    limits = tomllib.load(open(limits_path, "rb"))
     top_layer = limits["routing"]["top_layer"]
     result.expect(settings["min_routing_layer"] == "met1" and settings["max_routing_layer"] == top_layer,
                   "routing layers", f"{settings['min_routing_layer']} to {settings['max_routing_layer']}, "
@@ -286,15 +322,40 @@ def check(placed_path, floorplan_path, config_path, limits_path):
                  for box in pin.getBoxes() if box.getTechLayer().getRoutingLevel() > top_level]
     result.expect(not high_pins and all(allowed), "pin layers", f"pins above {top_layer}: {high_pins[:5]}")
 
+    # Scan chains: the stitch stage's count, ends and ports
+    count = int(stitch["chain_count"])
+    ends = tcl_words(settings["chain_end_flops"])
+    scan_ports = {direction: sum(1 for bterm in block.getBTerms()
+                                 if re.fullmatch(rf"{direction}\[\d+\]", bterm.getName()))
+                  for direction in ("scan_in", "scan_out")}
+    print(f"  {count} chains, {len(ends)} chain-end flops, {scan_ports['scan_in']} scan_in and "
+          f"{scan_ports['scan_out']} scan_out ports")
+    result.expect(count == CHAINS and len(ends) == CHAINS and set(scan_ports.values()) == {CHAINS}, "chain count",
+                  f"chain_count {count}, {len(ends)} chain-end flops, {scan_ports['scan_in']} scan_in and "
+                  f"{scan_ports['scan_out']} scan_out ports, the target is {CHAINS} chains")
+
+    # Chain lengths as the stitch stage cuts them: the flops without their ends in equal parts, then one end each.
+    # The stitch stage also leaves off any flop clocked straight from a port, which this count does not trace.
+    unscanned = tcl_words(stitch["unscanned_patterns"])
+    flops = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().findMTerm("SCD") and inst.getMaster().findMTerm("SCE")
+             and not any(fnmatch.fnmatchcase(inst.getName(), p) for p in unscanned)]
+    body = len(flops) - len(ends)
+    lengths = [(chain + 1) * body // count - chain * body // count + 1 for chain in range(count)] if count > 0 else [0]
+    print(f"  {len(flops)} chained scan flops, chains of {min(lengths)} to {max(lengths)}")
+    result.expect(min(lengths) > 0 and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths), "chain balance",
+                  f"chains of {min(lengths)} to {max(lengths)} flops, the target is within {CHAIN_BALANCE:.0%}")
+
     print(f"{result.count - len(result.failures)} of {result.count} floorplan checks passed")
     return result.failures
 
 
-def plant(fault, placed_path, out_path):
-    """Write a copy of the placed design with one fault in it."""
+def plant(fault, in_path, out_path):
+    """Write a copy of a database with one fault in it."""
     db = odb.dbDatabase.create()
-    odb.read_db(db, placed_path)
+    odb.read_db(db, in_path)
     block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
     macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda i: i.getName())
     if fault == "orientation":
         inst = next(i for i in macros if i.getName().startswith("u_acc0."))
@@ -316,33 +377,62 @@ def plant(fault, placed_path, out_path):
         height = box.yMax() - box.yMin()
         odb.dbBox.destroy(box)
         odb.dbBox.create(pin, layer, 0, y, height, y + width)
+    elif fault == "die":
+        die = block.getDieArea()
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 10 * dbu, die.yMax()))
+    elif fault == "aspect":
+        core = block.getCoreArea()
+        block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax() - 50 * dbu, core.yMax()))
+    elif fault == "utilization":
+        master = db.findMaster("sky130_fd_sc_hd__dfxtp_1")
+        for index in range(8000):
+            odb.dbInst_create(block, master, f"planted_flop_{index}")
     os.makedirs(os.path.dirname(out_path), exist_ok=True)
     odb.write_db(db, out_path)
 
 
+def settings_copy(path, out_path, line):
+    """Write a copy of a settings file with one line added at the end."""
+    os.makedirs(os.path.dirname(out_path), exist_ok=True)
+    with open(out_path, "w") as handle:
+        handle.write(open(path).read())
+        handle.write(line + "\n")
+    return out_path
+
+
 def selftest(args):
-    expected = {"orientation": "u_acc0 orientation", "halo": "cells outside halos", "pin": "pin llr_tvalid",
-                "outline": "core outline"}
+    ends = tcl_words(read_config(args.config)["chain_end_flops"])
+    faults = [
+        ("orientation", "u_acc0 orientation", "u_acc0 mirrored to MX in the placed design"),
+        ("halo", "cells outside halos", "a cell moved into the halo of u_llr0"),
+        ("pin", "pin llr_tvalid east", "llr_tvalid moved to the west edge"),
+        ("die", "die_area_um2", "a die 10 um wider"),
+        ("aspect", "aspect", "a core 50 um narrower"),
+        ("utilization", "utilization", "8,000 more flops in the floorplan's netlist"),
+        ("chain_ends", "chain count", "one chain-end flop dropped from the settings"),
+        ("chain_balance", "chain balance", "chain_count 4000 in the stitch stage's settings"),
+    ]
     failed = []
-    for fault, item in expected.items():
-        out_path = os.path.join(args.selftest_dir, f"{fault}.odb")
-        config = args.config
-        if fault == "outline":
-            print(f"Selftest: planting a core width 10 um off in {out_path}.tcl")
-            os.makedirs(args.selftest_dir, exist_ok=True)
-            config = out_path + ".tcl"
-            settings = read_config(args.config)
-            with open(config, "w") as handle:
-                handle.write(open(args.config).read())
-                handle.write(f"set core_width {float(settings['core_width']) + 10.0}\n")
-            out_path = args.placed
+    for fault, item, description in faults:
+        paths = {"placed": args.placed, "floorplan": args.floorplan, "config": args.config, "stitch": args.stitch}
+        out_path = os.path.join(args.selftest_dir, fault)
+        print(f"Selftest: planting {description} in {out_path}")
+        if fault == "utilization":
+            paths["floorplan"] = out_path + ".odb"
+            plant(fault, args.floorplan, paths["floorplan"])
+        elif fault == "chain_ends":
+            paths["config"] = settings_copy(args.config, out_path + ".tcl",
+                                            "set chain_end_flops {" + " ".join(ends[:-1]) + "}")
+        elif fault == "chain_balance":
+            paths["stitch"] = settings_copy(args.stitch, out_path + ".tcl", "set chain_count 4000")
         else:
-            print(f"Selftest: planting a bad {fault} in {out_path}")
-            plant(fault, args.placed, out_path)
-        command = [shutil.which("python3") or "python3", os.path.abspath(__file__), out_path,
-                   "--floorplan", args.floorplan, "--config", config, "--limits", args.limits]
+            paths["placed"] = out_path + ".odb"
+            plant(fault, args.placed, paths["placed"])
+        command = [shutil.which("python3") or "python3", os.path.abspath(__file__), paths["placed"],
+                   "--floorplan", paths["floorplan"], "--config", paths["config"], "--stitch", paths["stitch"],
+                   "--limits", args.limits]
         run = subprocess.run(command, capture_output=True, text=True)
-        caught = run.returncode == 1 and f"FAIL  {item}" in run.stdout
+        caught = run.returncode == 1 and f"FAIL  {item}:" in run.stdout
         print(f"  {'caught' if caught else 'MISSED'}  {fault} (exit {run.returncode})")
         if not caught:
             failed.append(fault)
@@ -359,17 +449,18 @@ def main():
     parser.add_argument("placed")
     parser.add_argument("--floorplan", default="build/flow/floorplan/ulrx.odb")
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--stitch", default="flow/stitch.tcl")
     parser.add_argument("--limits", default="signoff/ulrx.limits.toml")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--selftest-dir", default="build/flow/selftest/floorplan")
     args = parser.parse_args()
-    for path in (args.placed, args.floorplan, args.config, args.limits):
+    for path in (args.placed, args.floorplan, args.config, args.stitch, args.limits):
         if not os.path.exists(path):
             print(f"check_floorplan: FAIL: {path} is missing")
             return 1
     if args.selftest:
         return selftest(args)
-    failures = check(args.placed, args.floorplan, args.config, args.limits)
+    failures = check(args.placed, args.floorplan, args.config, args.stitch, args.limits)
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)} items)")
         return 1

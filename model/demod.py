@@ -72,6 +72,13 @@ def pack(i, q):
     return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
 
 
+def pack_llrs(values):
+    word = 0
+    for byte, value in enumerate(values):
+        word |= (value & 0xFF) << (8 * byte)
+    return word
+
+
 def plan(user):
     """Sizes that follow from one user slot's settings."""
     tones = TONES[user['tones']]
@@ -208,6 +215,14 @@ def run(cfg, symbols):
         state.count = 0
         state.pending = []
 
+        # Read out the final sum of rv_start as the last cycle begins
+        sizes = plans[index]
+        if state.cycle == sizes['cycles'] - 1 and state.cycle > 0 and not sizes['format2']:
+            quarter = sizes['llrs'] // 4
+            for offset in range(quarter):
+                address = (users[index]['llr_base'] + offset) % LLR_WORDS
+                emit(index, pack_llrs(llr_ram[4 * address:4 * address + 4]), offset == quarter - 1)
+
     def frame_start(sfn):
         for index, user in enumerate(users):
             state = states[index]
@@ -261,17 +276,7 @@ def run(cfg, symbols):
             if not last_cycle:
                 llr_ram[4 * address:4 * address + 4] = values
         if last_cycle:
-            word = 0
-            for byte, value in enumerate(values):
-                word |= (value & 0xFF) << (8 * byte)
-            emit(index, word, last)
-            if last and sizes['cycles'] > 1 and not sizes['format2']:
-                for offset in range(quarter):
-                    address = (user['llr_base'] + offset) % LLR_WORDS
-                    word = 0
-                    for byte, value in enumerate(llr_ram[4 * address:4 * address + 4]):
-                        word |= (value & 0xFF) << (8 * byte)
-                    emit(index, word, offset == quarter - 1)
+            emit(index, pack_llrs(values), last)
 
     def push_llr(index, value):
         state = states[index]

@@ -180,7 +180,7 @@ class Segment:
             last_version = 0 if plan["format2"] else 2 * (settings["rv_start"] ^ ((plan["cycles"] - 1) & 1))
             order = [last_version]
             if plan["cycles"] > 1 and not plan["format2"]:
-                order.append(2 - last_version)
+                order.insert(0, 2 - last_version)
             bits = np.concatenate([codewords[v] for v in order])
             self.sent_bits[slot] = bits
             count = min(len(bits), len(values))

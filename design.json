@@ -91,8 +91,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency_hr",
-      "+test=latency_lr",
+      "+test=latency_hr,latency_lr,latency_rep_hr,latency_rep_lr",
       "+test=clock_switch",
       "+test=resets",
       "+test=preamble",
@@ -100,7 +99,9 @@
       "+test=apb",
       "+test=backpressure",
       "+test=single_tone",
-      "+test=single_tone_long"
+      "+test=single_tone_long",
+      "+test=readout_stall",
+      "+test=dmrs_wrap_12,dmrs_wrap_6,dmrs_wrap_f2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -198,8 +198,9 @@ def c_init(cfg, user, sfn):
     return (user['rnti'] << 14) | ((frame & 1) << 13) | (subframe << 9) | cfg['cell_id']
 
 
-def run(cfg, symbols):
-    users = cfg['user']
+def run(cfg, symbols, updates=None):
+    """LLR beats per slot; updates maps an sfn to [(slot, settings)] written before that subframe starts."""
+    users = list(cfg['user'])
     antennas = 4 if cfg['four_ant'] else 2
     llr_shift = cfg['llr_shift']
     states = [UserState() for _ in range(4)]
@@ -224,6 +225,9 @@ def run(cfg, symbols):
                 emit(index, pack_llrs(llr_ram[4 * address:4 * address + 4]), offset == quarter - 1)
 
     def frame_start(sfn):
+        for index, user in (updates or {}).get(sfn, []):
+            users[index] = user
+            plans[index] = plan(user)
         for index, user in enumerate(users):
             state = states[index]
             sizes = plans[index]

@@ -110,6 +110,11 @@ class Segment:
         self.final_ops = []
         self.sign_check = False
         self.sent_bits = {}
+        self.updates = {}
+        self.mid_beat = 0
+        self.mid_ops = []
+        self.stall = None
+        self.wrapped = False
 
     def add_user(self, slot, settings, amplitude=1500.0, delay=0):
         # Program a single-tone user with the reference phases of its first 16 DMRS symbols
@@ -117,6 +122,25 @@ class Segment:
             settings["dmrs_phase"] = tx.single_tone_programming(settings, self.cfg["cell_id"])
         self.cfg["user"][slot] = settings
         self.users.append((slot, settings, amplitude, delay))
+
+    def add_transmission(self, slot, start, write_beat):
+        """Send a slot again from start with the same allocation; USER_START and USER_ALLOC are written at
+        write_beat while the stream runs."""
+        _, settings, amplitude, delay = next(item for item in self.users if item[0] == slot)
+        again = dict(settings, start_frame=start >> 4, start_subframe=start & 15)
+        self.users.append((slot, again, amplitude, delay))
+        self.updates.setdefault(start, []).append((slot, again))
+        self.mid_beat = write_beat
+        for word in (regs.USER_START, regs.USER_ALLOC):
+            self.mid_ops.append((OP_WRITE, regs.user_address(slot, word), regs.pack(regs.USER_FIELDS[word], again), 0))
+
+    def wrap_dmrs(self, slot):
+        """Program every DMRS_PHASE entry under 8 of a slot 24 higher, while the terminal sends the entry itself."""
+        settings = self.cfg["user"][slot]
+        phases = [(settings["dmrs_phase"] >> (5 * i)) & 31 for i in range(16)]
+        wrapped = sum((p + 24 if p < 8 else p) << (5 * i) for i, p in enumerate(phases))
+        self.cfg["user"][slot] = dict(settings, dmrs_phase=wrapped)
+        self.wrapped = True
 
     def add_preamble(self, format1, rep, start, candidate, amplitude=3000.0, delay=0):
         self.cfg["prach"].update(enable=1, format1=format1, rep=rep, start_frame=start >> 4,
@@ -153,8 +177,10 @@ class Segment:
         beats = self.beats()
         symbols, dec = ulrx.front_end(self.cfg, beats)
         if self.users and self.auto_shift:
-            self.cfg["llr_shift"] = pick_llr_shift(self.cfg, symbols)
-        self.llrs = demod.run(self.cfg, symbols)
+            self.cfg["llr_shift"] = pick_llr_shift(self.cfg, symbols, self.updates)
+        self.llrs = demod.run(self.cfg, symbols, self.updates)
+        if self.wrapped:
+            self.check_reduced(symbols)
         if self.cfg["prach"]["enable"] and self.auto_shift:
             calibrate_prach(self.cfg, dec, [c for c, _, _ in self.preambles])
         self.reports = prach.run(self.cfg, dec) if self.cfg["prach"]["enable"] else []
@@ -163,12 +189,26 @@ class Segment:
             print(f"    reports: {found}")
         self.check_bits()
         if self.event is None:
-            self.final_ops = [status_check(self.cfg, beats, self.gap)]
+            self.final_ops = [status_check(self.cfg, beats, self.gap >= 4 and self.stall is None)]
         return dec
+
+    def check_reduced(self, symbols):
+        """Stop unless the model gives the same LLRs with every DMRS entry of 24 and above reduced by 24."""
+        reduced = dict(self.cfg, user=[dict(u) for u in self.cfg["user"]])
+        for settings in reduced["user"]:
+            phases = [(settings["dmrs_phase"] >> (5 * i)) & 31 for i in range(16)]
+            settings["dmrs_phase"] = sum((p % 24) << (5 * i) for i, p in enumerate(phases))
+        if demod.run(reduced, symbols, self.updates) != self.llrs:
+            sys.exit("the model gives other LLRs for DMRS entries of 24 and above than for the entries less 24")
+        print("    model: the same LLRs with every DMRS entry of 24 and above reduced by 24")
 
     def check_bits(self):
         """Compare the signs of the expected LLRs with the transmitted bits."""
+        slots = []
         for slot, settings, _, _ in self.users:
+            if slot in slots:
+                continue
+            slots.append(slot)
             plan = tx.user_plan(settings)
             beats = self.llrs.get(slot, [])
             values = []
@@ -176,12 +216,13 @@ class Segment:
                 for byte in range(4):
                     value = (word >> (8 * byte)) & 0xFF
                     values.append(value - 256 if value & 0x80 else value)
-            codewords = self.scene.codewords[slot]
+
+            # Take the sums in output order: rv_start first when the slot combines cycles
             last_version = 0 if plan["format2"] else 2 * (settings["rv_start"] ^ ((plan["cycles"] - 1) & 1))
             order = [last_version]
             if plan["cycles"] > 1 and not plan["format2"]:
                 order.insert(0, 2 - last_version)
-            bits = np.concatenate([codewords[v] for v in order])
+            bits = np.concatenate([codewords[v] for codewords in self.scene.codewords[slot] for v in order])
             self.sent_bits[slot] = bits
             count = min(len(bits), len(values))
             # Count a zero LLR as wrong, since it favours neither bit
@@ -191,15 +232,15 @@ class Segment:
                   f"{errors} hard-decision errors, llr_shift {self.cfg['llr_shift']}")
 
 
-def status_check(cfg, beats, gap):
+def status_check(cfg, beats, check_wait):
     """CORE_STATUS read after the last output: framing and tag errors, crossing up, nothing left in the demodulator.
 
-    The FIFO-full bit is not checked. The equalizer-wait bit is checked only with gaps between beats,
-    where a subframe never has to wait.
+    The FIFO-full bit is not checked. The equalizer-wait bit is checked only with gaps between beats and no
+    LLR stall, where a subframe never has to wait.
     """
     _, _, framing = input_stage.run_words(cfg, beats)
     input_mask = 0x37
-    demod_mask = 0xE0 if gap >= 4 else 0xC0
+    demod_mask = 0xE0 if check_wait else 0xC0
     return (OP_READ, regs.CORE_STATUS, framing | 0x20, input_mask | demod_mask << 24)
 
 
@@ -228,13 +269,13 @@ def compress(words):
     return entries, samples
 
 
-def pick_llr_shift(cfg, symbols):
+def pick_llr_shift(cfg, symbols, updates=None):
     """Smallest llr_shift that keeps LLR saturation under a few percent."""
     best = 15
     for shift in (4, 6, 8, 10, 12, 14):
         trial = dict(cfg, llr_shift=shift)
         values = []
-        for beats in demod.run(trial, symbols).values():
+        for beats in demod.run(trial, symbols, updates).values():
             for word, _ in beats:
                 for byte in range(4):
                     value = (word >> (8 * byte)) & 0xFF
@@ -310,7 +351,8 @@ def write_hex(path, values, digits):
 
 def write_segment(folder, index, segment, refused=None):
     prefix = os.path.join(folder, f"seg{index}")
-    ops = program(segment, refused) + segment.final_ops
+    programming = program(segment, refused)
+    ops = programming + segment.final_ops + segment.mid_ops
     llr_lines = []
     for slot in range(4):
         for word, last in segment.llrs.get(slot, []):
@@ -329,11 +371,13 @@ def write_segment(folder, index, segment, refused=None):
             mask = (1 << len(sent)) - 1
             bit_lines.append((mask << 4) | sum(int(b) << n for n, b in enumerate(sent)))
     event = segment.event or (NONE, 0, 0, 0, 0)
+    stall = segment.stall or (0, 0, 0)
     params = [
         segment.cfg["four_ant"], segment.clk_sel, segment.gap, len(segment.entries), len(segment.words),
-        len(ops) - len(segment.final_ops), len(llr_lines),
+        len(programming), len(llr_lines),
         len(segment.reports) if segment.expect_output else 0, segment.mark_beat, event[0], event[1], event[2], event[3], segment.random_ready, segment.drain_us,
         segment.ignore_output, event[4], len(segment.tags), len(segment.final_ops), len(bit_lines),
+        stall[0], stall[1], int(stall[2] * 1000), segment.mid_beat, len(segment.mid_ops),
     ]
     write_hex(prefix + "_params.hex", params, 8)
     write_hex(prefix + "_apb.hex", [(op << 96) | (a << 64) | (d << 32) | m for op, a, d, m in ops], 32)
@@ -394,17 +438,105 @@ def case_workload():
     write_case("workload", [prepare(segment)])
 
 
-def latency_segment(four_ant, gap, seed):
+def latency_segment(four_ant, gap, seed, ru=0, rep=0):
     first = sfn_of(5, 3)
-    segment = Segment(base_cfg(four_ant, first, 12), 1, gap=gap, seed=seed)
-    segment.add_user(0, user(0, 12, first, 0x4321, seed=seed))
-    segment.mark_beat = tx.SAMPLES_PER_SUBFRAME * segment.antennas - 1
+    settings = user(0, 12, first, 0x4321, ru=ru, rep=rep, seed=seed)
+    subframes = tx.user_plan(settings)["length"]
+    segment = Segment(base_cfg(four_ant, first, 12), subframes, gap=gap, seed=seed)
+    segment.add_user(0, settings)
+    segment.mark_beat = subframes * tx.SAMPLES_PER_SUBFRAME * segment.antennas - 1
     return prepare(segment)
 
 
 def case_latency():
     write_case("latency_hr", [latency_segment(1, 4, 21)])
     write_case("latency_lr", [latency_segment(0, 8, 22)])
+
+
+def case_latency_rep():
+    # N_RU 6 and N_rep 2: two cycles of six subframes, 432 words of the first sum read out
+    write_case("latency_rep_hr", [latency_segment(1, 4, 23, ru=5, rep=1)])
+    write_case("latency_rep_lr", [latency_segment(0, 8, 24, ru=5, rep=1)])
+
+
+def case_readout_stall():
+    # One 12-tone slot with two cycles sent in X and X+1, and again with the same allocation in X+2 and
+    # X+3 on the same LLR_BASE. The sum of the first cycle leaves at the start of X+1, and llr_tready
+    # falls a few beats into it for 0.9 ms.
+    first = sfn_of(610, 4)
+    slot = 1
+    segment = Segment(base_cfg(0, first, 150), 4, gap=8, seed=111)
+    segment.add_user(slot, user(0, 12, first, 0x3A3A, ru=0, rep=1, llr_base=600, seed=25))
+    per_subframe = tx.SAMPLES_PER_SUBFRAME * segment.antennas
+    segment.add_transmission(slot, tx.next_sfn(first, 2), 3 * per_subframe // 2)
+    segment.stall = (slot, 4, 900.0)
+    write_case("readout_stall", [prepare(segment)])
+
+
+def dmrs_wrap_segment(four_ant, first, subframes, seed, cell_id):
+    return Segment(base_cfg(four_ant, first, cell_id), subframes, seed=seed, noise=0.0)
+
+
+def top_phase_terms(cfg, slot):
+    """DMRS terms of a slot's transmission whose entry plus the rest of its phase, taken mod 24, reaches 48.
+
+    The rest is (24 / M) j n for multi-tone and the turn d_j for single-tone and format 2. Returns (reached, terms).
+    """
+    settings = cfg["user"][slot]
+    sizes = demod.plan(settings)
+    entries = [(settings["dmrs_phase"] >> (5 * i)) & 31 for i in range(16)]
+    if not sizes["single"]:
+        tones = sizes["tones"]
+        sums = [entries[j] + (24 // tones) * j * n % 24 for j in range(tones) for n in range(tones)]
+        return sum(total >= 48 for total in sums), len(sums)
+    start = sfn_of(settings["start_frame"], settings["start_subframe"])
+    terms = 3 if sizes["format2"] else 1
+    period = 4 if sizes["format2"] else 16
+    sums = []
+    for count in range(2 * sizes["subframes"] * sizes["cycles"]):
+        base, step = demod.dmrs_turn(cfg, settings, sizes["format2"], count, tx.next_sfn(start, count // 2))
+        for j in range(terms):
+            sums.append(entries[terms * (count % period) + j] + (base + step * j) % 24)
+    return sum(total >= 48 for total in sums), len(sums)
+
+
+def write_wrap_case(name, segment):
+    prepare(segment)
+    for slot, _, _, _ in segment.users:
+        reached, terms = top_phase_terms(segment.cfg, slot)
+        print(f"    user {slot}: {reached} of {terms} DMRS terms reach a phase sum of 48 or more")
+        if reached == 0:
+            sys.exit(f"{name} does not reach the top of the DMRS phase sum")
+    write_case(name, [segment])
+
+
+def case_dmrs_wrap():
+    # Multi-tone slots: the terminal sends reference phase 7 on every tone, and every entry holds 31
+    sevens = sum(7 << (5 * i) for i in range(16))
+    first = sfn_of(222, 1)
+    twelve = dmrs_wrap_segment(1, first, 1, 121, 365)
+    twelve.add_user(0, dict(user(0, 12, first, 0x6001), dmrs_phase=sevens))
+    twelve.wrap_dmrs(0)
+    twelve.sign_check = True
+    write_wrap_case("dmrs_wrap_12", twelve)
+
+    first = sfn_of(333, 7)
+    six = dmrs_wrap_segment(0, first, 2, 122, 368)
+    six.add_user(0, dict(user(0, 6, first, 0x6002), dmrs_phase=sevens))
+    six.add_user(2, dict(user(6, 6, first, 0x6003), dmrs_phase=sevens))
+    six.wrap_dmrs(0)
+    six.wrap_dmrs(2)
+    six.sign_check = True
+    write_wrap_case("dmrs_wrap_6", six)
+
+    # Format 2 over ten subframes, its entries under 8 programmed 24 higher. Cell identity 469 turns
+    # five DMRS terms by 20 where the entry is 31, the largest sum that format 2 can reach.
+    first = sfn_of(444, 3)
+    format2 = dmrs_wrap_segment(0, first, 10, 123, 469)
+    format2.add_user(3, user(4, 1, first, 0x6004, ru=4, format2=1))
+    format2.wrap_dmrs(3)
+    format2.sign_check = True
+    write_wrap_case("dmrs_wrap_f2", format2)
 
 
 def idle_segment(four_ant):
@@ -756,6 +888,9 @@ def case_backpressure():
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
+    "latency_rep": case_latency_rep,
+    "readout_stall": case_readout_stall,
+    "dmrs_wrap": case_dmrs_wrap,
     "clock_switch": case_clock_switch,
     "resets": case_resets,
     "preamble": case_preamble,

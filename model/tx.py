@@ -322,14 +322,14 @@ class Scene:
             self.signal[antenna, begin:end] += amplitude * gains[antenna] * waveform[:end - begin]
 
     def add_user(self, slot, user, amplitude, delay=0):
-        """Add one NPUSCH transmission; returns its codewords (rv 0 and 2)."""
+        """Add one NPUSCH transmission; returns its codewords (rv 0 and 2), which are kept per slot in order."""
         plan = user_plan(user)
         codewords = {version: self.random.integers(0, 2, plan["bits"]) for version in (0, 2)}
         grids = pusch_grids(user, self.cell_id, codewords, self.whole_phase, self.standard_dmrs)
         start = self.offset_of((user["start_frame"] << 4) | user["start_subframe"])
         waveform = np.concatenate([sc_fdma(grid) for grid in grids])
         self.add(start * SAMPLES_PER_SUBFRAME, waveform, amplitude, delay)
-        self.codewords[slot] = codewords
+        self.codewords.setdefault(slot, []).append(codewords)
         return codewords
 
     def add_preamble(self, prach, candidate, amplitude, delay=0):

@@ -51,6 +51,11 @@ module ulrx_tb;
   localparam int S_TAGS          = 17;
   localparam int S_FINAL_OPS     = 18;
   localparam int S_SENT_BITS     = 19;
+  localparam int S_STALL_USER    = 20;
+  localparam int S_STALL_BEAT    = 21;
+  localparam int S_STALL_NS      = 22;
+  localparam int S_MID_BEAT      = 23;
+  localparam int S_MID_OPS       = 24;
 
   // APB operations, {op, addr, data, mask} per line of segN_apb.hex
   localparam int OP_WRITE        = 1;
@@ -119,7 +124,10 @@ module ulrx_tb;
   logic [7:0]  scan_out;
 
   // Case data
+  string       run_name;
   string       test;
+  string       cases [$];
+  longint      watchdog_us = 0;
   logic [31:0] params [64];
   logic [31:0] segment [32];
   logic [127:0] ops [4096];
@@ -614,6 +622,9 @@ module ulrx_tb;
     real    drain_ns;
     real    waited;
     longint beats;
+    longint latency;
+    int     limit;
+    int     mid_first;
 
     prefix = $sformatf("tests/cases/%s/seg%0d", test, index);
     require({prefix, "_params.hex"});
@@ -652,7 +663,16 @@ module ulrx_tb;
     run_ops(0, int'(segment[S_OPS]));
     $display("segment %0d programmed at %0t", index, $realtime);
 
-    // Play the stream, with a reset event at its beat
+    // Hold llr_tready low at a chosen beat, when the segment asks for it
+    if (segment[S_STALL_NS] != 0) begin
+      fork
+        u_sink.scripted_stall(int'(segment[S_STALL_USER]), longint'(segment[S_STALL_BEAT]),
+                              real'(segment[S_STALL_NS]));
+      join_none
+    end
+
+    // Play the stream, with a reset event or settings written at their beats
+    mid_first = int'(segment[S_OPS]) + int'(segment[S_FINAL_OPS]);
     fork
       u_source.play();
       if (segment[S_EVENT_BEAT] != NONE) begin
@@ -660,6 +680,15 @@ module ulrx_tb;
         if (u_source.paused || u_source.event_reached) begin
           reset_event(int'(segment[S_EVENT_KIND]), int'(segment[S_EVENT_PENDING]), int'(segment[S_EVENT_STOP]),
                       u_source.live_event);
+        end
+      end
+      if (segment[S_MID_OPS] != 0) begin
+        wait (u_source.beat >= longint'(segment[S_MID_BEAT]) || u_source.done);
+        if (u_source.done) begin
+          fail("stream ended before the settings written during it");
+        end else begin
+          $display("writing %0d settings at beat %0d, %0t", segment[S_MID_OPS], u_source.beat, $realtime);
+          run_ops(mid_first, int'(segment[S_MID_OPS]));
         end
       end
     join
@@ -676,6 +705,11 @@ module ulrx_tb;
     #2000.0;
     u_sink.report_missing();
     u_sink.report_signs();
+    if (segment[S_STALL_NS] != 0 && !u_sink.hold_done) begin
+      fail($sformatf("llr_tready was never held: %0d beats of user %0d, stall after %0d",
+                     u_sink.per_user[segment[S_STALL_USER]], segment[S_STALL_USER], segment[S_STALL_BEAT]));
+      u_sink.hold_armed = 0;
+    end
     if (reports.size() != 0) begin
       fail($sformatf("%0d reports missing", reports.size()));
     end
@@ -685,6 +719,19 @@ module ulrx_tb;
     run_ops(int'(segment[S_OPS]), int'(segment[S_FINAL_OPS]));
     $display("segment %0d done: %0d LLR beats received, %0d stall cycles", index, u_sink.received,
              u_sink.stall_cycles);
+
+    // Count core cycles from the marked sample beat to the last LLR beat
+    if (segment[S_MARK_BEAT] != NONE) begin
+      latency = u_sink.last_cycle - u_source.mark_cycle;
+      limit = segment[S_CLK_SEL] != 0 ? 3072 : 1536;
+      if (u_source.mark_cycle < 0 || u_sink.last_cycle < 0) begin
+        fail("latency not measured");
+      end
+      $display("FIGURE %s_cycles %0d", test, latency);
+      if (latency > limit) begin
+        fail($sformatf("latency of %0d core cycles is over the limit of %0d", latency, limit));
+      end
+    end
   endtask
 
   // Switch the core clock both ways at random times and restart the PLL at random phases
@@ -708,53 +755,33 @@ module ulrx_tb;
 
   // Watchdog
   initial begin
-    wait (params[P_WATCHDOG_US] !== 32'hx && params[P_WATCHDOG_US] != 0);
-    #(real'(params[P_WATCHDOG_US]) * 1000.0);
-    $display("BENCH FAIL: watchdog after %0d us", params[P_WATCHDOG_US]);
+    wait (watchdog_us != 0);
+    #(real'(watchdog_us) * 1000.0);
+    $display("BENCH FAIL: watchdog after %0d us", watchdog_us);
     $finish;
   end
 
-  // Main sequence
-  initial begin
-    real    period;
-    int     seed;
-    int     total;
-    real    beat_cycles;
-    longint latency;
-
+  // Read a case's parameters
+  task automatic load_case(input string name);
     for (int i = 0; i < 64; i++) begin
       params[i] = '0;
     end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if ($value$plusargs("period_ns=%f", period)) begin
-      pll_period = period;
-    end
-    $display("test %s, pll_clk period %0.4f ns", test, pll_period);
-    require($sformatf("tests/cases/%s/params.hex", test));
-    $readmemh($sformatf("tests/cases/%s/params.hex", test), params);
+    require($sformatf("tests/cases/%s/params.hex", name));
+    $readmemh($sformatf("tests/cases/%s/params.hex", name), params);
     if (params[P_SEGMENTS] === 32'hx || params[P_SEGMENTS] == 0) begin
-      $display("BENCH FAIL: no case data for %s", test);
+      $display("BENCH FAIL: no case data for %s", name);
       $finish;
     end
-    seed = int'(params[P_SEED]);
-    void'($urandom(seed));
-    pll_run = params[P_PLL_OFF] == 0;
+  endtask
+
+  // Play every segment of one case
+  task automatic run_case(input string name);
+    real beat_cycles;
+
+    test = name;
+    load_case(name);
     irq_forbidden = params[P_NO_IRQ] != 0;
-    case_loaded = 1;
-
-    // Release the resets, the APB and sample resets at a falling edge of their own clocks
-    #1000.0;
-    fork
-      @(negedge apb_clk) apb_presetn = 1'b1;
-      @(negedge smp_clk) smp_aresetn = 1'b1;
-    join
-    #(real'($urandom_range(0, 30000)) / 1000.0);
-    core_rst_n = 1'b1;
-    repeat (20) @(posedge apb_clk);
-    phase_on = 1;
-
+    $display("case %s, %0d segments", name, params[P_SEGMENTS]);
     if (test == "clock_switch") begin
       run_segment(0);
       switch_clocks(int'(params[P_SWITCHES]));
@@ -773,17 +800,60 @@ module ulrx_tb;
           end
           $display("FIGURE cycles %0d", u_sink.last_cycle - u_source.first_cycle);
         end
-        if (s == 0 && (test == "latency_hr" || test == "latency_lr")) begin
-          latency = u_sink.last_cycle - u_source.mark_cycle;
-          if (u_source.mark_cycle < 0 || u_sink.last_cycle < 0) begin
-            fail("latency not measured");
-          end
-          $display("FIGURE %s_cycles %0d", test, latency);
-          if (latency > (test == "latency_hr" ? 3072 : 1536)) begin
-            fail($sformatf("latency of %0d core cycles is over the limit", latency));
-          end
-        end
       end
+    end
+    irq_forbidden = 0;
+  endtask
+
+  // Main sequence
+  initial begin
+    real    period;
+    int     seed;
+    int     total;
+    int     start;
+
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      pll_period = period;
+    end
+    $display("test %s, pll_clk period %0.4f ns", run_name, pll_period);
+
+    // Split a list of cases, which run one after another, and add up their watchdogs
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        cases.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (cases[c]) begin
+      load_case(cases[c]);
+      watchdog_us += longint'(params[P_WATCHDOG_US]);
+    end
+
+    // Take the seed and the PLL state from the first case
+    load_case(cases[0]);
+    seed = int'(params[P_SEED]);
+    void'($urandom(seed));
+    pll_run = params[P_PLL_OFF] == 0;
+    irq_forbidden = params[P_NO_IRQ] != 0;
+    case_loaded = 1;
+
+    // Release the resets, the APB and sample resets at a falling edge of their own clocks
+    #1000.0;
+    fork
+      @(negedge apb_clk) apb_presetn = 1'b1;
+      @(negedge smp_clk) smp_aresetn = 1'b1;
+    join
+    #(real'($urandom_range(0, 30000)) / 1000.0);
+    core_rst_n = 1'b1;
+    repeat (20) @(posedge apb_clk);
+    phase_on = 1;
+
+    foreach (cases[c]) begin
+      run_case(cases[c]);
     end
 
     // Verdict

@@ -40,6 +40,16 @@ module ulrx_tb_sink (
   bit          held = 0;
   logic [34:0] held_word;
 
+  // Scripted stall: llr_tready low for hold_ns once hold_after beats of hold_user have transferred
+  bit          hold = 0;
+  bit          hold_armed = 0;
+  bit          hold_done = 0;
+  int          hold_user;
+  longint      hold_after;
+  real         hold_ns;
+  longint      hold_first_cycle;
+  longint      hold_last_cycle;
+
   initial begin
     llr_tready = 1'b1;
   end
@@ -60,6 +70,32 @@ module ulrx_tb_sink (
     ready_cycles = 0;
     stall_cycles = 0;
     mode         = CHECK;
+    hold_armed   = 0;
+    hold_done    = 0;
+  endtask
+
+  // Hold llr_tready low for a while at a chosen beat of one user
+  task automatic scripted_stall(input int user, input longint after, input real ns);
+    hold_user  = user;
+    hold_after = after;
+    hold_ns    = ns;
+    hold_armed = 1;
+    while (hold_armed && per_user[hold_user] < hold_after) begin
+      @(posedge llr_clk);
+    end
+    if (!hold_armed) begin
+      return;
+    end
+    hold = 1;
+    hold_first_cycle = core_cycles;
+    $display("llr_tready low after %0d beats of user %0d, core cycle %0d", per_user[hold_user], hold_user,
+             core_cycles);
+    #(hold_ns);
+    hold = 0;
+    hold_armed = 0;
+    hold_done = 1;
+    hold_last_cycle = core_cycles;
+    $display("llr_tready high again at core cycle %0d, a beat waited in %0d cycles", core_cycles, stall_cycles);
   endtask
 
   // Take the sent bits that go with the expected beats, when the case has them
@@ -202,7 +238,7 @@ module ulrx_tb_sink (
   // Change llr_tready 1 ns after the rising edge, away from the demodulator's own clock edge
   always @(posedge llr_clk) begin
     #1.0;
-    llr_tready = random_ready ? 1'($urandom_range(0, 1)) : 1'b1;
+    llr_tready = hold ? 1'b0 : random_ready ? 1'($urandom_range(0, 1)) : 1'b1;
   end
 
 endmodule

@@ -774,53 +774,10 @@ module ulrx_tb;
     end
   endtask
 
-  // Play every segment of one case
-  task automatic run_case(input string name);
-    real beat_cycles;
+  // Split a list of cases, which run one after another, and add up their watchdogs
+  task automatic load_cases();
+    int start;
 
-    test = name;
-    load_case(name);
-    irq_forbidden = params[P_NO_IRQ] != 0;
-    $display("case %s, %0d segments", name, params[P_SEGMENTS]);
-    if (test == "clock_switch") begin
-      run_segment(0);
-      switch_clocks(int'(params[P_SWITCHES]));
-      for (int s = 1; s < int'(params[P_SEGMENTS]); s++) begin
-        run_segment(s);
-      end
-      $display("FIGURE min_clock_phase_ns %0.3f", min_phase);
-    end else begin
-      for (int s = 0; s < int'(params[P_SEGMENTS]); s++) begin
-        run_segment(s);
-        if (s == 0 && test == "workload") begin
-          beat_cycles = real'(u_source.last_cycle - u_source.first_cycle) / real'(u_source.accepted - 1);
-          $display("FIGURE beat_cycles %0.2f", beat_cycles);
-          if (beat_cycles > 10.0) begin
-            fail($sformatf("%0.2f core cycles per beat is over the limit of 10", beat_cycles));
-          end
-          $display("FIGURE cycles %0d", u_sink.last_cycle - u_source.first_cycle);
-        end
-      end
-    end
-    irq_forbidden = 0;
-  endtask
-
-  // Main sequence
-  initial begin
-    real    period;
-    int     seed;
-    int     total;
-    int     start;
-
-    if (!$value$plusargs("test=%s", run_name)) begin
-      run_name = "workload";
-    end
-    if ($value$plusargs("period_ns=%f", period)) begin
-      pll_period = period;
-    end
-    $display("test %s, pll_clk period %0.4f ns", run_name, pll_period);
-
-    // Split a list of cases, which run one after another, and add up their watchdogs
     start = 0;
     for (int i = 0; i <= run_name.len(); i++) begin
       if (i == run_name.len() || run_name[i] == ",") begin
@@ -832,16 +789,15 @@ module ulrx_tb;
       load_case(cases[c]);
       watchdog_us += longint'(params[P_WATCHDOG_US]);
     end
+  endtask
 
-    // Take the seed and the PLL state from the first case
-    load_case(cases[0]);
-    seed = int'(params[P_SEED]);
-    void'($urandom(seed));
-    pll_run = params[P_PLL_OFF] == 0;
-    irq_forbidden = params[P_NO_IRQ] != 0;
-    case_loaded = 1;
+  // Release the resets once the case is loaded, the APB and sample resets at a falling edge of their own
+  // clocks. This runs as a process of its own because Verilator, when it builds the bench with coverage,
+  // splits the long main sequence into parts and can put a fork's sync variable in another part than the fork.
+  bit resets_released = 0;
 
-    // Release the resets, the APB and sample resets at a falling edge of their own clocks
+  initial begin
+    wait (case_loaded);
     #1000.0;
     fork
       @(negedge apb_clk) apb_presetn = 1'b1;
@@ -851,6 +807,61 @@ module ulrx_tb;
     core_rst_n = 1'b1;
     repeat (20) @(posedge apb_clk);
     phase_on = 1;
+    resets_released = 1;
+  end
+
+  // Play every segment of one case
+  task automatic run_case(input string name);
+    real beat_cycles;
+
+    test = name;
+    load_case(name);
+    irq_forbidden = params[P_NO_IRQ] != 0;
+    $display("case %s, %0d segments", name, params[P_SEGMENTS]);
+    for (int s = 0; s < int'(params[P_SEGMENTS]); s++) begin
+      run_segment(s);
+      if (s == 0 && test == "clock_switch") begin
+        switch_clocks(int'(params[P_SWITCHES]));
+      end
+      if (s == 0 && test == "workload") begin
+        beat_cycles = real'(u_source.last_cycle - u_source.first_cycle) / real'(u_source.accepted - 1);
+        $display("FIGURE beat_cycles %0.2f", beat_cycles);
+        if (beat_cycles > 10.0) begin
+          fail($sformatf("%0.2f core cycles per beat is over the limit of 10", beat_cycles));
+        end
+        $display("FIGURE cycles %0d", u_sink.last_cycle - u_source.first_cycle);
+      end
+    end
+    if (test == "clock_switch") begin
+      $display("FIGURE min_clock_phase_ns %0.3f", min_phase);
+    end
+    irq_forbidden = 0;
+  endtask
+
+  // Main sequence
+  initial begin
+    real    period;
+    int     seed;
+    int     total;
+
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      pll_period = period;
+    end
+    $display("test %s, pll_clk period %0.4f ns", run_name, pll_period);
+
+    load_cases();
+
+    // Take the seed and the PLL state from the first case
+    load_case(cases[0]);
+    seed = int'(params[P_SEED]);
+    void'($urandom(seed));
+    pll_run = params[P_PLL_OFF] == 0;
+    irq_forbidden = params[P_NO_IRQ] != 0;
+    case_loaded = 1;
+    wait (resets_released);
 
     foreach (cases[c]) begin
       run_case(cases[c]);

@@ -36,11 +36,14 @@ of 306e81d).
 | core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r24 sign-off bench (workload) | fc67cb1 |
 | last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r24 sign-off bench (latency_hr) | fc67cb1 |
 | last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r24 sign-off bench (latency_lr) | fc67cb1 |
+| last sample to last LLR of both sums, N_RU 6 and N_rep 2, high_rate | at most 3,072 cycles | 2,287 | sign-off bench `--only lock,design,bench,mutants,coverage` (latency_rep_hr) | 99f3a06 |
+| last sample to last LLR of both sums, N_RU 6 and N_rep 2, low_rate | at most 1,536 cycles | 1,317 | sign-off bench `--only lock,design,bench,mutants,coverage` (latency_rep_lr) | 99f3a06 |
 | shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r24 sign-off bench (clock_switch) | fc67cb1 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL and both netlists | all pass | bench 18 of 18, gatesim 22 of 22 items | r24 sign-off | fc67cb1 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | r24 sign-off | fc67cb1 |
-| mutants caught, all and control | 85%, 70% | 93%, 100% | r24 sign-off | fc67cb1 |
+| bench runs on the RTL | all pass | bench 19 of 19 items (12 runs holding 17 cases) | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
+| bench runs on both netlists | all pass | gatesim 22 of 22 items (the bench of 11 runs) | r24 sign-off | fc67cb1 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
+| mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
 | logic cells | about 38,000 (ceiling 76,000) | 59,970 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r24 sign-off | fc67cb1 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
 | die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.59% utilization with the tree, repairs, buffers, diodes and taps (688,052 um2 of cells, and the SRAMs) | r24 sign-off | fc67cb1 |
@@ -68,9 +71,9 @@ outside the sign-off bench with `tb/run.sh preamble_long`.
 
 ## Switch simulation and latency figures
 
-Three bench runs carry the figures that the chip relies on:
+Five bench runs carry the figures that the chip relies on:
 
-    tb/run.sh clock_switch latency_hr latency_lr
+    tb/run.sh clock_switch latency_hr latency_lr latency_rep_hr latency_rep_lr
 
 `clock_switch` switches between pll_clk and ref_clk twelve times at random
 times, stopping pll_clk only after the status reads ref_clk and restarting it
@@ -78,7 +81,9 @@ at a random phase, and reports the shortest high or low phase of the core
 clock at the multiplexer output (as llr_clk shows it) in zero-delay simulation
 of the RTL. `latency_hr` and `latency_lr` count core cycles from the last
 sample beat of a 12-tone subframe to its last LLR beat, with the preamble path
-idle. The table above gives the figures.
+idle. `latency_rep_hr` and `latency_rep_lr` do the same for a 12-tone slot
+with N_RU 6 and N_rep 2, up to the last beat of its second sum. The table
+above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
 clock pins come from the routed block (`make clock-report-final` on the layout
@@ -114,7 +119,7 @@ signed off either. Main's layout (r24) has not been released.
 ## RTL freeze
 
 The RTL was frozen at commit 6ed6081 (the files that `design.json` lists, with
-PRACH_HYPOTHESES at 1). Three changes to the demodulator and one to the clock
+PRACH_HYPOTHESES at 1). Four changes to the demodulator and one to the clock
 front end followed under the freeze's rule, each for a defect that a bench
 run, the rtl check or the clock report showed, and each commit names its
 reason:
@@ -124,6 +129,7 @@ reason:
 | a9aaf18 | the continuous-phase term of 3GPP TS 36.211, section 10.1.5 was not removed, so single-tone NPUSCH from a terminal did not demodulate | `single_tone` (448 wrong bits on 6ed6081) |
 | 58f56bb | the single-tone DMRS beyond the 16 programmed slots did not follow section 10.1.4.1.1 (review finding S1) | `single_tone_long` (170 wrong bits on 966bc60), the demodulator's unit bench |
 | fd7de33 | the equalizer stored the always-odd single-tone phase step's bit 0 without a reset, and synthesis tied it to 1 | the sign-off's rtl check (8 registers differ in r10) |
+| 286ef9c | a combined slot read its sum of rv_start out after the last streamed word (1,861 cycles in low_rate with N_RU 6 and N_rep 2), a read-out stalled by llr_tready could be overwritten by the slot's next transmission on the same LLR_BASE, and DMRS entries of 24 to 31 gave wrong LLRs | `latency_rep_lr`, `readout_stall`, `dmrs_wrap_12`, `dmrs_wrap_6`, `dmrs_wrap_f2` (`tb/README.rst`) |
 | 5db2098 | the clock front end of `u_clkrst` (a latch clock gate, an inverter and NAND for the OR, the scan multiplexer: five stages, 0.897 ns at ss in the plan) left no room for the 3.5 ns insertion limit; each source is now gated by a NAND on an enable flop of that source's falling edge and the two joined by one NAND (0.578 ns in the plan) | the clock report (insertion 6.481 ns in r22) |
 
 The die outline of the frozen netlist is fixed in `flow/config.tcl` as
@@ -246,8 +252,10 @@ of `signoff/pending` with its figure and cause, or a point of its own
   `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.58 times the planned cell count at one hypothesis per
   cycle, after the demodulator changes (59,963 logic cells in r22).
-- The sign-off bench's check took 86 s in r15, and signoff notes that a bench
-  over 40 s slows gatesim and mutants.
+- The sign-off bench's runs took 101 s in all at 99f3a06 (signoff notes that
+  a bench over 40 s slows gatesim and mutants). `latency_rep_hr` and
+  `latency_rep_lr` simulate twelve subframes at line rate and take about 26 s
+  of it.
 - Two mutants survive. One is equivalent to the design, and the other only
   moves the first status sample after a core reset by a few cycles, inside
   what the specification allows; `tb/README.rst` lists both.

@@ -56,6 +56,7 @@ module ulrx_tb;
   localparam int S_STALL_NS      = 22;
   localparam int S_MID_BEAT      = 23;
   localparam int S_MID_OPS       = 24;
+  localparam int S_STALL_COVER   = 25;
 
   // APB operations, {op, addr, data, mask} per line of segN_apb.hex
   localparam int OP_WRITE        = 1;
@@ -615,6 +616,19 @@ module ulrx_tb;
     end
   endtask
 
+  // Check that the scripted stall still holds llr_tready low when a given sample beat transfers
+  task automatic check_stall_cover(input longint beat);
+    wait (u_source.beat > beat || u_source.done);
+    if (u_source.beat <= beat) begin
+      fail($sformatf("stream ended before beat %0d", beat));
+    end else if (!u_sink.hold) begin
+      fail($sformatf("beat %0d transferred at core cycle %0d with llr_tready not held", beat, core_cycles));
+    end else begin
+      $display("beat %0d transferred at core cycle %0d, llr_tready held since core cycle %0d", beat, core_cycles,
+               u_sink.hold_first_cycle);
+    end
+  endtask
+
   // Load a segment, program the block, play the stream and check every LLR and report
   task automatic run_segment(input int index);
     string  prefix;
@@ -664,7 +678,9 @@ module ulrx_tb;
     $display("segment %0d programmed at %0t", index, $realtime);
 
     // Hold llr_tready low at a chosen beat, when the segment asks for it
+    u_source.hold_limit = u_source.STALL_CYCLES;
     if (segment[S_STALL_NS] != 0) begin
+      u_source.hold_limit += int'(real'(segment[S_STALL_NS]) / smp_period);
       fork
         u_sink.scripted_stall(int'(segment[S_STALL_USER]), longint'(segment[S_STALL_BEAT]),
                               real'(segment[S_STALL_NS]));
@@ -682,6 +698,9 @@ module ulrx_tb;
                       u_source.live_event);
         end
       end
+      if (segment[S_STALL_COVER] != 0) begin
+        check_stall_cover(longint'(segment[S_STALL_COVER]));
+      end
       if (segment[S_MID_OPS] != 0) begin
         wait (u_source.beat >= longint'(segment[S_MID_BEAT]) || u_source.done);
         if (u_source.done) begin
@@ -692,8 +711,8 @@ module ulrx_tb;
         end
       end
     join
-    $display("stream done: %0d beats accepted between core cycles %0d and %0d", u_source.accepted,
-             u_source.first_cycle, u_source.last_cycle);
+    $display("stream done: %0d beats accepted between core cycles %0d and %0d, longest wait %0d sample cycles",
+             u_source.accepted, u_source.first_cycle, u_source.last_cycle, u_source.longest_wait);
 
     // Wait for the last LLR and report
     drain_ns = real'(segment[S_DRAIN_US]) * 1000.0;

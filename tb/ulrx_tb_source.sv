@@ -44,6 +44,7 @@ module ulrx_tb_source (
   bit     done = 0;
   int     offer_limit = 0;
   bit     offer_timeout = 0;
+  int     longest_wait = 0;
 
   initial begin
     smp_tvalid = 1'b0;
@@ -75,6 +76,7 @@ module ulrx_tb_source (
     pause_request = 0;
     paused        = 0;
     event_reached = 0;
+    longest_wait  = 0;
   endtask
 
   // Read the beats that carry a deliberately wrong smp_tuser, in beat order
@@ -116,8 +118,10 @@ module ulrx_tb_source (
   endfunction
 
   // Offer one word and wait for its transfer, or give up after offer_limit cycles when set.
-  // A stream held off for STALL_CYCLES is cut short, so a hang costs little simulation time.
+  // A stream held off for hold_limit cycles is cut short, so a hang costs little simulation time.
+  // A scripted llr_tready stall raises the limit, because the block may hold the stream as long.
   localparam int STALL_CYCLES = 10000;
+  int      hold_limit = STALL_CYCLES;
   int      errors = 0;
   realtime driven_at = -1.0;
 
@@ -148,10 +152,13 @@ module ulrx_tb_source (
         break;
       end
       cycles++;
+      if (cycles > longest_wait) begin
+        longest_wait = cycles;
+      end
       if (offer_limit > 0 && cycles >= offer_limit) begin
         break;
       end
-      if (offer_limit == 0 && cycles >= STALL_CYCLES) begin
+      if (offer_limit == 0 && cycles >= hold_limit) begin
         errors++;
         abort = 1;
         $display("ERROR: smp_tready held low for %0d cycles at beat %0d", cycles, beat);

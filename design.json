@@ -100,7 +100,7 @@
       "+test=backpressure",
       "+test=single_tone",
       "+test=single_tone_long",
-      "+test=readout_stall",
+      "+test=readout_stall,readout_stall_hold",
       "+test=dmrs_wrap_12,dmrs_wrap_6,dmrs_wrap_f2"
     ]
   },

@@ -114,6 +114,8 @@ class Segment:
         self.mid_beat = 0
         self.mid_ops = []
         self.stall = None
+        self.stall_beat = 0
+        self.waited = False
         self.wrapped = False
 
     def add_user(self, slot, settings, amplitude=1500.0, delay=0):
@@ -189,7 +191,7 @@ class Segment:
             print(f"    reports: {found}")
         self.check_bits()
         if self.event is None:
-            self.final_ops = [status_check(self.cfg, beats, self.gap >= 4 and self.stall is None)]
+            self.final_ops = [status_check(self.cfg, beats, self.gap >= 4 and self.stall is None, self.waited)]
         return dec
 
     def check_reduced(self, symbols):
@@ -232,16 +234,16 @@ class Segment:
                   f"{errors} hard-decision errors, llr_shift {self.cfg['llr_shift']}")
 
 
-def status_check(cfg, beats, check_wait):
+def status_check(cfg, beats, check_wait, waited=False):
     """CORE_STATUS read after the last output: framing and tag errors, crossing up, nothing left in the demodulator.
 
-    The FIFO-full bit is not checked. The equalizer-wait bit is checked only with gaps between beats and no
-    LLR stall, where a subframe never has to wait.
+    The FIFO-full bit is not checked. The equalizer-wait bit is checked clear only with gaps between beats and
+    no LLR stall, where a subframe never has to wait, and checked set where the case makes a subframe wait.
     """
     _, _, framing = input_stage.run_words(cfg, beats)
     input_mask = 0x37
-    demod_mask = 0xE0 if check_wait else 0xC0
-    return (OP_READ, regs.CORE_STATUS, framing | 0x20, input_mask | demod_mask << 24)
+    demod_mask = 0xE0 if check_wait or waited else 0xC0
+    return (OP_READ, regs.CORE_STATUS, framing | 0x20 | (0x20 << 24 if waited else 0), input_mask | demod_mask << 24)
 
 
 def compress(words):
@@ -377,7 +379,7 @@ def write_segment(folder, index, segment, refused=None):
         len(programming), len(llr_lines),
         len(segment.reports) if segment.expect_output else 0, segment.mark_beat, event[0], event[1], event[2], event[3], segment.random_ready, segment.drain_us,
         segment.ignore_output, event[4], len(segment.tags), len(segment.final_ops), len(bit_lines),
-        stall[0], stall[1], int(stall[2] * 1000), segment.mid_beat, len(segment.mid_ops),
+        stall[0], stall[1], int(stall[2] * 1000), segment.mid_beat, len(segment.mid_ops), segment.stall_beat,
     ]
     write_hex(prefix + "_params.hex", params, 8)
     write_hex(prefix + "_apb.hex", [(op << 96) | (a << 64) | (d << 32) | m for op, a, d, m in ops], 32)
@@ -459,18 +461,33 @@ def case_latency_rep():
     write_case("latency_rep_lr", [latency_segment(0, 8, 24, ru=5, rep=1)])
 
 
-def case_readout_stall():
-    # One 12-tone slot with two cycles sent in X and X+1, and again with the same allocation in X+2 and
-    # X+3 on the same LLR_BASE. The sum of the first cycle leaves at the start of X+1, and llr_tready
-    # falls a few beats into it for 0.9 ms.
+def readout_stall_segment(seed, stall_us, rep=1, again=True):
+    # One 12-tone slot with two cycles, sent in X and X+1 (N_rep 2) or in X to X+3 with every subframe twice
+    # (N_rep 4), and with N_rep 2 again in X+2 and X+3 on the same LLR_BASE. The sum of the first cycle
+    # leaves as the last cycle begins, and llr_tready falls a few beats into it for stall_us.
     first = sfn_of(610, 4)
     slot = 1
-    segment = Segment(base_cfg(0, first, 150), 4, gap=8, seed=111)
-    segment.add_user(slot, user(0, 12, first, 0x3A3A, ru=0, rep=1, llr_base=600, seed=25))
+    segment = Segment(base_cfg(0, first, 150), 4, gap=8, seed=seed)
+    segment.add_user(slot, user(0, 12, first, 0x3A3A, ru=0, rep=rep, llr_base=600, seed=25))
     per_subframe = tx.SAMPLES_PER_SUBFRAME * segment.antennas
-    segment.add_transmission(slot, tx.next_sfn(first, 2), 3 * per_subframe // 2)
-    segment.stall = (slot, 4, 900.0)
-    write_case("readout_stall", [prepare(segment)])
+    if again:
+        segment.add_transmission(slot, tx.next_sfn(first, 2), 3 * per_subframe // 2)
+    segment.stall = (slot, 4, stall_us)
+    return segment
+
+
+def case_readout_stall():
+    write_case("readout_stall", [prepare(readout_stall_segment(111, 900.0))])
+
+    # Keep llr_tready low past the first sample of X+2, the next transmission, and in a second segment past
+    # that of X+3, the second copy of the last cycle. Both subframes must wait for the read-out, and the
+    # second one only for it, because no job is pending after a first copy.
+    per_subframe = tx.SAMPLES_PER_SUBFRAME * 2
+    segments = [readout_stall_segment(112, 1600.0), readout_stall_segment(113, 1600.0, rep=2, again=False)]
+    for segment, subframe in zip(segments, (2, 3)):
+        segment.stall_beat = subframe * per_subframe
+        segment.waited = True
+    write_case("readout_stall_hold", [prepare(segment) for segment in segments])
 
 
 def dmrs_wrap_segment(four_ant, first, subframes, seed, cell_id):

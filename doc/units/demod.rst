@@ -278,9 +278,7 @@ change of cell_id, and format 2 jobs wait until it has finished. Change
 cell_id only while no format 2 transmission runs.
 
 The turn is formed in two register stages after a job starts and loaded when
-the turning pass begins, so it adds no cycles. The unit test gives the same
-times as before (``single_qpsk`` 124, ``format2`` 87, ``mixed`` 181 and
-``basic`` 420 cycles from the last bin to the last beat).
+the turning pass begins, so it adds no cycles.
 
 F(t) is round(1024 cos(2 pi t / 256)), from a quarter-wave table of 65
 entries. The turning pass goes through the same multipliers as the rotation.
@@ -289,12 +287,33 @@ The datapath forms two 16 x 16 products per cycle and adds them, pipelined
 over four stages. A job takes 2 N_ant cycles per term for the weights and 2
 cycles per term and output for the rotation, 2 x 12 x 4 + 2 x 144 = 384 cycles
 for 12 tones on four antennas. The turning pass of a single-tone job adds 2
-cycles per term and 13 cycles until its weights are written back. In the unit
-test the last bin to last beat time grew from 109 to 124 cycles for
-single_qpsk and from 68 to 87 for format2. A single-tone user never shares a
-subframe with the 12-tone job that sets the latency (420 cycles), because a
-12-tone allocation fills the carrier, and the mixed case (3 tones, 1 tone,
-format 2 and 3 tones) took 181 cycles.
+cycles per term and 13 cycles until its weights are written back. A
+single-tone user never shares a subframe with the 12-tone job that sets the
+latency, because a 12-tone allocation fills the carrier.
+
+The unit test prints, for each case, the cycles from the last bin sent before
+the last LLR beat to that beat. In a slot with two or more cycles the sum of
+rv_start has left by then, because it is read out as the last cycle begins, so
+the figure ends with the streamed word of the last data symbol.
+
+.. list-table:: Last bin to last beat (``python3 tests/unit/demod/run.py`` on 713b52a, four antennas)
+   :header-rows: 1
+
+   * - Case
+     - Slots
+     - Cycles
+   * - ``basic``
+     - 12 tones, N_rep = 1
+     - 420
+   * - ``single_qpsk``
+     - 1 tone, pi/4-QPSK, N_rep = 2
+     - 61
+   * - ``format2``
+     - format 2, N_RU = 2, N_rep = 4
+     - 87
+   * - ``mixed``
+     - 3 tones, 1 tone, format 2 and 3 tones
+     - 61
 
 Demapping and descrambling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

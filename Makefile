@@ -9,7 +9,7 @@ PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
 NUM_THREADS ?= 8
 PRACH_HYPOTHESES ?= 1
 

@@ -33,17 +33,17 @@ of 306e81d).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | r24 sign-off bench (workload) | fc67cb1 |
-| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | r24 sign-off bench (latency_hr) | fc67cb1 |
-| last sample to last LLR, low_rate | at most 1,536 cycles | 1,320 | r24 sign-off bench (latency_lr) | fc67cb1 |
-| last sample to last LLR of both sums, N_RU 6 and N_rep 2, high_rate | at most 3,072 cycles | 2,287 | sign-off bench `--only lock,design,bench,mutants,coverage` (latency_rep_hr) | 99f3a06 |
-| last sample to last LLR of both sums, N_RU 6 and N_rep 2, low_rate | at most 1,536 cycles | 1,317 | sign-off bench `--only lock,design,bench,mutants,coverage` (latency_rep_lr) | 99f3a06 |
-| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | r24 sign-off bench (clock_switch) | fc67cb1 |
+| core cycles per accepted beat, input at full speed | at most 10 | 5.19 | CI sign-off step, workload (`make ci-design`) | 16d1c39 |
+| last sample to last LLR, high_rate | at most 3,072 cycles | 2,285 | CI sign-off step, latency_hr (`make ci-design`) | 16d1c39 |
+| last sample to last LLR, low_rate | at most 1,536 cycles | 1,318 | CI sign-off step, latency_lr (`make ci-design`) | 16d1c39 |
+| last sample to last LLR of both sums, N_RU 6 and N_rep 2, high_rate | at most 3,072 cycles | 2,287 | CI sign-off step, latency_rep_hr (`make ci-design`) | 16d1c39 |
+| last sample to last LLR of both sums, N_RU 6 and N_rep 2, low_rate | at most 1,536 cycles | 1,317 | CI sign-off step, latency_rep_lr (`make ci-design`) | 16d1c39 |
+| shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | CI sign-off step, clock_switch (`make ci-design`) | 16d1c39 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
-| bench runs on the RTL | all pass | bench 19 of 19 items (12 runs holding 17 cases) | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
+| bench runs on the RTL | all pass | bench 19 of 19 items (12 runs holding 18 cases) | CI sign-off step (`make ci-design`) | 16d1c39 |
 | bench runs on both netlists | all pass | gatesim 22 of 22 items (the bench of 11 runs) | r24 sign-off | fc67cb1 |
-| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
-| mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | sign-off `--only lock,design,bench,mutants,coverage` | 99f3a06 |
+| line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | CI sign-off step (`make ci-design`) | 16d1c39 |
+| mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | CI sign-off step (`make ci-design`) | 16d1c39 |
 | logic cells | about 38,000 (ceiling 76,000) | 59,970 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r24 sign-off | fc67cb1 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
 | die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.59% utilization with the tree, repairs, buffers, diodes and taps (688,052 um2 of cells, and the SRAMs) | r24 sign-off | fc67cb1 |
@@ -158,16 +158,21 @@ checks that the stitch stage's settings give eight chains, whose lengths as
 the stage cuts them lie within 10%. `--selftest` plants a fault for each kind
 of item and fails when one is not caught.
 
-| Step, four threads | Time | Run |
-|---|---|---|
-| `make ci-design` (its `signoff run` command alone) | 698 s (mutants 696 s, coverage 106 s beside them) | clean checkout of cfbfd8c, where the bench passes |
-| `.ci/run`, flow stages restored from the cache | 587 s, with `make ci-design` stopped at 137 s by the failing bench | clean checkout of cf7dade |
-| `.ci/run`, flow stages restored, bench passing | about 19 minutes | estimate from the two rows above, not one run |
-| `make placed` without the cache | 21 minutes, 906 s of it global placement | layout inputs of 286ef9c |
+`.ci/run` on a clean checkout of 16d1c39 with an empty HOME took 16 minutes
+24 seconds, with the flow stages restored from the cache. Its steps, at the
+Makefile's defaults (eight threads, twelve sign-off jobs):
 
-On 286ef9c five bench runs fail (workload, tones, apb, backpressure,
-single_tone_long), so `make ci` fails at its design step and coverage and
-mutants stop at the first failing run.
+| Step | Time |
+|---|---|
+| `make ci-design` (lock, design, bench, coverage and mutants) | 512 s |
+| `make placed` | 49 s |
+| `make flow-selftest` | 43 s |
+| `make check-floorplan` with its planted faults | 56 s |
+| `make early` | 323 s |
+
+Without the cache, synthesis through placement adds about 21 minutes (a run
+at four threads on the layout inputs of 286ef9c, 906 s of it global
+placement).
 
 Other targets:
 

@@ -410,7 +410,11 @@ proc repair_hold_on_wires {} {
 }
 
 # The slew repair extracts the wires, so it comes before any cell is added, and after the antenna check, which reads
-# the wires against the pins of the cells as they are
+# the wires against the pins of the cells as they are. The repairs run inside an incremental global route: without
+# one, the first cell that repair_timing sized up crashed OpenROAD in the global router's callback (signal 11 in
+# GlobalRouter::addDirtyNet from dbInst::swapMaster, r25). In a trial on r25's first route the incremental route
+# changed the guides of 4 nets and kept those of the other 71,848.
+global_route -start_incremental
 set changed [expr {[upsize_slow_drivers] > 0}]
 if {[upsize_setup] > 0} {
   set changed 1
@@ -418,6 +422,7 @@ if {[upsize_setup] > 0} {
 if {[repair_hold_on_wires] > 0} {
   set changed 1
 }
+global_route -end_incremental
 if {$before > 0} {
   set diodes [place_diodes $stage_dir/antenna_before.rpt antenna_round $antenna_ratio_margin]
   set changed 1

@@ -254,6 +254,15 @@ means the stage was not reached.
      - 0
      - 0
      - 688,052 um2, 49.59%
+   * - `r25 <r25_demod_layout.rst>`_
+     - bdd6e8e, antenna round from 5030c26
+     - antenna round (detailed route clean after 14 iterations); the first antenna round crashed in a setup move
+     - -0.077 / +3.855 / +3.855 (global route)
+     - -0.077
+     - +0.012 (worst, ff, global route)
+     - 0
+     - 0 (first detailed route)
+     - \-
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
 sign-off run of r24 (``make signoff SIGNOFF_ARGS=--record`` on fc67cb1, in the

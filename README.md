@@ -21,15 +21,23 @@ r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The layout of main is r24 (`runs/r24_signoff.rst`): the budget clock tree and
-the four-NAND clock front end, routed, with the views of commit fc67cb1.
-`make signoff` on it gives **SIGNOFF FAIL**: 29 checks pass, and electrical fails on the slew of one clock net (and on the stale capacitance row that the run read from `signoff/pending`, which no longer lists it), so it is not signed off, and it is no
-release: its stages were built in three folders (the record says how), not in
-one uninterrupted build from an empty folder. Release 1.1 (r22, 9256116) is
-the last release and is not signed off either. The project's own clock report
-misses five of its limits. "What is open" below gives each cause. Figures name
-the run and the commit that made them; r24's commit is fc67cb1 (layout inputs
-of 306e81d).
+The layout of record is r24 (`runs/r24_signoff.rst`): the budget clock tree
+and the four-NAND clock front end, routed, with the views of commit fc67cb1.
+`make signoff` on it gives **SIGNOFF FAIL**: 29 checks pass, and electrical
+fails on the slew of one clock net, so it is not signed off, and it is no
+release. Release 1.1 (r22, 9256116) is the last release and is not signed off
+either.
+
+Main has moved on from r24's layout inputs (306e81d) by two changes that need
+a new layout: the demodulator fixes of 286ef9c (RTL, under the freeze) and a
+repeater on every spoke of the clock tree (bdd6e8e), which mends r24's
+electrical miss. Their layout, r25 (`runs/r25_demod_layout.rst`), was built
+through the detailed route and had not reached the sign-off when this README
+was written, so the layout figures below are r24's and describe the RTL
+before 286ef9c. The RTL figures (latency, bench, coverage, mutants) come from
+main. The project's own clock report misses five of its limits on r24. "What
+is open" below gives each cause. Figures name the run and the commit that
+made them; r24's commit is fc67cb1 (layout inputs of 306e81d).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -250,15 +258,23 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 The layout of r24 is not signed off and not released. Each item below is a row
 of `signoff/pending` with its figure and cause, or a point of its own
-(`runs/r24_signoff.rst`):
+(`runs/r24_signoff.rst`, `runs/r25_demod_layout.rst`):
 
+- No layout of main's RTL and flow has been signed off. r25, the layout of
+  286ef9c and bdd6e8e, reached the antenna round; its first antenna round
+  crashed OpenROAD in a setup move (fixed in 5030c26), and its global route
+  took 4,344 s because the antenna repair put 2,247 diodes on the first pass,
+  for a cause not yet found.
 - Electrical, r24: 9 pins over the 0.75 ns slew limit at ss in each mode, all
   on `clk_core_spoke_11_net`, worst `clk_trunk_west_11/A` at 0.945 ns. The
   spoke runs 2,512 um from the clock gap to the farthest region on one
-  clkbuf_16, and the tree builder adds repeaters only beyond 4 mm.
+  clkbuf_16. Since bdd6e8e every spoke has a repeater where the farthest
+  region lies beyond 2 mm; r25's spokes had input edges up to 0.381 ns at
+  global route, and no routed figure exists yet.
 - Clocks, r24 (`make clock-report-final`, ss): insertion from the port
   4.222 ns from pll_clk and 4.231 ns from ref_clk (limit 3.5), against a plan
-  of 3.914 ns and a floor of 3.517 ns for this front end and tree depth; core
+  of 3.914 ns and a floor of 3.517 ns for r24's tree depth (4.269 ns and
+  3.730 ns with the spoke repeaters of bdd6e8e); core
   skew 0.669 / 0.670 ns (limit 0.6) and skew over the three trees in
   scan_shift 0.845 ns (limit 0.5), both met at global route (0.425 ns) and
   lost on the routed wires, which no balance step reads. smp_clk (0.283 ns)
@@ -278,8 +294,9 @@ of `signoff/pending` with its figure and cause, or a point of its own
   `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.58 times the planned cell count at one hypothesis per
   cycle, after the demodulator changes (59,963 logic cells in r22).
-- The sign-off bench's runs took 101 s in all at 99f3a06 (signoff notes that
-  a bench over 40 s slows gatesim and mutants). `latency_rep_hr` and
+- The sign-off bench's runs took 105 s in all at 16d1c39 (signoff notes that
+  a bench over 40 s slows gatesim and mutants). The gate-level runs of the new
+  bench have not been run, since they need r25's final netlist. `latency_rep_hr` and
   `latency_rep_lr` simulate twelve subframes at line rate and take about 26 s
   of it.
 - Two mutants survive. One is equivalent to the design, and the other only

@@ -256,7 +256,7 @@ means the stage was not reached.
      - 688,052 um2, 49.59%
    * - `r25 <r25_demod_layout.rst>`_
      - bdd6e8e, antenna round from 5030c26
-     - antenna round (detailed route clean after 14 iterations); the first antenna round crashed in a setup move
+     - final repair round (started); the first antenna round crashed in a setup move, the second left 21 nets over the antenna rule
      - -0.077 / +3.855 / +3.855 (global route)
      - -0.077
      - +0.012 (worst, ff, global route)

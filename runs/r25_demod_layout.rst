@@ -37,6 +37,9 @@ Stage times
    * - detailed route
      - 3,939
      - 2,709
+   * - antenna round (second attempt)
+     - 4,820
+     - 2,007
 
 Synthesis gave 59,605 logic cells (59,970 in r24).
 
@@ -122,11 +125,19 @@ setup 0.403 ns after), two hold buffers were added, and the guides of 4 nets
 changed while those of the other 71,848 stayed. The build then went on in the
 same folder from the antenna round.
 
+The second attempt read 96 nets over the antenna rule on the first route.
+On the first route's extracted wires at ss (high_rate) the round sized up 90
+drivers of slow nets (35 nets stayed over its 0.6 ns target), took the worst
+setup slack from 0.268 to 0.403 ns with 3 cells sized up, and the worst hold
+slack from 0.085 to 0.112 ns with 2 buffers. Its detailed route of the whole
+block took 22 iterations to 0 violations, and 21 nets were left over the
+antenna rule for the final repair round.
+
 Not done
 --------
 
-The antenna round, the final repair round, the ECO, the views and the
-sign-off of r25 had not finished when this record was written, so no routed
+The final repair round, the ECO, the views and the sign-off of r25 had not
+finished when this record was written, so no routed
 timing, electrical, DRC or LVS figure of r25 exists. The scan check and the
 reset simulation of the first ``make signoff`` pass passed on r25's stitched
 database and netlist.

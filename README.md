@@ -261,7 +261,7 @@ of `signoff/pending` with its figure and cause, or a point of its own
 (`runs/r24_signoff.rst`, `runs/r25_demod_layout.rst`):
 
 - No layout of main's RTL and flow has been signed off. r25, the layout of
-  286ef9c and bdd6e8e, reached the antenna round; its first antenna round
+  286ef9c and bdd6e8e, reached the final repair round; its first antenna round
   crashed OpenROAD in a setup move (fixed in 5030c26), and its global route
   took 4,344 s because the antenna repair put 2,247 diodes on the first pass,
   for a cause not yet found.

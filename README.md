@@ -32,7 +32,7 @@ Main has moved on from r24's layout inputs (306e81d) by two changes that need
 a new layout: the demodulator fixes of 286ef9c (RTL, under the freeze) and a
 repeater on every spoke of the clock tree (bdd6e8e), which mends r24's
 electrical miss. Their layout, r25 (`runs/r25_demod_layout.rst`), was built
-through the detailed route and had not reached the sign-off when this README
+through the antenna round and had not reached the sign-off when this README
 was written, so the layout figures below are r24's and describe the RTL
 before 286ef9c. The RTL figures (latency, bench, coverage, mutants) come from
 main. The project's own clock report misses five of its limits on r24. "What

@@ -133,6 +133,15 @@ slack from 0.085 to 0.112 ns with 2 buffers. Its detailed route of the whole
 block took 22 iterations to 0 violations, and 21 nets were left over the
 antenna rule for the final repair round.
 
+The final repair round started at 11:27. Its first session read, on the
+second route's extracted wires in high_rate at ss, a worst setup slack of
++0.438 ns and a worst hold slack of +0.100 ns, and buffered 26 slow nets on
+the wire (``Final repair: slow nets at 0.675 ns: 0 clock nets split, 0 data
+nets buffered at the driver, 26 on the wire, 0 left``). Its route stopped
+once with DRT-1231 at ``u_demod.u_llr.count[10]_reg/RESET_B``, ran again, and
+the fresh check found 0 violations. The next session read +0.554 ns of setup
+and +0.098 ns of hold, and the port session changed no net.
+
 Not done
 --------
 

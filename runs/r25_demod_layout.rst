@@ -133,14 +133,25 @@ slack from 0.085 to 0.112 ns with 2 buffers. Its detailed route of the whole
 block took 22 iterations to 0 violations, and 21 nets were left over the
 antenna rule for the final repair round.
 
-The final repair round started at 11:27. Its first session read, on the
-second route's extracted wires in high_rate at ss, a worst setup slack of
-+0.438 ns and a worst hold slack of +0.100 ns, and buffered 26 slow nets on
-the wire (``Final repair: slow nets at 0.675 ns: 0 clock nets split, 0 data
-nets buffered at the driver, 26 on the wire, 0 left``). Its route stopped
-once with DRT-1231 at ``u_demod.u_llr.count[10]_reg/RESET_B``, ran again, and
-the fresh check found 0 violations. The next session read +0.554 ns of setup
-and +0.098 ns of hold, and the port session changed no net.
+The final repair round started at 11:27 and was stopped with the session
+during its route of the hold buffers. It ran again from the start in the same
+folder at 12:28 (the antenna round's database unchanged) and took 4,543 s. Its
+sessions, on the extracted wires of the route before each:
+
+- first session, high_rate at ss: worst setup +0.438 ns and hold +0.100 ns;
+  26 slow nets buffered on the wire (``slow nets at 0.675 ns: 0 clock nets
+  split, 0 data nets buffered at the driver, 26 on the wire, 0 left``). Its
+  route stopped once with DRT-1231 at ``u_demod.u_llr.count[10]_reg/RESET_B``,
+  ran again, and the fresh check found 0 violations (317 markers in the
+  route's own report);
+- port session: setup +0.554 ns and hold +0.098 ns; no net changed;
+- hold sessions: scan_shift at ss, tt and ff from -0.026 ns (ff) to +0.051 ns
+  with 30 buffers; high_rate at ff from +0.039 to +0.050 ns with 1 buffer; at
+  tt +0.100 ns, none added;
+- last session, high_rate at ss: setup +0.554 ns, hold +0.227 ns; 1 slow net
+  buffered on the wire; 32 cells added or resized in all and 64 nets changed;
+- antenna rounds: 26 nets over the rule after the route of the changes, 0
+  after the first antenna round's route.
 
 Not done
 --------

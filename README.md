@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r24 (`make pictures`, which runs
+The picture shows the routed design of run r25 (`make pictures`, which runs
 `scripts/layout_picture.py` on `build/flow/final/ulrx.odb`): the eight 512x32
 SRAMs in two rows with the APB gap (north) and the clock gap (south) in the
 middle, the 256x32 candidate store in the middle band, and the filled rows
@@ -21,23 +21,18 @@ r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The layout of record is r24 (`runs/r24_signoff.rst`): the budget clock tree
-and the four-NAND clock front end, routed, with the views of commit fc67cb1.
-`make signoff` on it gives **SIGNOFF FAIL**: 29 checks pass, and electrical
-fails on the slew of one clock net, so it is not signed off, and it is no
-release. Release 1.1 (r22, 9256116) is the last release and is not signed off
-either.
-
-Main has moved on from r24's layout inputs (306e81d) by two changes that need
-a new layout: the demodulator fixes of 286ef9c (RTL, under the freeze) and a
-repeater on every spoke of the clock tree (bdd6e8e), which mends r24's
-electrical miss. Their layout, r25 (`runs/r25_demod_layout.rst`), was built
-through the antenna round and had not reached the sign-off when this README
-was written, so the layout figures below are r24's and describe the RTL
-before 286ef9c. The RTL figures (latency, bench, coverage, mutants) come from
-main. The project's own clock report misses five of its limits on r24. "What
-is open" below gives each cause. Figures name the run and the commit that
-made them; r24's commit is fc67cb1 (layout inputs of 306e81d).
+The layout of record is r25 (`runs/r25_demod_layout.rst`): the RTL of
+286ef9c (the demodulator fixes, under the freeze) with a repeater on every
+spoke of the clock tree (bdd6e8e), built through the antenna round's fix of
+5030c26. `signoff run` on it, at commit 45bc9c7 with the views of that
+layout, gives **SIGNOFF PASS**: every check passes in high_rate, low_rate and
+scan_shift. `make signoff` then runs the project's own steps, and one of them
+misses: the clock report misses five of its limits (insertion delay, core
+skew and scan_clk skew; "What is open" gives each cause). It is no release:
+release 1.1 (r22, 9256116) is the last release and is not signed off. Figures
+name the run and the commit that made them; the layout figures below come
+from r25's sign-off run at 45bc9c7 (layout inputs of 5030c26), the RTL
+figures from main.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -49,28 +44,28 @@ made them; r24's commit is fc67cb1 (layout inputs of 306e81d).
 | shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | CI sign-off step, clock_switch (`make ci-design`) | 16d1c39 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
 | bench runs on the RTL | all pass | bench 19 of 19 items (12 runs holding 18 cases) | CI sign-off step (`make ci-design`) | 16d1c39 |
-| bench runs on both netlists | all pass | gatesim 22 of 22 items (the bench of 11 runs) | r24 sign-off | fc67cb1 |
+| bench runs on both netlists | all pass | gatesim 24 of 24 items (the bench of 12 runs) | r25 sign-off | 45bc9c7 |
 | line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | CI sign-off step (`make ci-design`) | 16d1c39 |
 | mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | CI sign-off step (`make ci-design`) | 16d1c39 |
-| logic cells | about 38,000 (ceiling 76,000) | 59,970 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r24 sign-off | fc67cb1 |
+| logic cells | about 38,000 (ceiling 76,000) | 59,605 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r25 sign-off | 45bc9c7 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.59% utilization with the tree, repairs, buffers, diodes and taps (688,052 um2 of cells, and the SRAMs) | r24 sign-off | fc67cb1 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.58% utilization with the tree, repairs, buffers, diodes and taps (687,302 um2 of cells, and the SRAMs) | r25 sign-off | 45bc9c7 |
 | utilization at the floorplan, core aspect | 45% within one point, 1.6:1 within 0.01 | 45.35% (478,565 um2 of cells and 2,467,020 um2 of SRAMs in a 6,494,610 um2 core), 1.5987 | `make check-floorplan` | cf7dade |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r24 sign-off | fc67cb1 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.493 / +3.375 / +4.401; low_rate +4.310 / +5.245 / +5.605; scan_shift +4.310 / +5.245 / +5.605 ns | r24 sign-off | fc67cb1 |
-| hold, every mode and corner | no negative slack | high_rate +0.347 / +0.137 / +0.068; low_rate +0.347 / +0.137 / +0.068; scan_shift +0.237 / +0.095 / +0.049 ns | r24 sign-off | fc67cb1 |
-| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 4.222 / 4.231 ns (not met; plan 3.914 ns, floor 3.517 ns for this front end and tree depth) | r24 clock report | fc67cb1 |
-| core skew, routed | at most 0.6 ns | 0.669 / 0.670 ns (not met; 0.425 ns at global route) | r24 clock report | fc67cb1 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.283 / 0.368 / 0.845 ns (scan_clk not met; 0.425 ns at global route) | r24 clock report | fc67cb1 |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 143.2 ps | r24 sign-off | fc67cb1 |
-| port-register skew | as the limits give per clock | met; worst 0.210 ns (scan_clk, at most 1.2); 0.142 ns at pll_clk (at most 0.5) | r24 sign-off | fc67cb1 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 3 lockup latches, ending on the eight flops of `flow/config.tcl` | r24 `make signoff` (scan-check) | fc67cb1 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r24 `make signoff` | fc67cb1 |
-| slew and capacitance | 0.75 ns, the cells' limits | **not met**: 9 pins over the slew limit at ss in each mode, all on `clk_core_spoke_11_net` (worst `clk_trunk_west_11/A`, 0.945 ns), the spoke to the farthest region; capacitance met at every corner | r24 sign-off | fc67cb1 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r24 sign-off | fc67cb1 |
-| antenna rule | no net over | none over | r24 sign-off | fc67cb1 |
-| static IR drop per rail | at most 3% | 0.052% (0.931 mV), fed at the met5 pin shapes of each rail | r24 sign-off | fc67cb1 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r24 sign-off | fc67cb1 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r25 sign-off | 45bc9c7 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.532 / +3.288 / +4.337; low_rate +3.867 / +5.021 / +5.462; scan_shift +3.867 / +5.021 / +5.462 ns | r25 sign-off | 45bc9c7 |
+| hold, every mode and corner | no negative slack | high_rate +0.225 / +0.067 / +0.030; low_rate +0.225 / +0.067 / +0.030; scan_shift +0.225 / +0.067 / +0.030 ns | r25 sign-off | 45bc9c7 |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 4.738 / 4.723 ns (not met; plan 4.269 ns, floor 3.730 ns for this front end and tree depth) | r25 clock report (`make clock-report-final`) | 45bc9c7 |
+| core skew, routed | at most 0.6 ns | 0.684 / 0.684 ns (not met; 0.468 ns at global route) | r25 clock report | 45bc9c7 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.206 / 0.434 / 0.709 ns (scan_clk not met; 0.531 ns at global route) | r25 clock report | 45bc9c7 |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 135.4 ps | r25 sign-off | 45bc9c7 |
+| port-register skew | as the limits give per clock | met; worst 0.226 ns (scan_clk, at most 1.2); 0.204 ns at pll_clk (at most 0.5) | r25 sign-off | 45bc9c7 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 5 lockup latches, ending on the eight flops of `flow/config.tcl` | r25 `make signoff` (scan-check) | 45bc9c7 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r25 `make signoff` | 45bc9c7 |
+| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over either limit in any mode or corner | r25 sign-off | 45bc9c7 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r25 sign-off | 45bc9c7 |
+| antenna rule | no net over | none over | r25 sign-off | 45bc9c7 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r25 sign-off | 45bc9c7 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r25 sign-off | 45bc9c7 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -96,16 +91,16 @@ above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
 clock pins come from the routed block (`make clock-report-final` on the layout
-of r24, high and low phase in ns, a late rise against an early fall). The loss
+of r25, high and low phase in ns, a late rise against an early fall). The loss
 of the high phase against half a period (6.510 ns) splits into on-chip
 variation (half the late less early spread of both edges) and the rise
 latency against the fall latency:
 
 | Corner | High | Low | High phase loss: variation / rise against fall |
 |---|---|---|---|
-| ss_100C_1v60 | 5.702 | 6.290 | 0.425 / 0.383 |
-| tt_025C_1v80 | 6.035 | 6.359 | 0.242 / 0.233 |
-| ff_n40C_1v95 | 6.222 | 6.327 | 0.163 / 0.126 |
+| ss_100C_1v60 | 5.648 | 6.301 | 0.482 / 0.381 |
+| tt_025C_1v80 | 5.998 | 6.409 | 0.275 / 0.238 |
+| ff_n40C_1v95 | 6.188 | 6.421 | 0.187 / 0.135 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -120,10 +115,10 @@ Release 1.1 is the layout of r22 at commit 9256116 (`doc/release_notes.rst`).
 It is **not signed off**: `make signoff` gave SIGNOFF FAIL (29 checks pass;
 electrical fails on two nets), and the release bars (`signoff run --release`)
 gave SIGNOFF FAIL on electrical and on record. Its views are no longer in
-`views/`, which now holds r24's; the release notes give the sizes and sha256
+`views/`, which now holds r25's; the release notes give the sizes and sha256
 of release 1.1's GDS, SPEF and netlists, and `doc/integration.rst` still
 describes release 1.1. Release 1.0 is the layout of r10 at commit e607ed8, not
-signed off either. Main's layout (r24) has not been released.
+signed off either. Main's layout (r25) has not been released.
 
 ## RTL freeze
 
@@ -256,33 +251,38 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-The layout of r24 is not signed off and not released. Each item below is a row
-of `signoff/pending` with its figure and cause, or a point of its own
-(`runs/r24_signoff.rst`, `runs/r25_demod_layout.rst`):
+The layout of r25 passes `signoff run` and is not released. Each item below
+is a row of `signoff/pending` with its figure and cause, or a point of its own
+(`runs/r25_demod_layout.rst`):
 
-- No layout of main's RTL and flow has been signed off. r25, the layout of
-  286ef9c and bdd6e8e, reached the final repair round; its first antenna round
-  crashed OpenROAD in a setup move (fixed in 5030c26), and its global route
-  took 4,344 s because the antenna repair put 2,247 diodes on the first pass,
-  for a cause not yet found.
-- Electrical, r24: 9 pins over the 0.75 ns slew limit at ss in each mode, all
-  on `clk_core_spoke_11_net`, worst `clk_trunk_west_11/A` at 0.945 ns. The
-  spoke runs 2,512 um from the clock gap to the farthest region on one
-  clkbuf_16. Since bdd6e8e every spoke has a repeater where the farthest
-  region lies beyond 2 mm; r25's spokes had input edges up to 0.381 ns at
-  global route, and no routed figure exists yet.
-- Clocks, r24 (`make clock-report-final`, ss): insertion from the port
-  4.222 ns from pll_clk and 4.231 ns from ref_clk (limit 3.5), against a plan
-  of 3.914 ns and a floor of 3.517 ns for r24's tree depth (4.269 ns and
-  3.730 ns with the spoke repeaters of bdd6e8e); core
-  skew 0.669 / 0.670 ns (limit 0.6) and skew over the three trees in
-  scan_shift 0.845 ns (limit 0.5), both met at global route (0.425 ns) and
-  lost on the routed wires, which no balance step reads. smp_clk (0.283 ns)
-  and apb_clk (0.368 ns) are met. The balance took 957 delay cells; the
-  latest pin sits under three of them. Not built: equal spokes from a root in
-  the register band, points of one kind (gate or buffer), a balance on the
-  extracted wires, and one tree walk shared by `flow/cts.tcl` and
-  `flow/balance.tcl`.
+- Clocks, r25 (`make clock-report-final`, ss): insertion from the port
+  4.738 ns from pll_clk and 4.723 ns from ref_clk (limit 3.5), against a plan
+  of 4.269 ns and a floor of 3.730 ns for this front end and tree depth with
+  a repeater on every spoke (bdd6e8e). The port to the scan multiplexer's
+  input takes 0.485 ns of a 0.320 ns budget, 0.400 ns of it the arrival at
+  the clock gate behind the port's driving cell and wire. Core skew
+  0.684 ns (limit 0.6) and skew over the three trees in scan_shift 0.709 ns
+  (limit 0.5), 0.468 and 0.531 ns at global route, lost on the routed wires,
+  which no balance step reads. smp_clk (0.206 ns) and apb_clk (0.434 ns) are
+  met. The balance took 904 delay cells; the latest pin sits under three of
+  them. Not built: equal spokes from a root in the register band, points of
+  one kind (gate or buffer), a balance on the extracted wires, and one tree
+  walk shared by `flow/cts.tcl` and `flow/balance.tcl`.
+- r25's global route took 4,344 s (r24: 832 s), because the antenna repair
+  put 2,247 diodes on the first pass and then rerouted 167 diode stacks one
+  by one as it replaced them by buffers; the cause of the many diodes was not
+  found. r25's stages from synthesis through the sign-off run add up to about
+  6.9 hours on this machine, without the crashed and stopped attempts.
+- OpenROAD writes the global router's congestion report of an incremental
+  route to a file with an unreadable name in the working folder (seen twice in
+  r25's final repair round); the build leaves it there.
+- The ECO stage times high_rate with ss, tt and ff loaded in one session. For
+  r25 it printed setup +0.219 / +0.815 / +0.965 ns and hold -0.796 / -2.217 /
+  -3.243 ns there, where sign-off, one corner at a time, reads setup +0.532 /
+  +3.288 / +4.337 and hold +0.225 / +0.067 / +0.030 ns. The ECO mends only
+  slew and capacitance (r25: no pin near a limit, nothing changed), so no
+  repair follows from those figures, but they are wrong; the cause in the
+  several-corner session was not traced.
 - Release 1.2 has not been made: it needs one uninterrupted `make signoff`
   from an empty folder with the cache off. The synthesis, placement, tree and
   global route repeat (two chains of r24 in two folders, and `make
@@ -292,13 +292,12 @@ of `signoff/pending` with its figure and cause, or a point of its own
   a fresh session; the antenna round still retries in its own session.
 - The scan_out crossing names the eight flops of `chain_end_flops` in
   `flow/config.tcl`, on which the chains end on every placement.
-- The design takes 1.58 times the planned cell count at one hypothesis per
-  cycle, after the demodulator changes (59,963 logic cells in r22).
-- The sign-off bench's runs took 105 s in all at 16d1c39 (signoff notes that
-  a bench over 40 s slows gatesim and mutants). The gate-level runs of the new
-  bench have not been run, since they need r25's final netlist. `latency_rep_hr` and
-  `latency_rep_lr` simulate twelve subframes at line rate and take about 26 s
-  of it.
+- The design takes 1.57 times the planned cell count at one hypothesis per
+  cycle (59,605 logic cells in r25).
+- The sign-off bench simulated for 115 s in r25's sign-off run (signoff
+  notes that a bench over 40 s slows gatesim and mutants); `latency_rep_hr`
+  and `latency_rep_lr` simulate twelve subframes at line rate and take about
+  26 s of it. Its gate-level runs passed on both netlists (gatesim 24 of 24).
 - Two mutants survive. One is equivalent to the design, and the other only
   moves the first status sample after a core reset by a few cycles, inside
   what the specification allows; `tb/README.rst` lists both.

@@ -255,15 +255,16 @@ means the stage was not reached.
      - 0
      - 688,052 um2, 49.59%
    * - `r25 <r25_demod_layout.rst>`_
-     - bdd6e8e, antenna round from 5030c26
-     - final repair round (started); the first antenna round crashed in a setup move, the second left 21 nets over the antenna rule
-     - -0.077 / +3.855 / +3.855 (global route)
-     - -0.077
-     - +0.012 (worst, ff, global route)
+     - 45bc9c7 (layout inputs of 5030c26; chain from bdd6e8e)
+     - signoff: the demodulator fixes and the spoke repeaters routed, SIGNOFF PASS; clock report misses insertion
+       (4.738 ns), core skew (0.684 ns) and scan_clk skew (0.709 ns)
+     - +0.532 / +3.867 / +3.867
      - 0
-     - 0 (first detailed route)
-     - \-
+     - +0.030 (worst, ff)
+     - 0
+     - 0
+     - 687,302 um2, 49.58%
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r24 (``make signoff SIGNOFF_ARGS=--record`` on fc67cb1, in the
-run of record's build folder).
+sign-off run of r25 (``signoff run signoff/ulrx.toml -j 12 --record`` at
+45bc9c7, in the run of record's build folder).

@@ -1,5 +1,5 @@
-r25: the demodulator fixes and the spoke repeaters, routed as far as the final repair round
-==========================================================================================
+r25: the demodulator fixes and the spoke repeaters, routed and signed off
+=========================================================================
 
 r25 is the first layout of the demodulator changes of 286ef9c (the sum of
 rv_start read out at the start of the last cycle, the subframe held while a
@@ -9,9 +9,11 @@ a link to an empty folder, the stage cache on and the Makefile's defaults
 (8 threads, the detailed routes on their pinned 12), as ``make signoff
 SIGNOFF_ARGS=--record``. The clone was moved forward during the detailed
 route to commits that change the bench, the model, the documents, the CI
-targets and the floorplan check, and no file that a stage reads. The run did
-not reach the sign-off in the time of this record, so r24 stays the layout of
-record.
+targets and the floorplan check, and no file that a stage reads. The antenna
+round ran from 5030c26 (its fix of the crash below). The final repair round,
+the ECO, the final database and the views then ran in the same folder as
+``make build/flow/final/ulrx.gds`` and ``make signoff SIGNOFF_ARGS=--record``
+at f88fb8b, whose layout inputs equal 5030c26's. r25 is the layout of record.
 
 Stage times
 -----------
@@ -40,6 +42,12 @@ Stage times
    * - antenna round (second attempt)
      - 4,820
      - 2,007
+   * - final repair round (second attempt), ECO, final
+     - 4,543, 270, 156
+     - \-
+   * - views, sign-off run
+     - about 480, about 4,200
+     - \-
 
 Synthesis gave 59,605 logic cells (59,970 in r24).
 
@@ -153,11 +161,116 @@ sessions, on the extracted wires of the route before each:
 - antenna rounds: 26 nets over the rule after the route of the changes, 0
   after the first antenna round's route.
 
+The ECO and the final database
+------------------------------
+
+The ECO stage extracted the final repair round's route at ss, tt and ff, found
+no pin within 5% of its slew or capacitance limit among 238,294 pins on signal
+nets, and changed nothing (270 s). Its report of the three corners loaded in
+one session printed setup +0.219 / +0.815 / +0.965 ns and hold -0.796 /
+-2.217 / -3.243 ns at ss / tt / ff in high_rate; the sign-off, one corner at a
+time, reads setup +0.532 / +3.288 / +4.337 and hold +0.225 / +0.067 / +0.030
+ns, so those printed figures are wrong. The ECO only mends slew and
+capacitance, so nothing was repaired on them. The final stage wrote the GDS in
+156 s, and the views took about 8 minutes.
+
+The sign-off
+------------
+
+The first ``make signoff SIGNOFF_ARGS=--record`` (f88fb8b) gave SIGNOFF FAIL
+with 28 checks passed: ``rebuilt`` failed, since ``views/`` still held r24's
+views, and ``electrical`` failed only on its pending row, because no pin was
+over the slew limit any more (``nothing fails under the pending row
+ulrx:electrical:slew/*: remove the row``). 8198e51 removed the row and 45bc9c7
+committed r25's views (``make views-update``). ``signoff run signoff/ulrx.toml
+-j 12 --record`` at 45bc9c7 on the same build then gave the verdict below.
+
+::
+
+    SIGNOFF PASS ulrx: 30 passed; not applicable: frozen, levels, faults, record
+
+The run took 68 minutes; the DRC, its last check, ended 4,082 s after the
+start, and gatesim 1,375 s after it. Every figure of
+this run equals that of the first run on the same build, except the bench's
+simulation time (121.8 s against 115.1 s).
+
+Figures of that run (``report.json``):
+
+.. list-table:: r25 sign-off at 45bc9c7
+   :header-rows: 1
+
+   * - Figure
+     - high_rate
+     - low_rate
+     - scan_shift
+   * - setup slack ss / tt / ff (ns)
+     - +0.532 / +3.288 / +4.337
+     - +3.867 / +5.021 / +5.462
+     - +3.867 / +5.021 / +5.462
+   * - hold slack ss / tt / ff (ns)
+     - +0.225 / +0.067 / +0.030
+     - +0.225 / +0.067 / +0.030
+     - +0.225 / +0.067 / +0.030
+
+- slew, capacitance and fanout: 0 pins over in every mode and corner; the
+  worst capacitance u_llr1.u_macro/dout1[15] 26.1 fF (at most 27.56) at ss;
+- clock-pin slew at tt: 135.36 ps (at most 150); port-register skew worst
+  0.226 ns (scan_clk, at most 1.2), 0.204 ns at pll_clk (at most 0.5);
+- 59,605 logic cells, 73,161 placed cells, 687,302 um2 of cells, 49.58%
+  utilization; wire 3,281,605 um, 505,596 vias, 0 router violations;
+- power 146.1 mW (90.99 mW of it the SRAMs' as their views state); IR drop
+  0.048% (0.861 mV) on VSS, 0.046% on VDD;
+- DRC 0 markers (236 KLayout rules; density not checked, SRAMs as black
+  boxes); LVS pass (422,106 instances, 73,776 nets, 185 ports compared);
+- bench 19 of 19, gatesim 24 of 24 (the 12 runs on both netlists), coverage
+  98.8% lines and 97.6% branches, mutants 93% and control 100%, rtl check
+  pass.
+
+The project's steps of the first ``make signoff`` on the same layout: the
+scan check passed (eight chains of 1,364 to 1,365 flops, 5 lockup latches, every
+planted fault caught), the shift simulation passed (8 chains in 299 s), the
+reset simulation passed, the floorplan check and the views passed. The
+clock report on the routed and extracted block (``make clock-report-final``)
+missed five limits:
+
+.. list-table:: Clock report, routed, extracted, ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - r24
+     - limit
+   * - insertion from pll_clk / ref_clk
+     - 4.738 / 4.723 ns
+     - 4.222 / 4.231 ns
+     - 3.5
+   * - port to scan multiplexer input / to trunk end / to leaf
+     - 0.485 / 2.606 / 1.647 ns
+     - 0.342 / 2.248 / 1.632 ns
+     - budget 0.320 / 2.766 / 1.183
+   * - core skew
+     - 0.684 ns
+     - 0.669 ns
+     - 0.6
+   * - skew in smp_clk / apb_clk / scan_clk
+     - 0.206 / 0.434 / 0.709 ns
+     - 0.283 / 0.368 / 0.845 ns
+     - 0.5
+   * - SRAM clock high / low phase, ss
+     - 5.648 / 6.301 ns
+     - 5.702 / 6.290 ns
+     - \-
+
+The repeater on each spoke added 0.358 ns to the multiplexer-to-trunk segment
+against r24, close to the 0.355 ns of the plan. The port segment grew by
+0.143 ns; 0.400 ns of its 0.485 ns is the arrival at the clock gate's input
+behind the port's buf_2 driving cell and wire, which this record did not
+trace further. Core skew rose from 0.468 ns at global route to 0.684 ns on the
+routed wires; scan_clk skew from 0.531 to 0.709 ns.
+
 Not done
 --------
 
-The final repair round, the ECO, the views and the sign-off of r25 had not
-finished when this record was written, so no routed
-timing, electrical, DRC or LVS figure of r25 exists. The scan check and the
-reset simulation of the first ``make signoff`` pass passed on r25's stitched
-database and netlist.
+- No release was made of r25: the chain ran in one folder with the cache on,
+  and the final repair round and the antenna round each ran twice.
+- The clock report's five misses stay in ``signoff/pending``.

@@ -374,7 +374,8 @@ to the band's middle.
 The clock report measures insertion from the port. The latest pin's latency
 counts from the clock source, and the port's arrival is taken at the clock
 gate's pin on the port net, which holds the delay of the buf_2 driver model and
-the port wire (0.291 ns from pll_clk, 0.274 ns from ref_clk in the trials). The
+the port wire (0.291 ns from pll_clk, 0.274 ns from ref_clk in the trials;
+0.400 and 0.383 ns on r25's routed and extracted wires at ss). The
 report prints both figures. The budget of the first segment in the plan of
 record, 1.27 ns, counted the port driver; the report's first segment no longer
 does.

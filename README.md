@@ -294,7 +294,7 @@ is a row of `signoff/pending` with its figure and cause, or a point of its own
   `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
   cycle (59,605 logic cells in r25).
-- The sign-off bench simulated for 115 s in r25's sign-off run (signoff
+- The sign-off bench simulated for 122 s in r25's sign-off run (signoff
   notes that a bench over 40 s slows gatesim and mutants); `latency_rep_hr`
   and `latency_rep_lr` simulate twelve subframes at line rate and take about
   26 s of it. Its gate-level runs passed on both netlists (gatesim 24 of 24).

@@ -194,6 +194,14 @@ start, and gatesim 1,375 s after it. Every figure of
 this run equals that of the first run on the same build, except the bench's
 simulation time (121.8 s against 115.1 s).
 
+``make signoff`` at d867841, whose runs/signoff.csv is that run's record,
+then ran every step again on the same build (64 minutes for the sign-off run,
+nothing rebuilt): ``SIGNOFF PASS ulrx: 31 passed; not applicable: frozen,
+levels, faults``, the record compared and passed. Of the project's steps,
+the scan check, the shift simulation (322 s), the reset simulation, the
+floorplan check and the views passed, and the clock report missed the five
+limits below; make ended with ``signoff: open: clock-report-final``.
+
 Figures of that run (``report.json``):
 
 .. list-table:: r25 sign-off at 45bc9c7

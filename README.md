@@ -26,8 +26,9 @@ The layout of record is r25 (`runs/r25_demod_layout.rst`): the RTL of
 spoke of the clock tree (bdd6e8e), built through the antenna round's fix of
 5030c26. `signoff run` on it, at commit 45bc9c7 with the views of that
 layout, gives **SIGNOFF PASS**: every check passes in high_rate, low_rate and
-scan_shift. `make signoff` then runs the project's own steps, and one of them
-misses: the clock report misses five of its limits (insertion delay, core
+scan_shift. `make signoff` at d867841 on the same build gave SIGNOFF PASS
+again (31 checks, the record compared), then ran the project's own steps, and
+one of them misses: the clock report misses five of its limits (insertion delay, core
 skew and scan_clk skew; "What is open" gives each cause). It is no release:
 release 1.1 (r22, 9256116) is the last release and is not signed off. Figures
 name the run and the commit that made them; the layout figures below come

@@ -90,11 +90,11 @@ $(FLOW)/fix/ulrx.odb: $(FLOW)/fix/inputs.hash
 	  $(call FIX_RUN,route,high_rate,ss,$(FLOW)/fix/hold_3.odb,$(FLOW)/fix/ulrx.odb) && \
 	  test -s $(FLOW)/fix/ulrx.odb && rm -f $(FLOW)/fix/split.odb $(FLOW)/fix/ports.odb $(FLOW)/fix/hold_*.odb $(FLOW)/fix/*.spef ))
 
-# Clock ECO on the final repair round's route (flow/clock_eco.tcl): one buffer on each spoke and the clock front end
-# at the ports, then the balance points lined up on the extracted wires, each with a route of what changed; then the
-# final repair round's hold sessions and route (flow/fix.tcl) on the changed block
+# Clock ECO on the final repair round's route (flow/clock_eco.tcl): the balance points lined up on the extracted wires
+# and the clock front end moved to the ports, with a route of what changed; then the final repair round's hold sessions
+# and route (flow/fix.tcl) on the changed block
 CLOCK_ECO_RUN = STAGE_DIR=$(FLOW)/clock_eco TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) \
-  FIX_STEP=$(1) FIX_MODE=$(2) FIX_CORNERS="$(3)" CLOCK_STEP=$(4) INPUT_DB=$(5) DB_OUT=$(6) $(OPENROAD_RUN) $(7)
+  FIX_STEP=$(1) FIX_MODE=$(2) FIX_CORNERS="$(3)" INPUT_DB=$(4) DB_OUT=$(5) $(OPENROAD_RUN) $(6)
 $(FLOW)/clock_eco/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
 	$(call input_hash,$(FLOW)/fix/ulrx.odb $(BACKEND_TCL) flow/clock_eco.tcl flow/balance.tcl flow/fix.tcl flow/route_check.tcl \
 	  flow/diodes.tcl flow/routed.tcl $(TYP_LIB) $(FAST_LIB) $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) \
@@ -102,17 +102,15 @@ $(FLOW)/clock_eco/inputs.hash: $(FLOW)/fix/ulrx.odb FORCE
 
 $(FLOW)/clock_eco/ulrx.odb: $(FLOW)/clock_eco/inputs.hash
 	$(call run_stage,clock_eco,( \
-	  $(call CLOCK_ECO_RUN,extract,,,,$(FLOW)/fix/ulrx.odb,,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,clock,,,spokes,$(FLOW)/fix/ulrx.odb,$(FLOW)/clock_eco/spokes.odb,flow/clock_eco.tcl) && \
-	  $(call CLOCK_ECO_RUN,extract,,,,$(FLOW)/clock_eco/spokes.odb,,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,clock,scan_shift,ss,balance,$(FLOW)/clock_eco/spokes.odb,$(FLOW)/clock_eco/balance.odb,flow/clock_eco.tcl) && \
-	  $(call CLOCK_ECO_RUN,extract,,,,$(FLOW)/clock_eco/balance.odb,,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,hold,scan_shift,ss tt ff,,$(FLOW)/clock_eco/balance.odb,$(FLOW)/clock_eco/hold_1.odb,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,hold,high_rate,ff,,$(FLOW)/clock_eco/hold_1.odb,$(FLOW)/clock_eco/hold_2.odb,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,hold,high_rate,tt,,$(FLOW)/clock_eco/hold_2.odb,$(FLOW)/clock_eco/hold_3.odb,flow/fix.tcl) && \
-	  $(call CLOCK_ECO_RUN,route,high_rate,ss,,$(FLOW)/clock_eco/hold_3.odb,$(FLOW)/clock_eco/ulrx.odb,flow/fix.tcl) && \
-	  test -s $(FLOW)/clock_eco/ulrx.odb && rm -f $(FLOW)/clock_eco/spokes.odb $(FLOW)/clock_eco/balance.odb \
-	    $(FLOW)/clock_eco/hold_*.odb $(FLOW)/clock_eco/*.spef ))
+	  $(call CLOCK_ECO_RUN,extract,,,$(FLOW)/fix/ulrx.odb,,flow/fix.tcl) && \
+	  $(call CLOCK_ECO_RUN,clock,scan_shift,ss,$(FLOW)/fix/ulrx.odb,$(FLOW)/clock_eco/clock.odb,flow/clock_eco.tcl) && \
+	  $(call CLOCK_ECO_RUN,extract,,,$(FLOW)/clock_eco/clock.odb,,flow/fix.tcl) && \
+	  $(call CLOCK_ECO_RUN,hold,scan_shift,ss tt ff,$(FLOW)/clock_eco/clock.odb,$(FLOW)/clock_eco/hold_1.odb,flow/fix.tcl) && \
+	  $(call CLOCK_ECO_RUN,hold,high_rate,ff,$(FLOW)/clock_eco/hold_1.odb,$(FLOW)/clock_eco/hold_2.odb,flow/fix.tcl) && \
+	  $(call CLOCK_ECO_RUN,hold,high_rate,tt,$(FLOW)/clock_eco/hold_2.odb,$(FLOW)/clock_eco/hold_3.odb,flow/fix.tcl) && \
+	  $(call CLOCK_ECO_RUN,route,high_rate,ss,$(FLOW)/clock_eco/hold_3.odb,$(FLOW)/clock_eco/ulrx.odb,flow/fix.tcl) && \
+	  test -s $(FLOW)/clock_eco/ulrx.odb && rm -f $(FLOW)/clock_eco/clock.odb $(FLOW)/clock_eco/hold_*.odb \
+	    $(FLOW)/clock_eco/*.spef ))
 
 # ECO on the clock ECO's route: its wires extracted again, pins near their slew or capacitance limit at ss,
 # tt and ff mended by a stronger driver or a buffer at the driver

@@ -1,45 +1,28 @@
 # ulrx clock ECO on the final repair round's route
 #
-# flow/cts.tcl builds the tree on placement estimates. It puts the same number of repeaters on every spoke, enough
-# for the farthest region at its spoke reach, so that every sink sits at the same depth: in r25 one repeater on each
-# spoke made every sink one clkbuf_16 deeper for the sake of the four spokes past 2 mm. And the balance lines the
-# points up on placement estimates, which the routed wires move (core skew 0.468 ns at global route, 0.684 ns routed).
-# This stage mends both on the routed block, and routes only what it changes, around every wire that stays:
+# flow/cts.tcl balances the tree's points on placement estimates, and the routed wires move them: in r25 core skew was
+# 0.468 ns at global route and 0.684 ns routed, and the latest pin sat under three delay cells (0.585 ns). The clock
+# front end ended where the placer put it, beside its enable flops 185 um from the ports, so the ports' buf_2 driver
+# model drove that wire and two antenna diodes (0.400 ns to the pll_clk gate). On the routed block this stage, in one
+# session on the extracted wires at ss in scan_shift (where scan_clk drives the three trees through the same cells):
 #
-#   CLOCK_STEP=spokes   one buffer on each spoke: on a spoke of at most spoke_single, the buffer beside the root
-#                       drives the whole spoke and the repeater comes out; on a longer spoke the buffer beside the
-#                       root moves out along the spoke to spoke_leave from its region, and the repeater comes out.
-#                       The long spokes are spread over the roots by their branch length. The clock front end (the
-#                       source gates, their NAND join and the buffers of the multiplexer's own registers) moves next
-#                       to the clock ports, and the antenna diodes on the port nets come out.
-#   CLOCK_STEP=balance  on the extracted wires at ss in scan_shift, where scan_clk drives the three trees through
-#                       the same cells: every balance point brought to the latest that a point reaches with all its
-#                       delay cells taken out, by taking delay cells out of the late points and the domains' root
-#                       pads and putting them ahead of the early points
+# - brings every balance point to the target, the latest that a core point reaches with all its delay cells taken
+#   out: late points lose delay cells (or a coarse one becomes a fine one), the domains' root pads come out while a
+#   domain reaches past the target without them, and early points get coarse and fine cells for their shortfall;
+# - moves the clock front end next to the clock ports: each source's gate, its enable flop (and the inverter that
+#   clocks it), the join and each port's register buffer; the port nets' antenna diodes come out.
 #
-# The chain (flow/backend.mk) extracts the wires before each step and after the last, and then runs the final repair
-# round's hold sessions and its route (flow/fix.tcl) on this stage's database.
+# It routes only what it changed, around every wire that stays (flow/fix.tcl). The chain (flow/backend.mk) extracts
+# the wires before and after it, and then runs the final repair round's hold sessions and route on this database.
 
 # Procedures and settings of the final repair round; FIX_STEP=clock runs none of its sessions
 source flow/fix.tcl
 # Walks of the balance points and delay cells
 source flow/balance.tcl
 
-set clock_step $::env(CLOCK_STEP)
 set dbu [[block] getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
-
-# The longest spoke that one clkbuf_16 drives, and the length left to a longer spoke when its buffer moves out (um).
-# r24's 2,512 um spoke on one clkbuf_16 had a 0.945 ns edge at ss; r25's half spokes of about 1,000 um had 0.37 ns.
-# A fit through those and a 0.1 ns edge at no length gives 0.60 ns at 1,700 um and 0.57 ns at 1,600 um, under the
-# final repair round's 0.675 ns.
-set spoke_single 1700.0
-set spoke_leave 1600.0
-# A moved buffer keeps this far from a macro's edge (um)
-set spoke_macro_clearance 15.0
-# Roots of a tree drive at most this many spokes (flow/cts.tcl)
-set spoke_root_size 10
 
 # The input pins of a net's cells, less antenna diodes
 proc cell_loads {net} {
@@ -85,132 +68,20 @@ proc inst_xy {inst} {
   return [list [um $x] [um $y]]
 }
 
-proc in_macro {x y} {
-  foreach inst [macro_insts] {
-    set box [$inst getBBox]
-    set margin $::spoke_macro_clearance
-    if {$x > [um [$box xMin]] - $margin && $x < [um [$box xMax]] + $margin &&
-        $y > [um [$box yMin]] - $margin && $y < [um [$box yMax]] + $margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A point at a distance (um) along a spoke's path from its buffer beside the root: up or down the clock gap to the
-# region's row first, then across to the region, as the spoke's wires run. It moves on toward the region while it
-# lies on a macro.
-proc along_spoke {driver region distance} {
-  lassign [inst_xy $driver] x0 y0
-  lassign [inst_xy $region] x1 y1
-  set rise [expr {abs($y1 - $y0)}]
-  while {1} {
-    if {$distance <= $rise} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]
-    } else {
-      set across [expr {min($distance - $rise, abs($x1 - $x0))}]
-      set x [expr {$x0 + ($x1 > $x0 ? $across : -$across)}]
-      set y $y1
-    }
-    if {![in_macro $x $y]} {
-      return [list $x $y $distance]
-    }
-    set distance [expr {$distance + 10.0}]
-  }
-}
-
-# The spokes of one tree: {driver repeater region} for each
-proc tree_spokes {tree} {
-  set spokes {}
-  for {set index 0} {1} {incr index} {
-    set driver [[block] findInst clk_${tree}_spoke_$index]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set repeater [[block] findInst clk_${tree}_spoke_${index}_1]
-    if {$repeater eq "NULL" || [[block] findInst clk_${tree}_spoke_${index}_2] ne "NULL"} {
-      utl::error FLW 71 "clock ECO: spoke [$driver getName] does not have exactly one repeater"
-    }
-    set next [cell_loads [[$driver getFirstOutput] getNet]]
-    if {[llength $next] != 1 || [[lindex $next 0] getInst] ne $repeater} {
-      utl::error FLW 72 "clock ECO: spoke [$driver getName] drives more than its repeater"
-    }
-    set next [cell_loads [[$repeater getFirstOutput] getNet]]
-    if {[llength $next] != 1} {
-      utl::error FLW 73 "clock ECO: repeater [$repeater getName] drives [llength $next] cells"
-    }
-    lappend spokes [list $driver $repeater [[lindex $next 0] getInst]]
-  }
-  if {[llength $spokes] == 0} {
-    utl::error FLW 74 "clock ECO: tree $tree has no spokes"
-  }
-  return $spokes
-}
-
-# One buffer on each spoke of a tree; returns the moved buffers
-proc mend_spokes {tree} {
-  global spoke_single spoke_leave spoke_root_size
-  set moved {}
-  set branches {}
-  set roots [dict create]
-  foreach spoke [tree_spokes $tree] {
-    lassign $spoke driver repeater region
-    set root_net [[$driver findITerm A] getNet]
-    dict set roots [$root_net getName] [list $root_net 0 0.0]
-    lassign [inst_xy $driver] x0 y0
-    lassign [inst_xy $region] x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    remove_buffer $repeater
-    if {$length <= $spoke_single} {
-      puts [format "Clock ECO: %s %.0f um, driven from beside the root" [$driver getName] $length]
-      lappend branches [list $driver 0.0]
-      continue
-    }
-    lassign [along_spoke $driver $region [expr {$length - $spoke_leave}]] x y branch
-    move_cell $driver $x $y
-    lappend moved $driver
-    lappend branches [list $driver $branch]
-    puts [format "Clock ECO: %s %.0f um, its buffer moved %.0f um out to (%.1f, %.1f)" [$driver getName] $length \
-      $branch $x $y]
-  }
-  # Spread the spokes over the roots, the longest branches first, each to the root with the least branch length
-  foreach item [lsort -real -decreasing -index 1 $branches] {
-    lassign $item driver branch
-    set best {}
-    dict for {name entry} $roots {
-      lassign $entry net count sum
-      if {$count < $spoke_root_size && ($best eq {} || $sum < [lindex [dict get $roots $best] 2])} {
-        set best $name
-      }
-    }
-    lassign [dict get $roots $best] net count sum
-    dict set roots $best [list $net [expr {$count + 1}] [expr {$sum + $branch}]]
-    set pin [$driver findITerm A]
-    if {[$pin getNet] ne $net} {
-      $pin disconnect
-      $pin connect $net
-    }
-  }
-  dict for {name entry} $roots {
-    lassign $entry net count sum
-    puts [format "Clock ECO: %s drives %d spokes, %.0f um of branches" $name $count $sum]
-  }
-  return $moved
-}
-
-# The clock front end next to the clock ports: each source's gate beside its port, the join between the gates and the
-# scan multiplexer, each port's register buffer beside its port; the port nets' diodes out
+# The clock front end next to the clock ports, on the rows above the core's lower edge: each source's gate beside its
+# port, the gate's enable flop and the inverter that clocks a falling-edge enable a row higher, each port's register
+# buffer beside the gate, and the join between the gates and the scan multiplexer; the port nets' diodes out
 set front_gates {pll_clk u_clkrst.u_pll_gate.u_cell ref_clk u_clkrst.u_ref_gate.u_cell}
 set front_join u_clkrst.u_core_or.u_nand
 set front_mux u_clkrst.u_core_scan_mux.u_pick0
-# Rows above the core's lower edge for the gates and the join (um)
 set front_gate_rise 12.0
+set front_enable_rise 24.0
 set front_join_rise 30.0
+set front_side 12.0
 proc move_front_end {} {
-  global front_gates front_join front_mux front_gate_rise front_join_rise
-  set core [[block] getCoreArea]
-  set bottom [um [$core yMin]]
+  global front_gates front_join front_mux front_gate_rise front_enable_rise front_join_rise front_side
+  set bottom [um [[[block] getCoreArea] yMin]]
+  set mux_x [lindex [inst_xy [[block] findInst $front_mux]] 0]
   set moved {}
   set removed 0
   set xs {}
@@ -222,26 +93,38 @@ proc move_front_end {} {
       utl::error FLW 75 "clock ECO: port $port is not on the lower edge"
     }
     lappend xs $pin_x
+    set side [expr {$pin_x < $mux_x ? -$front_side : $front_side}]
     set gate [[block] findInst $gate_name]
     if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne [$bterm getNet]} {
       utl::error FLW 76 "clock ECO: $gate_name is not on port $port"
     }
-    move_cell $gate $pin_x [expr {$bottom + $front_gate_rise}]
-    lappend moved $gate
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match *__diode_* $master]} {
         odb::dbInst_destroy $inst
         incr removed
+      } elseif {$inst eq $gate} {
+        move_cell $inst $pin_x [expr {$bottom + $front_gate_rise}]
+        lappend moved $inst
       } elseif {[string match clk_${port}_regs* [$inst getName]]} {
-        set side [expr {$pin_x < [lindex [inst_xy [[block] findInst $front_mux]] 0] ? -12.0 : 12.0}]
         move_cell $inst [expr {$pin_x + $side}] [expr {$bottom + $front_gate_rise}]
         lappend moved $inst
+      } elseif {[string match *__inv_* $master] || [string match *__clkinv_* $master]} {
+        move_cell $inst [expr {$pin_x - $side}] [expr {$bottom + $front_enable_rise}]
+        lappend moved $inst
+      } else {
+        utl::error FLW 80 "clock ECO: [$inst getName] ($master) on port $port is no gate, register buffer, inverter or diode"
       }
     }
+    set enable [[[$gate findITerm B] getNet] getFirstOutput]
+    if {$enable eq "NULL" || ![string match *__sdf* [[[$enable getInst] getMaster] getName]]} {
+      utl::error FLW 81 "clock ECO: the enable of $gate_name does not come from a flop"
+    }
+    move_cell [$enable getInst] $pin_x [expr {$bottom + $front_enable_rise}]
+    lappend moved [$enable getInst]
   }
   set join [[block] findInst $front_join]
-  set mux_x [lindex [inst_xy [[block] findInst $front_mux]] 0]
   set join_x [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs]) + $mux_x) / 2.0}]
   move_cell $join $join_x [expr {$bottom + $front_join_rise}]
   lappend moved $join
@@ -370,13 +253,12 @@ proc rebalance {} {
     if {[llength $pins] == 0} {
       utl::error FLW 77 "clock ECO: no balance points in the $domain tree"
     }
-    set pads [root_pads $domain]
+    set pads [lmap pad [root_pads $domain] {list $pad [cell_delay $pad]}]
     set domain_floor [tcl::mathfunc::max {*}[lmap pin $pins {dict get $floor $pin}]]
     set taken 0
     while {$domain_floor > $target + $balance_tolerance && [llength $pads] > 0} {
-      set pad [lindex $pads end]
+      lassign [lindex $pads end] pad delay
       set pads [lrange $pads 0 end-1]
-      set delay [cell_delay $pad]
       remove_buffer $pad
       incr removed
       incr taken
@@ -393,19 +275,29 @@ proc rebalance {} {
   }
   puts [format "Clock ECO balance: target %.3f ns" $target]
 
-  # Late points lose delay cells, the slowest first, while they stay within the tolerance of the target; early
-  # points get coarse and fine cells for their shortfall, as in the first balance round (flow/balance.tcl)
+  # Late points lose delay cells, the slowest first, or a coarse cell becomes a fine one, until they come within the
+  # tolerance of the target, as long as they stay no earlier than the earliest point; early points get coarse and
+  # fine cells for their shortfall, as in the first balance round (flow/balance.tcl)
+  set earliest [tcl::mathfunc::min {*}[lmap pin [dict keys $latency] {lindex [dict get $latency $pin] 0}]]
   set names [cell_names]
   set added 0
+  set swapped {}
   set after {}
   dict for {pin entry} $latency {
     lassign $entry late cells
     foreach item [lsort -real -decreasing -index 1 $cells] {
       lassign $item inst delay
-      if {$late - $delay >= $target - $balance_tolerance && $late > $target + $balance_tolerance} {
+      if {$late <= $target + $balance_tolerance} {
+        break
+      }
+      if {$late - $delay >= $earliest} {
         remove_buffer $inst
         set late [expr {$late - $delay}]
         incr removed
+      } elseif {[[$inst getMaster] getName] ne $fine && $late - $delay + $fine_step >= $earliest} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$fine] 0]
+        lappend swapped $inst
+        set late [expr {$late - $delay + $fine_step}]
       }
     }
     set short [expr {$target - $late}]
@@ -420,38 +312,39 @@ proc rebalance {} {
     incr added [expr {$coarse_count + $fine_count}]
     lappend after [expr {$late + $coarse_count * $coarse_step + $fine_count * $fine_step}]
   }
-  puts [format "Clock ECO balance: %d delay cells out, %d in; estimate latest %.3f ns, earliest %.3f ns" $removed \
-    $added [tcl::mathfunc::max {*}$after] [tcl::mathfunc::min {*}$after]]
-  return [new_cells $names]
+  puts [format "Clock ECO balance: %d delay cells out, %d made fine, %d in; estimate latest %.3f ns, earliest %.3f ns" \
+    $removed [llength $swapped] $added [tcl::mathfunc::max {*}$after] [tcl::mathfunc::min {*}$after]]
+  return [concat [new_cells $names] $swapped]
 }
 
-switch $clock_step {
-  spokes {
-    set before [read_signatures $stage_dir/nets_before.txt]
-    begin_changes
-    set moved {}
-    foreach tree {core smp apb} {
-      lappend moved {*}[mend_spokes $tree]
+# The final repair round names its cells and nets fix_<kind>_<n>, and the chain runs that round's route session again on
+# this stage's database, whose diode rounds and buffers take the same names: in the first run of this stage on r25
+# its antenna round stopped at fix_diode_1_0, which the final repair round had made. The round's cells and nets
+# therefore take the prefix fix_round1_ once this stage's own route is done.
+proc rename_round_cells {} {
+  set renamed 0
+  foreach object [concat [[block] getInsts] [[block] getNets]] {
+    set name [$object getName]
+    if {[string match fix_* $name] && ![string match fix_round1_* $name]} {
+      if {![$object rename fix_round1_[string range $name 4 end]]} {
+        utl::error FLW 82 "clock ECO: $name could not be renamed"
+      }
+      incr renamed
     }
-    lappend moved {*}[move_front_end]
-    end_changes $moved $before spokes
-    foreach inst $firm_moved {
-      $inst setPlacementStatus FIRM
-    }
-    check_supplies
-    write_db $::env(DB_OUT)
   }
-  balance {
-    set before [read_signatures $stage_dir/nets_before.txt]
-    time_on_wires $mode
-    report_corners "$mode before"
-    begin_changes
-    set added [rebalance]
-    end_changes $added $before balance
-    check_supplies
-    write_db $::env(DB_OUT)
-  }
-  default {
-    utl::error FLW 78 "clock ECO: no step $clock_step (spokes or balance)"
-  }
+  puts "Clock ECO: $renamed cells and nets of the final repair round renamed fix_round1_*"
 }
+
+set before [read_signatures $stage_dir/nets_before.txt]
+time_on_wires $mode
+report_corners "$mode before"
+begin_changes
+set changed [rebalance]
+lappend changed {*}[move_front_end]
+end_changes $changed $before clock
+foreach inst $firm_moved {
+  $inst setPlacementStatus FIRM
+}
+rename_round_cells
+check_supplies
+write_db $::env(DB_OUT)

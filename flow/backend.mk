@@ -8,7 +8,7 @@ KLAYOUT ?= klayout
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts hold grt drt ant fix clock-eco eco finish clock-report clock-report-final
+.PHONY: cts hold grt drt ant fix clock-eco eco clock-pins finish clock-report clock-report-final
 
 cts: $(FLOW)/cts/ulrx.odb
 hold: $(FLOW)/hold/ulrx.odb
@@ -18,6 +18,7 @@ ant: $(FLOW)/ant/ulrx.odb
 fix: $(FLOW)/fix/ulrx.odb
 clock-eco: $(FLOW)/clock_eco/ulrx.odb
 eco: $(FLOW)/eco/ulrx.odb
+clock-pins: $(FLOW)/clock_pins/ulrx.odb
 finish: $(FLOW)/final/ulrx.gds
 clock-report: $(FLOW)/hold/clock_report/clock_report.ok
 clock-report-final: $(FLOW)/final/clock_report/clock_report.ok
@@ -125,12 +126,27 @@ $(FLOW)/eco/ulrx.odb: $(FLOW)/eco/inputs.hash
 	$(call run_stage,eco,( $(call ECO_RUN,extract,flow/fix.tcl) && $(call ECO_RUN,eco,flow/eco.tcl) && \
 	  test -s $(FLOW)/eco/ulrx.odb && rm -f $(FLOW)/eco/*.spef ))
 
+# Clock pins over the sign-off's 150 ps at tt on the ECO's route: their drivers sized up, a route of what changed
+# (flow/clock_pins.tcl, a session with tt alone)
+CLOCK_PINS_RUN = STAGE_DIR=$(FLOW)/clock_pins TYP_LIB=$(TYP_LIB) FIX_RULES=$(FIX_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) \
+  FIX_STEP=$(1) FIX_MODE=high_rate FIX_CORNERS="$(2)" INPUT_DB=$(FLOW)/eco/ulrx.odb DB_OUT=$(FLOW)/clock_pins/ulrx.odb \
+  $(OPENROAD_RUN) $(3)
+$(FLOW)/clock_pins/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/clock_pins.tcl flow/fix.tcl flow/route_check.tcl flow/diodes.tcl \
+	  flow/routed.tcl $(TYP_LIB) $(FAST_LIB) $(FIX_RULES:%=%.max.calibre) $(FIX_RULES:%=%.nom.calibre) \
+	  $(FIX_RULES:%=%.min.calibre) $(KIT_TECH_LEF),)
+
+$(FLOW)/clock_pins/ulrx.odb: $(FLOW)/clock_pins/inputs.hash
+	$(call run_stage,clock_pins,( $(call CLOCK_PINS_RUN,extract,,flow/fix.tcl) && \
+	  $(call CLOCK_PINS_RUN,clock_pins,tt,flow/clock_pins.tcl) && \
+	  test -s $(FLOW)/clock_pins/ulrx.odb && rm -f $(FLOW)/clock_pins/*.spef ))
+
 # Final database, views and GDS
-$(FLOW)/final/inputs.hash: $(FLOW)/eco/ulrx.odb FORCE
-	$(call input_hash,$(FLOW)/eco/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
+$(FLOW)/final/inputs.hash: $(FLOW)/clock_pins/ulrx.odb FORCE
+	$(call input_hash,$(FLOW)/clock_pins/ulrx.odb $(BACKEND_TCL) flow/finish.tcl $(SRAM_GDS) $(CELL_GDS),)
 
 $(FLOW)/final/ulrx.odb: $(FLOW)/final/inputs.hash
-	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/eco/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,final,STAGE_DIR=$(FLOW)/final INPUT_DB=$(FLOW)/clock_pins/ulrx.odb $(OPENROAD_RUN) flow/finish.tcl)
 
 # Stream the GDS with the kit's cells and the SRAM layouts merged in
 $(FLOW)/final/ulrx.gds: $(FLOW)/final/ulrx.odb

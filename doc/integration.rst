@@ -8,10 +8,10 @@ This guide gives what the chip team needs to place, supply, clock, reset and
 test the block.
 
 This guide describes release 1.1 (``doc/release_notes.rst``). Main has since
-moved on to the layout of r25 (``runs/r25_demod_layout.rst``), with the budget
-clock tree, a new clock front end and the demodulator fixes of 286ef9c, and
-its views in ``views/`` are r25's. r25 passes ``signoff run``, but it is not
-a release, and the tables below have not been redone for it. Every figure
+moved on to the layout of r26 (``runs/r26_clock_eco.rst``), with the budget
+clock tree, a new clock front end, the demodulator fixes of 286ef9c and the
+clock ECO on the routed block, and its views in ``views/`` are r26's. It is
+not a release, and the tables below have not been redone for it. Every figure
 below comes from one run, the release run r22 (``runs/r22_release.rst``): the
 stages from synthesis to GDS, the views and the sign-off built in an empty
 build folder from a clean checkout, with the Makefile's defaults (the run

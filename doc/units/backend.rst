@@ -34,9 +34,15 @@ with a hash of its inputs, as for the earlier stages.
      - ``flow/fix.tcl``, ``flow/diodes.tcl``
      - ``build/flow/fix/ulrx.odb``, ``nets_before.txt``, ``port_arrivals.txt``, ``added_cells.txt``, ``congestion*.rpt``, ``drc_*.rpt``,
        ``antenna_<round>.rpt``, ``antenna.rpt``
+   * - ``make clock-eco``
+     - ``flow/clock_eco.tcl``, then ``flow/fix.tcl`` (extraction, hold, route)
+     - ``build/flow/clock_eco/ulrx.odb``, ``drc_clock.rpt``, ``added_cells.txt``, ``antenna_<round>.rpt``, ``antenna.rpt``
    * - ``make eco``
      - ``flow/fix.tcl`` (extraction), ``flow/eco.tcl``
      - ``build/flow/eco/ulrx.odb``, ``antenna.rpt``, ``drc_eco.rpt``
+   * - ``make clock-pins``
+     - ``flow/fix.tcl`` (extraction), ``flow/clock_pins.tcl``
+     - ``build/flow/clock_pins/ulrx.odb``, ``antenna.rpt``, ``drc_clock_pins.rpt``
    * - ``make pictures``
      - ``scripts/layout_picture.py``, ``scripts/tree_pictures.py``
      - ``doc/layout_routed.png``, ``doc/clock_tree.png``, ``doc/placement_units.png``
@@ -191,7 +197,11 @@ report's path table shows the cost: r23's latest pin sits under three delay
 cells (1.105 ns) between its tap and its point. Points of one kind (a gate
 cell in place of each point buffer, or a delay of the gate's size built into
 the free branches) and equal spokes from a root in the middle of the register
-band would remove most of these cells. Neither has been built.
+band would remove most of these cells. Neither has been built. The clock
+ECO on the routed block (below) lines the points up again on the extracted
+wires: on r25's route it took 106 delay cells out, made 86 of the
+clkdlybuf4s25_1 cells clkbuf_2 and put one in, and core skew fell from 0.684
+to 0.434 ns.
 
 The strips between the macro rows and the core edge, and every channel
 narrower than 100 um between neighbouring macros of a row, are blocked while
@@ -367,7 +377,9 @@ each, region 0.15 pF, tap 0.10 pF, gate 0.06 pF, leaf 0.05 pF) the same
 Liberty gives 3.730 ns, 3.916 ns with the derate, so the floor of this front
 end and this tree depth is still over the limit. The spoke repeater costs
 0.213 ns of that floor. Without it the farthest spoke's edge (0.945 ns at ss
-on r24's routed wires) breaks the 0.75 ns slew limit. Meeting 3.5 ns would need one buffer level fewer
+on r24's routed wires) breaks the 0.75 ns slew limit, and on r25's routed
+wires one buffer a spoke made the latest region later, not earlier (the clock
+ECO's trial, below). Meeting 3.5 ns would need one buffer level fewer
 after the root, or the register band's clock source moved from the clock gap
 to the band's middle.
 
@@ -375,7 +387,9 @@ The clock report measures insertion from the port. The latest pin's latency
 counts from the clock source, and the port's arrival is taken at the clock
 gate's pin on the port net, which holds the delay of the buf_2 driver model and
 the port wire (0.291 ns from pll_clk, 0.274 ns from ref_clk in the trials;
-0.400 and 0.383 ns on r25's routed and extracted wires at ss). The
+0.400 and 0.383 ns on r25's routed and extracted wires at ss, where the
+placer had left the source gates 185 um from the ports; 0.118 and 0.171 ns on
+r26's, after the clock ECO moved them next to the ports). The
 report prints both figures. The budget of the first segment in the plan of
 record, 1.27 ns, counted the port driver; the report's first segment no longer
 does.
@@ -612,7 +626,7 @@ changes, around every wire that stays. It runs nine OpenROAD sessions
    because the router reached their diodes on another layer; the buffer left
    no net over the rule.
    The supplies and the antennas are then checked and
-   ``build/flow/fix/ulrx.odb`` written, which ``make eco`` reads.
+   ``build/flow/fix/ulrx.odb`` written, which ``make clock-eco`` reads.
 
 A route of this round that stops with DRT-1231 and runs again in the same
 session keeps the first attempt's violation markers: in both builds of r24's
@@ -643,10 +657,68 @@ constraints hold scan_en at 0 and the resizer leaves a constant net alone, so
 the stage frees the port from case analysis for that repair. Unbuffered, its
 10,500 loads stalled antenna repair for over 20 minutes on that one net.
 
-ECO on the final repair round's route
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock ECO on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` extracts the final repair round's route again with the kit's rules
+The tree stage balances the points on placement estimates, and the routed
+wires move them. The clock front end also ends where the placer put it. Both
+are mended on the final repair round's route by ``make clock-eco``
+(``flow/clock_eco.tcl``). It runs one OpenROAD session on the route's
+extracted wires at ss in scan_shift, where scan_clk drives the three trees
+through the same cells, and routes only what it changed, around every wire
+that stays (the final repair round's procedures).
+
+Balance points
+  Every load of a tap or region net, past its delay cells (the points of
+  ``flow/balance.tcl``; a delay cell that drives more than one pin ends its
+  chain and is itself a point), gets its latest sink's arrival and the
+  delay of each of its delay cells on the extracted wires. The target is the
+  latest that a core point reaches with all its delay cells taken out. A
+  domain (smp, apb) whose points still reach past the target without their
+  delay cells loses root pads. A point later than the target by more than
+  0.06 ns loses delay cells, the slowest first, or a clkdlybuf4s25_1 becomes a
+  clkbuf_2, as long as it stays no earlier than the earliest point. A point
+  short of the target gets the clkdlybuf4s25_1 and clkbuf_2 cells that its
+  shortfall calls for, as in the first balance round.
+
+Clock front end
+  The source gates (``u_clkrst.u_pll_gate.u_cell``,
+  ``u_clkrst.u_ref_gate.u_cell``) move to the rows next to their ports on the
+  core's lower edge; their enable flops and the inverter that clocks the
+  ref_clk side's enable flop one row higher; each port's register buffer
+  (``clk_pll_clk_regs``, ``clk_ref_clk_regs``) beside its gate; the join
+  (``u_clkrst.u_core_or.u_nand``) between the gates and the scan multiplexer.
+  The antenna diodes on the two port nets come out. In r25 the placer had put
+  the gates beside their enable flops, 185 um up from the ports, so that the
+  constraints' buf_2 driver model drove that wire, the register buffer and
+  two diodes (0.0586 pF on pll_clk at ss) and the arrival at the pll_clk
+  gate was 0.400 ns.
+
+The stage stops when a port is not on the lower edge, a gate is not on its
+port, a cell other than the gate, a register buffer, an inverter or a diode
+hangs on a port, or a gate's enable does not come from a flop. The chain
+(``flow/backend.mk``) extracts the wires before and after the session, then
+runs the final repair round's hold sessions (scan_shift at ss, tt and ff;
+high_rate at ff; high_rate at tt) and its route session (slew, setup and hold
+at ss in high_rate, the route of every changed net, the antenna rounds) on the
+changed block. ``make eco`` reads ``build/flow/clock_eco/ulrx.odb``.
+
+The tree builder puts the same number of repeaters on every spoke (one in
+this floorplan), so that all sinks sit at one depth. The trial form of this
+stage (commit 3d6f9a3) took them out on the routed block: a spoke of at most
+1,700 um was driven from beside the root alone, and on a longer spoke the
+buffer beside the root moved out along it to 1,600 um from its region. On r25's
+route the region buffers' outputs then came 1.495 to 1.999 ns after the
+multiplexer's output, against 1.401 to 1.967 ns with the repeaters
+(``scripts/region_arrivals.tcl``, extracted, ss, high_rate): a 1.5 mm spoke
+on one clkbuf_16 gives its region buffer a slow edge (up to 0.521 ns), the
+moved buffers' branches loaded the roots (0.264 pF against 0.081 pF), and the
+latest region got later. The repeaters therefore stay.
+
+ECO on the clock ECO's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` extracts the clock ECO's route again with the kit's rules
 (the round's own extraction session) and reads every signal pin at ss, tt and
 ff. Each pin's limits come from that corner's Liberty text: max_transition (or
 the library default), held to the constraints' 0.75 ns where that is tighter,
@@ -674,13 +746,38 @@ the buf_8 of a slow net of one to three loads halfway between the driver and
 the loads, and an a22oi_1 then drove 105.9 fF of route at ss (limit 55.86 fF)
 to a buffer 54 um away. That buffer now goes beside the driver, except behind
 a buf_8 or larger, where halfway still splits a long wire that the driver
-can carry. ``make finish`` reads ``build/flow/eco/ulrx.odb``.
+can carry. ``make clock-pins`` reads ``build/flow/eco/ulrx.odb``.
 
 On r24 the stage read 238,839 pins and found one near a limit,
 ``clk_trunk_west_11/A`` at 0.945 ns of slew at ss on the spoke to the farthest
 region (2,512 um). It is a clock net whose clkbuf_16 driver has no larger size,
 so it was left. The tree builder now puts a repeater on every spoke where
 the farthest region lies beyond 2 mm.
+
+Clock pins at the typical corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every clock pin to 150 ps of slew at tt, and the ECO reads slew
+against 0.75 ns only. ``make clock-pins`` (``flow/clock_pins.tcl``) extracts
+the ECO's route again and times it in high_rate with tt alone, since with
+several corners loaded a pin's slew is the worst of them. Every input pin that
+the cells' LEF marks as a clock pin is read; the driver of each net with a
+clock pin over 142.5 ps (95% of the limit) takes the smallest stronger size
+of its own family that brings those pins under it, and the resized cells'
+nets are routed again around every wire that stays. A driver with no
+stronger size is left where its pins stay within 150 ps, and the session
+stops where they do not, where no size clears a net, or where a net is over
+the antenna rule after the route. ``make finish`` reads
+``build/flow/clock_pins/ulrx.odb``.
+
+The stage came with r26, whose first sign-off failed clocks on 20 pins at tt:
+the clock ECO had moved the two port register buffers (clkbuf_4) next to the
+ports, up to 185 um from their registers, and
+``u_clkrst.u_ref_enable_sync.stage1_reg/CLK`` saw 225.6 ps. The stage read
+11,213 clock pins, made both buffers clkbuf_8 (worst 112.6 and 139.5 ps) and
+left ``clk_core_leaf_408`` (clkbuf_16, one pin at 143.7 ps). Its first run
+stopped with FLW-0087 on that leaf, before the rule for drivers without a
+stronger size was written.
 
 Repair rounds on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -264,7 +264,17 @@ means the stage was not reached.
      - 0
      - 0
      - 687,302 um2, 49.58%
+   * - `r26 <r26_clock_eco.rst>`_
+     - 256cdd7 (layout inputs of 901422a; r25's stages through the final repair round)
+     - signoff: r25 with the clock ECO and the clock-pin stage, SIGNOFF PASS, 30 checks passed; not applicable: frozen, levels, faults, record; clock report misses insertion
+       (4.185 ns) only; core skew 0.434 ns, scan_clk skew 0.435 ns
+     - +0.685 / +3.855 / +3.855
+     - 0
+     - +0.052 (worst, ff)
+     - 0
+     - 0
+     - 686,597 um2, 49.57%
 
 The sign-off's own record of figures, ``signoff.csv``, was written by the
-sign-off run of r25 (``signoff run signoff/ulrx.toml -j 12 --record`` at
-45bc9c7, in the run of record's build folder).
+sign-off run of r26 (``signoff run signoff/ulrx.toml -j 12 --record`` at
+256cdd7, in the run of record's build folder).

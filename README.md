@@ -10,7 +10,7 @@ scan_shift from one layout.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r25 (`make pictures`, which runs
+The picture shows the routed design of run r26 (`make pictures`, which runs
 `scripts/layout_picture.py` on `build/flow/final/ulrx.odb`): the eight 512x32
 SRAMs in two rows with the APB gap (north) and the clock gap (south) in the
 middle, the 256x32 candidate store in the middle band, and the filled rows
@@ -21,19 +21,15 @@ r05 is in `doc/layout_placed.png`.
 
 ## Targets and results
 
-The layout of record is r25 (`runs/r25_demod_layout.rst`): the RTL of
-286ef9c (the demodulator fixes, under the freeze) with a repeater on every
-spoke of the clock tree (bdd6e8e), built through the antenna round's fix of
-5030c26. `signoff run` on it, at commit 45bc9c7 with the views of that
-layout, gives **SIGNOFF PASS**: every check passes in high_rate, low_rate and
-scan_shift. `make signoff` at d867841 on the same build gave SIGNOFF PASS
-again (31 checks, the record compared), then ran the project's own steps, and
-one of them misses: the clock report misses five of its limits (insertion delay, core
-skew and scan_clk skew; "What is open" gives each cause). It is no release:
-release 1.1 (r22, 9256116) is the last release and is not signed off. Figures
-name the run and the commit that made them; the layout figures below come
-from r25's sign-off run at 45bc9c7 (layout inputs of 5030c26), the RTL
-figures from main.
+The layout of record is r26 (`runs/r26_clock_eco.rst`): r25's layout (the
+RTL of 286ef9c, a repeater on every spoke of the clock tree, the antenna round
+of 5030c26) with two stages on its routed block, the clock ECO
+(`flow/clock_eco.tcl`: the balance points lined up on the extracted wires and
+the clock front end moved next to the clock ports) and the clock-pin stage
+(`flow/clock_pins.tcl`). `signoff run` on it, at commit 256cdd7 with the views of that layout, gives **SIGNOFF PASS** (30 checks): every check passes in high_rate, low_rate and scan_shift. The other steps of `make signoff`, run beside it on the same build, pass except the clock report, which misses only its insertion limit ("What is open"). It is no release: release 1.1 (r22,
+9256116) is the last release and is not signed off. Figures name the run and
+the commit that made them; the layout figures below come from r26's sign-off
+run at 256cdd7 (layout inputs of 901422a), the RTL figures from main.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -45,28 +41,28 @@ figures from main.
 | shortest core clock phase across switches (zero delay) | at least 6.5 ns | 6.510 ns | CI sign-off step, clock_switch (`make ci-design`) | 16d1c39 |
 | accumulator read-add-write turnaround | at most 3 cycles | 3 cycles (max 3, min 3 over 16,800 read and write pairs) | demodulator unit bench (`tests/unit/demod/run.py`) | fd7de33 |
 | bench runs on the RTL | all pass | bench 19 of 19 items (12 runs holding 18 cases) | CI sign-off step (`make ci-design`) | 16d1c39 |
-| bench runs on both netlists | all pass | gatesim 24 of 24 items (the bench of 12 runs) | r25 sign-off | 45bc9c7 |
+| bench runs on both netlists | all pass | gatesim 24 of 24 items (the bench of 12 runs) | r26 sign-off | 256cdd7 |
 | line and branch coverage | at least 90% | 98.8% lines, 97.6% branches | CI sign-off step (`make ci-design`) | 16d1c39 |
 | mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | CI sign-off step (`make ci-design`) | 16d1c39 |
-| logic cells | about 38,000 (ceiling 76,000) | 59,605 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r25 sign-off | 45bc9c7 |
+| logic cells | about 38,000 (ceiling 76,000) | 59,605 at PRACH_HYPOTHESES 1 (buffers and ties aside) | r26 sign-off | 256cdd7 |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | r05 | 6ed6081 |
-| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.58% utilization with the tree, repairs, buffers, diodes and taps (687,302 um2 of cells, and the SRAMs) | r25 sign-off | 45bc9c7 |
+| die outline of the frozen netlist | die_area_um2 6,600,000 to 6,606,000 | die 3242.54 x 2037.28 um (6,605,962 um2); 49.57% utilization with the tree, repairs, buffers, diodes and taps (686,597 um2 of cells, and the SRAMs) | r26 sign-off | 256cdd7 |
 | utilization at the floorplan, core aspect | 45% within one point, 1.6:1 within 0.01 | 45.35% (478,565 um2 of cells and 2,467,020 um2 of SRAMs in a 6,494,610 um2 core), 1.5987 | `make check-floorplan` | cf7dade |
-| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r25 sign-off | 45bc9c7 |
-| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.532 / +3.288 / +4.337; low_rate +3.867 / +5.021 / +5.462; scan_shift +3.867 / +5.021 / +5.462 ns | r25 sign-off | 45bc9c7 |
-| hold, every mode and corner | no negative slack | high_rate +0.225 / +0.067 / +0.030; low_rate +0.225 / +0.067 / +0.030; scan_shift +0.225 / +0.067 / +0.030 ns | r25 sign-off | 45bc9c7 |
-| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 4.738 / 4.723 ns (not met; plan 4.269 ns, floor 3.730 ns for this front end and tree depth) | r25 clock report (`make clock-report-final`) | 45bc9c7 |
-| core skew, routed | at most 0.6 ns | 0.684 / 0.684 ns (not met; 0.468 ns at global route) | r25 clock report | 45bc9c7 |
-| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.206 / 0.434 / 0.709 ns (scan_clk not met; 0.531 ns at global route) | r25 clock report | 45bc9c7 |
-| clock-pin slew at tt | at most 150 ps | met in every mode, worst 135.4 ps | r25 sign-off | 45bc9c7 |
-| port-register skew | as the limits give per clock | met; worst 0.226 ns (scan_clk, at most 1.2); 0.204 ns at pll_clk (at most 0.5) | r25 sign-off | 45bc9c7 |
-| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 5 lockup latches, ending on the eight flops of `flow/config.tcl` | r25 `make signoff` (scan-check) | 45bc9c7 |
-| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r25 `make signoff` | 45bc9c7 |
-| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over either limit in any mode or corner | r25 sign-off | 45bc9c7 |
-| router violations, opens, shorts | none | none (sign-off routing passes) | r25 sign-off | 45bc9c7 |
-| antenna rule | no net over | none over | r25 sign-off | 45bc9c7 |
-| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r25 sign-off | 45bc9c7 |
-| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r25 sign-off | 45bc9c7 |
+| netlist against the RTL (rtl check) | every register proved | pass, every register and SRAM input | r26 sign-off | 256cdd7 |
+| setup, every mode, ss / tt / ff | no negative slack | high_rate +0.685 / +3.364 / +4.386; low_rate +3.855 / +5.025 / +5.461; scan_shift +3.855 / +5.025 / +5.461 ns | r26 sign-off | 256cdd7 |
+| hold, every mode and corner | no negative slack | high_rate +0.345 / +0.124 / +0.052; low_rate +0.345 / +0.124 / +0.052; scan_shift +0.345 / +0.124 / +0.052 ns | r26 sign-off | 256cdd7 |
+| insertion delay from the pll_clk or ref_clk port, routed | at most 3.5 ns | 4.185 / 4.209 ns (not met; r24 4.222 / 4.231 ns, r25 4.738 / 4.723 ns; plan 4.269 ns, floor 3.730 ns for this front end and tree depth) | r26 clock report (`make clock-report-final`) | 256cdd7 |
+| core skew, routed | at most 0.6 ns | 0.434 / 0.434 ns (met; r25 0.684 ns) | r26 clock report | 256cdd7 |
+| skew in smp_clk, apb_clk, scan_clk, routed | at most 0.5 ns | 0.300 / 0.302 / 0.435 ns (met; r25's scan_clk 0.709 ns) | r26 clock report | 256cdd7 |
+| clock-pin slew at tt | at most 150 ps | met in every mode, worst 139.5 ps | r26 sign-off | 256cdd7 |
+| port-register skew | as the limits give per clock | met; worst 0.185 ns (scan_clk, at most 1.2); 0.127 ns at pll_clk (at most 0.5) | r26 sign-off | 256cdd7 |
+| eight scan chains within 10% | 10% | 1,364 to 1,365 flops, 5 lockup latches, ending on the eight flops of `flow/config.tcl` | r26 `make scan-check` | 256cdd7 |
+| four-state reset simulation | no unknown control output | pass; a power-up without reset fails as it must | r26 `make reset-xsim` | 256cdd7 |
+| slew and capacitance | 0.75 ns, the cells' limits | met: no pin over either limit in any mode or corner | r26 sign-off | 256cdd7 |
+| router violations, opens, shorts | none | none (sign-off routing passes) | r26 sign-off | 256cdd7 |
+| antenna rule | no net over | none over | r26 sign-off | 256cdd7 |
+| static IR drop per rail | at most 3% | 0.048% (0.861 mV), fed at the met5 pin shapes of each rail | r26 sign-off | 256cdd7 |
+| DRC, LVS | clean | DRC: pass, no marker (density not checked, SRAM layouts as black boxes); LVS: pass, SRAMs as black boxes | r26 sign-off | 256cdd7 |
 
 Slack and skew figures are for high_rate, low_rate and scan_shift. Figures
 that rest on the typical-only SRAM views (SRAM read and write paths, power,
@@ -92,16 +88,16 @@ above gives the figures.
 
 Through the routed tree the phases change, so the shortest phases at the SRAM
 clock pins come from the routed block (`make clock-report-final` on the layout
-of r25, high and low phase in ns, a late rise against an early fall). The loss
+of r26, high and low phase in ns, a late rise against an early fall). The loss
 of the high phase against half a period (6.510 ns) splits into on-chip
 variation (half the late less early spread of both edges) and the rise
 latency against the fall latency:
 
 | Corner | High | Low | High phase loss: variation / rise against fall |
 |---|---|---|---|
-| ss_100C_1v60 | 5.648 | 6.301 | 0.482 / 0.381 |
-| tt_025C_1v80 | 5.998 | 6.409 | 0.275 / 0.238 |
-| ff_n40C_1v95 | 6.188 | 6.421 | 0.187 / 0.135 |
+| ss_100C_1v60 | 5.886 | 6.257 | 0.385 / 0.239 |
+| tt_025C_1v80 | 6.141 | 6.371 | 0.217 / 0.152 |
+| ff_n40C_1v95 | 6.279 | 6.403 | 0.158 / 0.074 |
 
 The SRAMs take their inputs at the rising edge and write and read at the
 falling edge. Static timing covers these half-cycle paths through the SRAM
@@ -116,10 +112,10 @@ Release 1.1 is the layout of r22 at commit 9256116 (`doc/release_notes.rst`).
 It is **not signed off**: `make signoff` gave SIGNOFF FAIL (29 checks pass;
 electrical fails on two nets), and the release bars (`signoff run --release`)
 gave SIGNOFF FAIL on electrical and on record. Its views are no longer in
-`views/`, which now holds r25's; the release notes give the sizes and sha256
+`views/`, which now holds r26's; the release notes give the sizes and sha256
 of release 1.1's GDS, SPEF and netlists, and `doc/integration.rst` still
 describes release 1.1. Release 1.0 is the layout of r10 at commit e607ed8, not
-signed off either. Main's layout (r25) has not been released.
+signed off either. Main's layout (r26) has not been released.
 
 ## RTL freeze
 
@@ -188,9 +184,11 @@ Other targets:
 | `make cts`, `make hold`, `make grt`, `make drt` | clock trees, scan_shift hold repair, global routing (with buffers at the SRAM input pins and antenna repair on the guides) and detailed routing with fill |
 | `make ant` | the antenna round on the routed wires: diodes sized by the kit's rule on the first route's wires, then the whole block routed again on the same guides (`flow/antenna.tcl`) |
 | `make fix` | the final repair round on the antenna round's route: its wires extracted with the kit's rules at ss, tt and ff, hold repaired per mode and corner, slow data nets buffered on the wire, only the changed nets routed again, then rounds of diodes and a buffer at each gate that they leave over the rule (`flow/fix.tcl`, `flow/diodes.tcl`) |
+| `make clock-eco` | the clock ECO on the final repair round's route: the balance points lined up on the extracted wires (delay cells out of late points, into early ones) and the clock front end moved next to the clock ports, the changed nets routed again, then the final repair round's hold sessions and route (`flow/clock_eco.tcl`) |
 | `make pictures` | the routed layout, the clock nets by level and the cells by unit from the final database into `doc/` |
-| `make eco` | the ECO on the final repair round's route: extracted again at ss, tt and ff, every pin within 5% of its slew or capacitance limit mended by a stronger driver or a buffer at the driver, the changed nets routed again (`flow/eco.tcl`) |
-| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the ECO's route |
+| `make eco` | the ECO on the clock ECO's route: extracted again at ss, tt and ff, every pin within 5% of its slew or capacitance limit mended by a stronger driver or a buffer at the driver, the changed nets routed again (`flow/eco.tcl`) |
+| `make clock-pins` | the ECO's route timed at tt alone: drivers of clock pins over 142.5 ps sized up, the changed nets routed again (`flow/clock_pins.tcl`) |
+| `make finish` | final database, netlists, SPEF, LEF abstract and GDS from the clock-pin stage's route |
 | `make views` | the hand-off views (below) from the final layout into `build/flow/handoff/`; fails when a view is missing or empty |
 | `make views-update` | copies the built LEF abstract, Liberty models, SDC files and clock reports over the committed ones in `views/` |
 | `make signoff` | the hand-off views, the whole `signoff run` on the final layout (its `[[rebuilt]]` entries compare `views/` with the views just built), then the chain check, shift simulation, reset simulation, clock report, floorplan check and views; lists the steps that missed |
@@ -252,38 +250,46 @@ The block is flat, so no flat-timing script across a hierarchy is needed.
 
 ## What is open
 
-The layout of r25 passes `signoff run` and is not released. Each item below
+The layout of r26 passes `signoff run` and is not released. Each item below
 is a row of `signoff/pending` with its figure and cause, or a point of its own
-(`runs/r25_demod_layout.rst`):
+(`runs/r26_clock_eco.rst`):
 
-- Clocks, r25 (`make clock-report-final`, ss): insertion from the port
-  4.738 ns from pll_clk and 4.723 ns from ref_clk (limit 3.5), against a plan
-  of 4.269 ns and a floor of 3.730 ns for this front end and tree depth with
-  a repeater on every spoke (bdd6e8e). The port to the scan multiplexer's
-  input takes 0.485 ns of a 0.320 ns budget, 0.400 ns of it the arrival at
-  the clock gate behind the port's driving cell and wire. Core skew
-  0.684 ns (limit 0.6) and skew over the three trees in scan_shift 0.709 ns
-  (limit 0.5), 0.468 and 0.531 ns at global route, lost on the routed wires,
-  which no balance step reads. smp_clk (0.206 ns) and apb_clk (0.434 ns) are
-  met. The balance took 904 delay cells; the latest pin sits under three of
-  them. Not built: equal spokes from a root in the register band, points of
-  one kind (gate or buffer), a balance on the extracted wires, and one tree
-  walk shared by `flow/cts.tcl` and `flow/balance.tcl`.
-- r25's global route took 4,344 s (r24: 832 s), because the antenna repair
-  put 2,247 diodes on the first pass and then rerouted 167 diode stacks one
-  by one as it replaced them by buffers; the cause of the many diodes was not
-  found. r25's stages from synthesis through the sign-off run add up to about
-  6.9 hours on this machine, without the crashed and stopped attempts.
+- Insertion delay, r26 (`make clock-report-final`, ss): 4.185 ns from pll_clk
+  and 4.209 ns from ref_clk (limit 3.5), against a plan of 4.269 ns and a
+  floor of 3.730 ns for this front end and tree depth with a repeater on every
+  spoke. The port to the scan multiplexer's input now takes 0.251 ns of its
+  0.320 ns budget (0.485 ns in r25). The latest pin sits under two
+  clkdlybuf4s25_1 cells below the nearest region, which the clock ECO kept
+  because its point would otherwise come earlier than the earliest point.
+  Core skew (0.434 ns), smp_clk (0.300 ns), apb_clk (0.302 ns) and scan_clk
+  (0.435 ns) are met. Not built: equal spokes from a root in the register
+  band, points of one kind (gate or buffer), and one tree walk shared by
+  `flow/cts.tcl`, `flow/balance.tcl` and `flow/clock_eco.tcl` (the clock ECO's
+  walk of the clock pins repeats `sinks_below` of `flow/balance.tcl` with delay
+  cells added, since changing `flow/balance.tcl` would rebuild every stage
+  from the tree on).
+- One buffer on each spoke in place of the repeaters was tried on r25's route
+  (commit 3d6f9a3): the latest region came later (1.999 against 1.967 ns
+  after the multiplexer), so the tree builder still puts a repeater on every
+  spoke. The cells of the final repair round are renamed `fix_round1_*` by the
+  clock ECO, because the round's route session, which the clock ECO runs
+  again, would make the same names.
+- r25's global route, which r26 keeps, took 4,344 s (r24: 832 s), because the
+  antenna repair put 2,247 diodes on the first pass and then rerouted 167
+  diode stacks one by one as it replaced them by buffers; the cause of the
+  many diodes was not found. r25's stages from synthesis through the sign-off
+  run add up to about 6.9 hours on this machine, without the crashed and
+  stopped attempts; r26's two new stages and the ECO add about 76 minutes.
 - OpenROAD writes the global router's congestion report of an incremental
-  route to a file with an unreadable name in the working folder (seen twice in
-  r25's final repair round); the build leaves it there.
+  route to a file with an unreadable name in the working folder (seen in r25's
+  final repair round and in r26's clock ECO); the build leaves it there.
 - The ECO stage times high_rate with ss, tt and ff loaded in one session. For
-  r25 it printed setup +0.219 / +0.815 / +0.965 ns and hold -0.796 / -2.217 /
-  -3.243 ns there, where sign-off, one corner at a time, reads setup +0.532 /
-  +3.288 / +4.337 and hold +0.225 / +0.067 / +0.030 ns. The ECO mends only
-  slew and capacitance (r25: no pin near a limit, nothing changed), so no
-  repair follows from those figures, but they are wrong; the cause in the
-  several-corner session was not traced.
+  r26 it printed setup +0.457 / +1.322 / +1.589 ns and hold -0.206 / -1.710 /
+  -2.619 ns there, where sign-off, one corner at a time, reads the positive
+  figures of the table above. The ECO mends only slew and capacitance (r26:
+  one driver sized up, `u_clkrst.pll_clear_n_reg`), so no repair follows from
+  those figures, but they are wrong; the cause in the several-corner session
+  was not traced.
 - Release 1.2 has not been made: it needs one uninterrupted `make signoff`
   from an empty folder with the cache off. The synthesis, placement, tree and
   global route repeat (two chains of r24 in two folders, and `make
@@ -294,8 +300,8 @@ is a row of `signoff/pending` with its figure and cause, or a point of its own
 - The scan_out crossing names the eight flops of `chain_end_flops` in
   `flow/config.tcl`, on which the chains end on every placement.
 - The design takes 1.57 times the planned cell count at one hypothesis per
-  cycle (59,605 logic cells in r25).
-- The sign-off bench simulated for 122 s in r25's sign-off run (signoff
+  cycle (59,605 logic cells in r26).
+- The sign-off bench simulated for 122 s in r26's sign-off run (signoff
   notes that a bench over 40 s slows gatesim and mutants); `latency_rep_hr`
   and `latency_rep_lr` simulate twelve subframes at line rate and take about
   26 s of it. Its gate-level runs passed on both netlists (gatesim 24 of 24).

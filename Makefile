@@ -42,7 +42,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 FLOW_TCL := flow/config.tcl flow/setup.tcl
 
 
-.PHONY: reset-xsim signoff signoff-run
+.PHONY: reset-xsim signoff signoff-run bench-hypotheses
 .PHONY: all synth synth-repeat floorplan pdn scan global_place resize placed timing constraints early \
         check-floorplan flow-selftest ci ci-design clean FORCE
 
@@ -250,8 +250,20 @@ flow-selftest: $(FLOW)/floorplan/ulrx.odb $(FLOW)/placed/ulrx.odb
 	  INPUT_DB=$(FLOW)/placed/ulrx.odb STAGE_DIR=$(SELFTEST)/chain_end $(OPENROAD_RUN) flow/stitch.tcl)
 	@echo "flow-selftest: every planted fault stopped the flow"
 
+# The preamble search at 3 and 4 hypotheses per cycle, where its second pair of lanes exists. The sign-off
+# bench builds the block at PRACH_HYPOTHESES 1, its value in rtl/ulrx.sv.
+HYPOTHESES_RUNS := preamble_tie
+
+bench-hypotheses:
+	@status=0; \
+	for count in 3 4; do \
+	  echo "bench-hypotheses: PRACH_HYPOTHESES $$count"; \
+	  BENCH_BUILD=$(FLOW)/bench_h$$count BENCH_HYPOTHESES=$$count tb/run.sh $(HYPOTHESES_RUNS) || status=1; \
+	done; \
+	exit $$status
+
 # Run every step, so that one failure does not hide the others, and fail at the end
-CI_STEPS := design placed flow-selftest check-floorplan early
+CI_STEPS := design bench-hypotheses placed flow-selftest check-floorplan early
 
 ci-design:
 	$(SIGNOFF) run signoff/ulrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(FLOW)/ci_design

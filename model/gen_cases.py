@@ -288,10 +288,11 @@ def pick_llr_shift(cfg, symbols, updates=None):
     return best
 
 
-def calibrate_prach(cfg, dec, candidates, bin_shift=None):
+def calibrate_prach(cfg, dec, candidates, bin_shift=None, metric_shift=None):
     """Set the scaling and threshold so that the transmitted candidates stand clear of the others.
 
-    Returns the candidate sums of the first occasion.
+    bin_shift and metric_shift are chosen from the input unless given. Returns the candidate sums of the
+    first occasion.
     """
     settings = cfg["prach"]
     occasions = prach.collect_symbols(cfg, dec)
@@ -309,7 +310,9 @@ def calibrate_prach(cfg, dec, candidates, bin_shift=None):
     settings["bin_shift"] = bin_shift
     sums = prach.candidate_sums(cfg, symbols)
     largest = max(abs(v) for row in sums for v in row[:4])
-    settings["metric_shift"] = min(15, max(0, int(np.ceil(np.log2(max(1, largest) / 16000.0)))))
+    if metric_shift is None:
+        metric_shift = min(15, max(0, int(np.ceil(np.log2(max(1, largest) / 16000.0)))))
+    settings["metric_shift"] = metric_shift
     ratios = []
     for c in range(prach.CANDIDATES):
         energy = prach._scale16(sums[c][4] & 0xFFFFFFFF, settings["metric_shift"], signed=False)
@@ -635,6 +638,44 @@ def case_preamble():
     write_case("preamble", segments)
 
 
+def tie_segment(four_ant, candidate, delay, amplitude, metric_shift, seed, lanes):
+    """A noise-free format 0 preamble whose best timing h ties with a later one searched in the same cycle.
+
+    With L hypotheses per cycle, h is in lane h % L. The search compares lanes 0 and 1 as one pair and lanes 2
+    and 3 as the other, so the case stops unless, for each L in lanes, h is in lane 0 or 1 and a hypothesis in
+    lane 2 or 3 of the same cycle has the same metric. The block must report h, the lower one.
+    """
+    segment = preamble_segment(four_ant, 0, 0, candidate, delay, 0, seed, users=False)
+    segment.noise = 0.0
+    segment.preambles = [(candidate, amplitude, delay)]
+    segment.auto_shift = False
+    segment.render()
+    _, dec = ulrx.front_end(segment.cfg, segment.beats())
+    sums = calibrate_prach(segment.cfg, dec, [candidate], bin_shift=6, metric_shift=metric_shift)
+    metrics = prach.hypothesis_metrics(sums[candidate], metric_shift)
+    best = max(metrics)
+    timing = metrics.index(best)
+    for count in lanes:
+        first = timing - timing % count
+        tied = [h for h in range(first + 2, min(first + count, prach.HYPOTHESES)) if metrics[h] == best]
+        if timing % count >= 2 or not tied:
+            sys.exit(f"candidate {candidate}: no tie across the lane pairs at {count} hypotheses per cycle")
+        print(f"    {count} per cycle: hypothesis {timing} (lane {timing % count}) and {tied[0]} "
+              f"(lane {tied[0] % count}) both give {best}")
+    segment.expect()
+    if [(w >> 6) & 63 for w in segment.reports if w & 63 == candidate] != [timing]:
+        sys.exit(f"candidate {candidate}: the model does not report timing {timing}")
+    return segment
+
+
+def case_preamble_tie():
+    segments = [
+        tie_segment(1, 40, 36, 2000.0, 11, 4, lanes=(3, 4)),
+        tie_segment(0, 40, 18, 2000.0, 13, 4, lanes=(4,)),
+    ]
+    write_case("preamble_tie", segments)
+
+
 def case_preamble_long():
     """Full-scale format 0 preamble at 128 repetitions, two antennas, built from repeated group blocks."""
     first = sfn_of(300, 0)
@@ -912,6 +953,7 @@ CASES = {
     "resets": case_resets,
     "preamble": case_preamble,
     "preamble_long": case_preamble_long,
+    "preamble_tie": case_preamble_tie,
     "tones": case_tones,
     "apb": case_apb,
     "backpressure": case_backpressure,

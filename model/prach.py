@@ -241,20 +241,27 @@ def _scale16(v, shift, signed=True):
     return min(v, 0xFFFF)
 
 
+def hypothesis_metrics(row, shift):
+    """Metric of every timing hypothesis for one candidate's sums, scaled by 2^-shift."""
+    si, sq, li, lq = (_scale16(_s32(row[k]), shift) for k in range(4))
+    metrics = []
+    for h in range(HYPOTHESES):
+        c1, s1 = trig(h)
+        c6, s6 = trig(6 * h)
+        metrics.append(si * c1 - sq * s1 + li * c6 - lq * s6)
+    return metrics
+
+
 def search(cfg, sums):
-    """Reports [(metric, timing, candidate)] in candidate order."""
+    """Reports [(metric, timing, candidate)] in candidate order; of equal metrics the lowest hypothesis wins."""
     p = cfg['prach']
     shift = p['metric_shift']
     reports = []
     for c in range(CANDIDATES):
-        si, sq, li, lq = (_scale16(_s32(sums[c][k]), shift) for k in range(4))
         es = _scale16(sums[c][4] & 0xFFFFFFFF, shift, signed=False)
         best = None
         best_h = 0
-        for h in range(HYPOTHESES):
-            c1, s1 = trig(h)
-            c6, s6 = trig(6 * h)
-            m = si * c1 - sq * s1 + li * c6 - lq * s6
+        for h, m in enumerate(hypothesis_metrics(sums[c], shift)):
             if best is None or m > best:
                 best = m
                 best_h = h

@@ -6,21 +6,35 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/models"
 tests=(workload latency_hr latency_lr latency_rep_hr latency_rep_lr clock_switch resets preamble tones apb backpressure
-  single_tone single_tone_long readout_stall readout_stall_hold dmrs_wrap_12 dmrs_wrap_6 dmrs_wrap_f2)
+  single_tone single_tone_long readout_stall readout_stall_hold dmrs_wrap_12 dmrs_wrap_6 dmrs_wrap_f2 preamble_tie)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
 
 # Collect the RTL named in design.json, taking a unit from $build/stubs/ while its file is missing
-# or while BENCH_STUBS names it (for example BENCH_STUBS="ulrx_fft ulrx_demod")
-sources=$(BENCH_STUBS="${BENCH_STUBS:-}" STUB_DIR="$build/stubs" python3 - <<'EOF'
-import json, os
+# or while BENCH_STUBS names it (for example BENCH_STUBS="ulrx_fft ulrx_demod").
+# BENCH_HYPOTHESES=N (1 to 4) builds the bench on a copy of rtl/ulrx.sv in $build/ whose
+# PRACH_HYPOTHESES default is N, since the bench itself sets no parameter of the block.
+sources=$(BENCH_STUBS="${BENCH_STUBS:-}" STUB_DIR="$build/stubs" BUILD_DIR="$build" \
+  HYPOTHESES="${BENCH_HYPOTHESES:-}" python3 - <<'EOF'
+import json, os, re
 design = json.load(open("design.json"))
 forced = os.environ["BENCH_STUBS"].split()
+hypotheses = os.environ["HYPOTHESES"]
+if hypotheses and hypotheses not in ("1", "2", "3", "4"):
+    raise SystemExit(f"BENCH_HYPOTHESES must be 1 to 4, not {hypotheses}")
 for path in design["files"]:
     name = os.path.basename(path)
     stub = os.path.join(os.environ["STUB_DIR"], name)
-    if os.path.exists(path) and name[:-3] not in forced:
+    if hypotheses and name == "ulrx.sv":
+        text, count = re.subn(r"parameter int PRACH_HYPOTHESES = \d+\b", f"parameter int PRACH_HYPOTHESES = {hypotheses}",
+                              open(path).read())
+        if count != 1:
+            raise SystemExit(f"{path}: expected one PRACH_HYPOTHESES default, found {count}")
+        copy = os.path.join(os.environ["BUILD_DIR"], f"ulrx_h{hypotheses}.sv")
+        open(copy, "w").write(text)
+        print(copy)
+    elif os.path.exists(path) and name[:-3] not in forced:
         print(path)
     elif os.path.exists(stub):
         print(stub)

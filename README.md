@@ -161,21 +161,22 @@ checks that the stitch stage's settings give eight chains, whose lengths as
 the stage cuts them lie within 10%. `--selftest` plants a fault for each kind
 of item and fails when one is not caught.
 
-`.ci/run` on a clean checkout of 16d1c39 with an empty HOME took 16 minutes
-24 seconds, with the flow stages restored from the cache. Its steps, at the
-Makefile's defaults (eight threads, twelve sign-off jobs):
+`.ci/run` on a clean checkout of fcbbbed with an empty HOME took 34 minutes
+34 seconds on a machine whose stage cache was empty, so synthesis through
+placement ran in full. Its steps, at the Makefile's defaults (eight threads,
+twelve sign-off jobs):
 
 | Step | Time |
 |---|---|
-| `make ci-design` (lock, design, bench, coverage and mutants) | 512 s |
-| `make placed` | 49 s |
-| `make flow-selftest` | 43 s |
-| `make check-floorplan` with its planted faults | 56 s |
-| `make early` | 323 s |
+| `make ci-design` (lock, design, bench, coverage and mutants) | 425 s |
+| `make bench-hypotheses` | 40 s |
+| `make placed` (without the cache) | 1,321 s |
+| `make flow-selftest` | 53 s |
+| `make check-floorplan` with its planted faults | 67 s |
+| `make early` | 167 s |
 
-Without the cache, synthesis through placement adds about 21 minutes (a run
-at four threads on the layout inputs of 286ef9c, 906 s of it global
-placement).
+With the stages restored from the cache, `make placed` took 49 s in an
+earlier run on 16d1c39 (16 minutes 24 seconds in all).
 
 Other targets:
 

@@ -250,13 +250,13 @@ flow-selftest: $(FLOW)/floorplan/ulrx.odb $(FLOW)/placed/ulrx.odb
 	  INPUT_DB=$(FLOW)/placed/ulrx.odb STAGE_DIR=$(SELFTEST)/chain_end $(OPENROAD_RUN) flow/stitch.tcl)
 	@echo "flow-selftest: every planted fault stopped the flow"
 
-# The preamble search at 3 and 4 hypotheses per cycle, where its second pair of lanes exists. The sign-off
-# bench builds the block at PRACH_HYPOTHESES 1, its value in rtl/ulrx.sv.
-HYPOTHESES_RUNS := preamble_tie
+# The preamble search at 2, 3 and 4 hypotheses per cycle, where its compares of lanes and of lane pairs exist.
+# The sign-off bench builds the block at PRACH_HYPOTHESES 1, its value in rtl/ulrx.sv.
+HYPOTHESES_RUNS := preamble_tie preamble_tie_pair
 
 bench-hypotheses:
 	@status=0; \
-	for count in 3 4; do \
+	for count in 2 3 4; do \
 	  echo "bench-hypotheses: PRACH_HYPOTHESES $$count"; \
 	  BENCH_BUILD=$(FLOW)/bench_h$$count BENCH_HYPOTHESES=$$count tb/run.sh $(HYPOTHESES_RUNS) || status=1; \
 	done; \

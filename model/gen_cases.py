@@ -638,12 +638,14 @@ def case_preamble():
     write_case("preamble", segments)
 
 
-def tie_segment(four_ant, candidate, delay, amplitude, metric_shift, seed, lanes):
+def tie_segment(four_ant, candidate, delay, amplitude, metric_shift, seed, lanes, within=False):
     """A noise-free format 0 preamble whose best timing h ties with a later one searched in the same cycle.
 
     With L hypotheses per cycle, h is in lane h % L. The search compares lanes 0 and 1 as one pair and lanes 2
-    and 3 as the other, so the case stops unless, for each L in lanes, h is in lane 0 or 1 and a hypothesis in
-    lane 2 or 3 of the same cycle has the same metric. The block must report h, the lower one.
+    and 3 as the other, then the two pairs' winners. Without within, the case stops unless, for each L in lanes,
+    h is in lane 0 or 1 and a hypothesis in lane 2 or 3 of the same cycle has the same metric (a tie across the
+    pairs). With within, it stops unless, for each L in lanes, h is in lane 0 or 2 and h + 1 is in the same cycle
+    with the same metric (a tie inside one pair). The block must report h, the lower one.
     """
     segment = preamble_segment(four_ant, 0, 0, candidate, delay, 0, seed, users=False)
     segment.noise = 0.0
@@ -656,11 +658,18 @@ def tie_segment(four_ant, candidate, delay, amplitude, metric_shift, seed, lanes
     best = max(metrics)
     timing = metrics.index(best)
     for count in lanes:
-        first = timing - timing % count
-        tied = [h for h in range(first + 2, min(first + count, prach.HYPOTHESES)) if metrics[h] == best]
-        if timing % count >= 2 or not tied:
-            sys.exit(f"candidate {candidate}: no tie across the lane pairs at {count} hypotheses per cycle")
-        print(f"    {count} per cycle: hypothesis {timing} (lane {timing % count}) and {tied[0]} "
+        lane = timing % count
+        first = timing - lane
+        if within:
+            tied = [timing + 1] if lane % 2 == 0 and lane + 1 < count and metrics[timing + 1] == best else []
+            where = "inside a lane pair"
+        else:
+            tied = [h for h in range(first + 2, min(first + count, prach.HYPOTHESES)) if metrics[h] == best]
+            tied = tied if lane < 2 else []
+            where = "across the lane pairs"
+        if not tied:
+            sys.exit(f"candidate {candidate}: no tie {where} at {count} hypotheses per cycle")
+        print(f"    {count} per cycle: hypothesis {timing} (lane {lane}) and {tied[0]} "
               f"(lane {tied[0] % count}) both give {best}")
     segment.expect()
     if [(w >> 6) & 63 for w in segment.reports if w & 63 == candidate] != [timing]:
@@ -674,6 +683,14 @@ def case_preamble_tie():
         tie_segment(0, 40, 18, 2000.0, 13, 4, lanes=(4,)),
     ]
     write_case("preamble_tie", segments)
+
+
+def case_preamble_tie_pair():
+    segments = [
+        tie_segment(1, 40, 34, 2000.0, 13, 4, lanes=(2, 3, 4), within=True),
+        tie_segment(0, 40, 74, 2000.0, 14, 4, lanes=(2, 3, 4), within=True),
+    ]
+    write_case("preamble_tie_pair", segments)
 
 
 def case_preamble_long():
@@ -954,6 +971,7 @@ CASES = {
     "preamble": case_preamble,
     "preamble_long": case_preamble_long,
     "preamble_tie": case_preamble_tie,
+    "preamble_tie_pair": case_preamble_tie_pair,
     "tones": case_tones,
     "apb": case_apb,
     "backpressure": case_backpressure,

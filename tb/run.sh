@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/models"
 tests=(workload latency_hr latency_lr latency_rep_hr latency_rep_lr clock_switch resets preamble tones apb backpressure
-  single_tone single_tone_long readout_stall readout_stall_hold dmrs_wrap_12 dmrs_wrap_6 dmrs_wrap_f2 preamble_tie)
+  single_tone single_tone_long readout_stall readout_stall_hold dmrs_wrap_12 dmrs_wrap_6 dmrs_wrap_f2 preamble_tie
+  preamble_tie_pair)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

@@ -143,10 +143,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off bench, coverage and mutant checks (`make ci-design`),
-the `preamble_tie` run on the bench built at PRACH_HYPOTHESES 3 and 4 (`make
-bench-hypotheses`, since the sign-off bench builds the block at 1, where the
-preamble search has no second pair of lanes), the flow from synthesis through
-detailed placement, planted-fault self-tests
+the `preamble_tie` and `preamble_tie_pair` runs on the bench built at
+PRACH_HYPOTHESES 2, 3 and 4 (`make bench-hypotheses`, since the sign-off
+bench builds the block at 1, where the preamble search compares no lanes),
+the flow from synthesis through detailed placement, planted-fault self-tests
 of the flow, the floorplan check and the early sign-off on the placed
 database, and prints the time of each step. Finished stages are kept in a
 cache under `/var/cache/ulrx-build` by the content of their inputs, so an
@@ -201,7 +201,7 @@ Other targets:
 | `make scan-check`, `make scan-sim` | chain check and shift simulation through every chain |
 | `make flow-selftest`, `make check-floorplan` | the flow's fault self-tests, and the floorplan check with its planted faults |
 | `tb/run.sh [RUN ...]` | the top-level bench in Verilator, outside the sign-off (`BENCH_HYPOTHESES=N` builds it at PRACH_HYPOTHESES N) |
-| `make bench-hypotheses` | `preamble_tie` on the bench built at PRACH_HYPOTHESES 3 and 4: ties of the best metric across the search's lane pairs (`tb/README.rst`) |
+| `make bench-hypotheses` | `preamble_tie` and `preamble_tie_pair` on the bench built at PRACH_HYPOTHESES 2, 3 and 4: ties of the best metric across the search's lane pairs and inside one pair (`tb/README.rst`) |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` from the models |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
@@ -313,12 +313,6 @@ is a row of `signoff/pending` with its figure and cause, or a point of its own
 - Two mutants survive. One is equivalent to the design, and the other only
   moves the first status sample after a core reset by a few cycles, inside
   what the specification allows; `tb/README.rst` lists both.
-- The preamble search's pair compares exist only at PRACH_HYPOTHESES 2 to 4,
-  which the sign-off bench does not build. `make bench-hypotheses` ties the
-  two pairs at 3 and 4 per cycle (`preamble_tie`). No run that `make ci`
-  makes ties lane 1 with lane 0 of a pair, or the best of one cycle with the
-  best so far at 4 per cycle: a `>=` in either of those compares passes
-  `make ci` (probes in `tb/README.rst`, "Ties in the preamble search").
 - The preamble detector only finishes an occasion once the transform engine
   lends a bank half under its ordinary rule; if the input stops with fewer
   than 130 beats (65 with two antennas) left in the symbol being filled, no

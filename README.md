@@ -161,19 +161,19 @@ checks that the stitch stage's settings give eight chains, whose lengths as
 the stage cuts them lie within 10%. `--selftest` plants a fault for each kind
 of item and fails when one is not caught.
 
-`.ci/run` on a clean checkout of fcbbbed with an empty HOME took 34 minutes
-34 seconds on a machine whose stage cache was empty, so synthesis through
-placement ran in full. Its steps, at the Makefile's defaults (eight threads,
-twelve sign-off jobs):
+`.ci/run` on a clean checkout of e2da837 with an empty HOME took 29 minutes
+51 seconds on a machine with no stage cache (no `/var/cache/ulrx-build`), so
+synthesis through placement ran in full. Its steps, at the Makefile's
+defaults (eight threads, twelve sign-off jobs):
 
 | Step | Time |
 |---|---|
-| `make ci-design` (lock, design, bench, coverage and mutants) | 425 s |
-| `make bench-hypotheses` | 40 s |
-| `make placed` (without the cache) | 1,321 s |
-| `make flow-selftest` | 53 s |
-| `make check-floorplan` with its planted faults | 67 s |
-| `make early` | 167 s |
+| `make ci-design` (lock, design, bench, coverage and mutants) | 340 s |
+| `make bench-hypotheses` | 75 s |
+| `make placed` (without the cache) | 1,171 s |
+| `make flow-selftest` | 33 s |
+| `make check-floorplan` with its planted faults | 39 s |
+| `make early` | 132 s |
 
 With the stages restored from the cache, `make placed` took 49 s in an
 earlier run on 16d1c39 (16 minutes 24 seconds in all).
